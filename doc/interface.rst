@@ -1,0 +1,518 @@
+Interface of bellis_xsch
+========================
+
+bellis_xsch schedules the crossbar of one 32-port fabric pipe. Every 16 cycles
+(one cell slot) it computes one matching of up to 32 input-output pairs from the
+cells that it holds, and sends the 32 grant entries of that matching to the
+crossbar datapath as eight beats of four entries. This document gives what you
+see at the ports and registers, fully enough to verify the block from. The
+microarchitecture is in the plan (plan.rst).
+
+Conventions
+-----------
+
+Everything runs on ``clk``. Edges are numbered from the first rising edge at
+which ``rst_n`` is sampled high, which is edge 0. An input is *sampled at edge
+e* when the value driven before edge e is taken at edge e. An output is
+*sampled at edge e* by the receiver in the same way, so an output register
+loaded at edge e - 1 is sampled at edge e.
+
+Lane l of a packed bus of lane width W is bits ``[l*W +: W]``.
+
+``D`` is the parameter ``LA_DEPTH`` (multicast cells per input window, default
+2, supported values 2 and 3). ``U`` is the parameter ``UC_ITERS`` (unicast
+iterations, default 3, at least 3, with 1 + 3D + 2U at most 16).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Fabric clock, 1.024 ns (976.5625 MHz). AHB uses it too.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low.
+   * - ``enq_valid``
+     - in
+     - 2
+     - Lane l carries a notification.
+   * - ``enq_mc``
+     - in
+     - 2
+     - Lane l is multicast (1) or unicast (0).
+   * - ``enq_input``
+     - in
+     - 10
+     - Input port of lane l (5 bits a lane).
+   * - ``enq_dest``
+     - in
+     - 64
+     - Lane l: multicast fanout (32 bits, bit k for output k), or unicast
+       output in bits 4:0 (bits 31:5 are ignored).
+   * - ``enq_ptr``
+     - in
+     - 32
+     - Cell pointer of lane l (16 bits a lane).
+   * - ``enq_class``
+     - in
+     - 4
+     - Multicast class of lane l (2 bits a lane); ignored for unicast.
+   * - ``egr_ready``
+     - in
+     - 32
+     - Bit k: output k can take more cells (see Output ready).
+   * - ``gnt_beat_valid``
+     - out
+     - 1
+     - A grant beat is on the port.
+   * - ``gnt_beat``
+     - out
+     - 3
+     - Beat number b; lane l carries output 4b + l.
+   * - ``gnt_valid``
+     - out
+     - 4
+     - Lane l holds a grant.
+   * - ``gnt_input``
+     - out
+     - 20
+     - Input of lane l's grant (5 bits a lane).
+   * - ``gnt_ptr``
+     - out
+     - 64
+     - Cell pointer of lane l's grant (16 bits a lane).
+   * - ``gnt_last``
+     - out
+     - 4
+     - Lane l is the last copy of its cell.
+   * - ``gnt_drop_valid``
+     - out
+     - 2
+     - Lane l returns the pointer of a dropped notification.
+   * - ``gnt_drop_ptr``
+     - out
+     - 32
+     - Pointer returned on lane l (16 bits a lane).
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     - 
+     - AHB-Lite slave inputs: ``ahb_hsel``, ``ahb_haddr[11:0]``,
+       ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``.
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 34
+     - AHB-Lite slave outputs.
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 18
+     - Scan shift enable, test mode, 16 chain inputs. Held at 0 in
+       functional operation.
+   * - ``scan_out``
+     - out
+     - 16
+     - Chain outputs. In the RTL they are 0; the chains are stitched in the
+       layout.
+
+Every input except ``clk`` goes into a register at the port before any logic.
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` also feed the
+``ahb_hreadyout`` register directly. Every ``gnt_`` and ``ahb_`` output comes
+straight from a register.
+
+Slots
+-----
+
+Slot m has its *snapshot* at edge Z(m) = 16m + 1. At the snapshot the block
+records every request, and the slot's matching is computed from that record
+alone. The matching of slot m is sent as grant beats 0 to 7, which the datapath
+samples at edges Z(m) + 25 to Z(m) + 32.
+
+A slot runs only if ``CTRL.ENABLE`` is 1 after edge Z(m) - 1. A slot that does
+not run grants nothing, sends no beats, moves no pointer and changes no budget.
+A slot that runs always sends all eight beats, even with no grant. The enable
+is read at no other time, so a slot that started completes whatever
+``ENABLE`` does later. Grants therefore stop within 32 cycles after
+``ENABLE`` is cleared, and resume with the first snapshot after it is set.
+
+Enqueue
+-------
+
+A notification on lane l is sampled at edge e when ``enq_valid[l]`` is 1 at
+edge e and ``rst_n`` is 1 at edge e. A notification sampled while ``rst_n`` is
+sampled low is ignored. Lane 0 is handled before lane 1 of the same edge in
+every respect below, including the order of two cells of one queue.
+
+Inputs are in groups of four: group g holds inputs 4g to 4g + 3. Each group has
+an *enqueue FIFO* of 8 entries. A notification is *admitted* when none of the
+following holds, checked in this order:
+
+1. Multicast with a fanout of zero (reason FANOUT).
+2. Its group's enqueue FIFO is full (reason FIFO). The FIFO's fill is taken
+   after edge e, plus lane 0's admission to the same FIFO at edge e; a pop at
+   edge e + 1 does not make room.
+3. Unicast, and the input already holds 64 unicast cells (reason UC_LIMIT).
+4. Multicast, and the input already holds 64 multicast cells in its
+   multicast FIFO (reason MC_LIMIT).
+
+The input's counts in rules 3 and 4 are those after edge e, plus lane 0's
+admission at edge e. The unicast count of an input rises by one for each
+admitted unicast notification (at edge e + 1) and falls by one for each
+unicast grant to the input in slot m, at edge Z(m) + 17. The multicast count
+rises by one for each admitted multicast notification (at edge e + 1) and falls
+by one for each cell that slot m's staging (below) moves out of the input's
+multicast FIFO, at edge Z(m) + 19.
+
+A notification that is not admitted is dropped. Its pointer is returned on the
+same lane: ``gnt_drop_valid[l]`` is 1 and ``gnt_drop_ptr`` lane l holds
+``enq_ptr`` lane l, sampled at edge e + 2. Otherwise both are 0. The drop
+counter of its reason counts it at edge e + 2.
+
+An admitted notification enters its group's enqueue FIFO at edge e + 1. Each
+FIFO is popped in arrival order, one entry at each edge Z(m) + 3 to Z(m) + 10
+at which it holds an entry (eight pops a slot). An entry that entered at edge
+e can be popped from edge e + 1 on.
+
+Contract. The upstream sends at most one notification per input per slot on
+average (line rate). Bursts within the FIFO depth are held. The upstream is
+reset together with the block.
+
+Unicast queues
+--------------
+
+Each input has one queue per output (a VOQ, 1,024 in all). A unicast cell
+popped at edge P joins the tail of VOQ (input, output) at once in order, and
+*counts for requests* from edge P + 7. A snapshot at edge Z counts the cells
+that count for requests after edge Z - 1, so cells popped at Z(m) + 3 to
+Z(m) + 8 can be granted in slot m + 1 and cells popped at Z(m) + 9 and
+Z(m) + 10 in slot m + 2.
+
+A unicast grant of VOQ (i, j) in slot m takes the VOQ's head cell and stops
+counting it after edge Z(m + 1) and by edge Z(m + 2) - 1. At the snapshot of
+slot m + 1 the cell is still counted, so the VOQ requests in slot m + 1 only if
+it counts at least two cells (the in-flight correction). From slot m + 2 on the
+cell is gone.
+
+Multicast queues
+----------------
+
+Each input has a multicast FIFO of up to 64 cells, one *staged* cell, and a
+*window* of D positions. A multicast cell holds its residue (the outputs that
+still need a copy, initially the fanout), its pointer and its class. The window
+holds cells in arrival order with no gap: position 0 holds the oldest.
+
+A multicast cell popped at edge P joins the tail of its input's multicast FIFO
+in time for the staging of the same slot. In each slot m, after that slot's
+commit (below), every input whose staged cell is empty and whose multicast FIFO
+is not empty moves the FIFO's head into the staged cell (the *staging*). The
+staged cell does not request.
+
+At the commit of each running slot, served outputs leave the residues, cells
+whose residue is empty leave the window, the remaining cells close up in order,
+and then the staged cell, if any, moves into the lowest free position. In a
+slot that does not run, only the staged cell moves into a free position.
+
+A cell popped in slot m is thus staged in slot m, at the earliest, enters the
+window at the commit of slot m + 1, and requests from slot m + 2 on.
+
+Output ready
+------------
+
+The snapshot of slot m uses ``egr_ready`` as sampled at edge Z(m) - 1; the port
+is read at no other time. An output with ``egr_ready`` 0 takes no part in the
+slot.
+
+The grant of slot m to output k reaches the datapath by edge Z(m) + 32. Output
+k can be granted by the snapshots of slots m + 1 and m + 2 before the datapath
+has seen slot m's grant for it. So ``egr_ready[k]`` sampled 1 must promise room
+for three cells beyond those that the datapath has received for output k. The
+scheduler grants each output at most one cell a slot.
+
+Requests
+--------
+
+At the snapshot of slot m the block forms these requests. Budgets and lead
+pointers are first reloaded if the slot starts a frame (see Budgets).
+
+Multicast request of input i at window position p (p = 0 to D - 1), a 32-bit
+set: the residue of the cell at position p, less every output in the residues
+of i's cells at positions below p, less every output with ``egr_ready`` 0, and,
+if the mode in force is budget mode and the cell's class is not 3, less every
+output whose budget is 0. An empty position requests nothing.
+
+Unicast request of input i for output j: VOQ (i, j) counts at least one cell
+(at least two if it was granted unicast in slot m - 1), and ``egr_ready[j]``
+is 1.
+
+Matching
+--------
+
+Pointers: each position p has a lead pointer, each output k a multicast
+pointer, each output j a unicast grant pointer and each input i a unicast
+accept pointer. All are 5 bits and 0 after reset. "The first x at or after
+pointer v" means the lowest x >= v with the property, else the lowest x < v
+with it.
+
+Multicast pass, for p = 0, 1, ..., D - 1 in turn. Inputs and outputs reserved
+at a lower position take no part. R(i, k) is 1 when input i takes part, output
+k takes part, and k is in input i's multicast request at p.
+
+1. Every output k with some R(i, k) chooses c(k), the first input i at or after
+   its multicast pointer with R(i, k).
+2. The lead is the first output at or after position p's lead pointer that has
+   some R(., k). If there is none, position p does nothing.
+3. The lead's choice I = c(lead) takes every output k with R(I, k).
+4. Every other output k with a request takes its own choice c(k).
+5. Every output that took an input is reserved. Every input that took at least
+   one output is reserved, and sends its position-p cell to those outputs.
+6. Position p's lead pointer becomes lead + 1. The multicast pointer of each
+   output that took its own choice c(k) (in step 3 or 4) becomes c(k) + 1; an
+   output whose choice was overridden in step 3 keeps its pointer.
+
+Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
+In each iteration, every unmatched output j with a request from an unmatched
+input grants the first such input at or after its grant pointer; every
+unmatched input with grants accepts the first granting output at or after its
+accept pointer; each accepted pair is matched. After the first iteration only,
+for each accepted pair (i, j), output j's grant pointer becomes i + 1 and input
+i's accept pointer becomes j + 1.
+
+Every pointer change takes effect for the next slot. Pointer arithmetic is
+modulo 32.
+
+Commit and grant entries
+------------------------
+
+The matching gives each output k at most one entry: valid, input, pointer and
+last.
+
+* Unicast match (i, k): the pointer of VOQ (i, k)'s head cell, last = 1.
+* Multicast: input i sends the cell at position p to the set S of outputs it
+  took. Each k in S gets the cell's pointer. The residue loses S. If the
+  residue is now empty, the entry of the highest output in S has last = 1 and
+  the others 0; otherwise all have last = 0.
+* In budget mode each copy of a cell whose class is not 3 takes one from its
+  output's budget.
+
+Grant beats
+-----------
+
+For a running slot m, the datapath samples beat b (b = 0 to 7) at edge
+Z(m) + 25 + b: ``gnt_beat_valid`` = 1, ``gnt_beat`` = b, and lane l holds
+output 4b + l's entry (``gnt_valid`` = 1, ``gnt_input``, ``gnt_ptr``,
+``gnt_last``), or zeros where the output has no entry. At every other edge all
+``gnt_`` outputs other than the drop lanes are 0.
+
+Budgets and frames
+------------------
+
+A frame is ``FRAME_LEN`` slots (0 is taken as 1). A frame counter steps at
+every snapshot, running or not. The slot whose snapshot finds the counter at 0
+starts a frame. At that snapshot, before the requests are formed:
+
+* ``CTRL.MODE`` and ``FRAME_LEN``, as they stand after edge Z(m) - 1, come into
+  force for the frame;
+* every output's budget is set to its ``WEIGHT`` register;
+* every position's lead pointer is set to the frame lead counter, which then
+  steps by one.
+
+The counter then steps: it becomes 0 when it reaches the frame length in force
+less one, else it counts up. The first slot after reset starts a frame.
+
+In priority mode (``MODE`` = 0) budgets are neither read nor changed.
+Class 3 multicast cells and unicast cells never use a budget.
+
+Registers
+---------
+
+AHB-Lite slave, word accesses only. Addresses are byte offsets in
+``ahb_haddr``. A counter is 32 bits, counts up, stops at 0xFFFFFFFF, and loads
+the written value on a write. A write to a counter in the same cycle as an
+increment wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - rw
+     - 0
+     - [0] ENABLE, [1] MODE (0 priority, 1 budget)
+   * - 0x004
+     - FRAME_LEN
+     - rw
+     - 16
+     - [15:0] frame length in slots
+   * - 0x008
+     - STATUS
+     - ro
+     - 0
+     - [0] ENABLE as read at the latest snapshot, [1] MODE in force
+   * - 0x00C
+     - PARAMS
+     - ro
+     - D, U
+     - [3:0] LA_DEPTH, [7:4] UC_ITERS
+   * - 0x080 + 4k
+     - WEIGHT[k]
+     - rw
+     - 0
+     - [7:0] budget of output k per frame (k = 0 to 31)
+   * - 0x100
+     - SLOTS
+     - counter
+     - 0
+     - running slots, at edge Z(m)
+   * - 0x104
+     - ENQ_UC
+     - counter
+     - 0
+     - admitted unicast notifications
+   * - 0x108
+     - ENQ_MC
+     - counter
+     - 0
+     - admitted multicast notifications
+   * - 0x10C
+     - DROP_FIFO
+     - counter
+     - 0
+     - dropped, enqueue FIFO full
+   * - 0x110
+     - DROP_FANOUT
+     - counter
+     - 0
+     - dropped, zero fanout
+   * - 0x114
+     - DROP_UC_LIMIT
+     - counter
+     - 0
+     - dropped, 64 unicast cells held
+   * - 0x118
+     - DROP_MC_LIMIT
+     - counter
+     - 0
+     - dropped, 64 multicast cells held
+   * - 0x11C
+     - GNT_UC
+     - counter
+     - 0
+     - unicast grant entries of slot m, at edge Z(m) + 18
+   * - 0x120
+     - GNT_MC
+     - counter
+     - 0
+     - multicast grant entries of slot m, at edge Z(m) + 18
+
+Unused bits read 0 and ignore writes. Every other address, any access whose
+``ahb_hsize`` is not 2 or whose ``ahb_haddr[1:0]`` is not 0, and any write to
+STATUS or PARAMS is refused with an ERROR response. A refused write changes
+nothing. Enqueue and drop counters count at edge e + 2 of their notification
+(sampled at edge e); both lanes can add to one counter at the same edge, and the
+sum saturates.
+
+Bus timing
+----------
+
+A transfer is NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` 1, sampled at
+edge a (its address phase). Every transfer has one wait state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - OKAY
+     - ERROR
+   * - a + 1
+     - hreadyout 0, hresp 0
+     - hreadyout 0, hresp 0
+   * - a + 2
+     - hreadyout 1, hresp 0, hrdata for a read
+     - hreadyout 0, hresp 1
+   * - a + 3
+     - (next transfer)
+     - hreadyout 1, hresp 1
+
+A write's data is taken from ``ahb_hwdata`` at edge a + 1 and takes effect at
+edge a + 2. A read returns the register as it stands after edge a + 1, so an
+update at edge a + 1 is seen and one at edge a + 2 is not. ``ahb_hrdata`` is 0
+except at the completing edge of a read. IDLE and BUSY transfers, and cycles
+with ``ahb_hsel`` 0, get OKAY with no wait state. The next address phase can
+be sampled at the completing edge.
+
+Reset
+-----
+
+The logic is reset at every edge that follows an edge at which ``rst_n`` is
+sampled low. So one low sample resets the block, and edge 0 is itself a reset
+edge. After reset: every queue and FIFO is empty, every count is 0, every
+window and staged cell is empty, every pointer, budget and counter is 0, the
+frame counter and frame lead counter are 0, and the registers hold their reset
+values. Cells held when reset came are lost and are not returned. The datapath
+is reset with the scheduler. SRAM contents are kept but never read before they
+are written again.
+
+While the logic is reset, ``gnt_beat_valid``, ``gnt_valid`` and
+``gnt_drop_valid`` are sampled 0 from the edge after the first low sample of
+``rst_n``.
+
+A notification sampled together with ``rst_n`` high at edge 0 is handled
+normally, and so is an AHB transfer whose address phase is sampled at edge 0.
+
+AHB during reset. A NONSEQ or SEQ transfer whose address phase is sampled at
+edge a gets the ERROR response when ``rst_n`` is sampled low at edge a or at
+edge a + 1; a write is then lost. IDLE and BUSY get OKAY with no wait state.
+The response registers keep working through reset.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Both lanes into one group at one edge
+     - Lane 0 is checked and enters the FIFO first; lane 1 is dropped
+       (FIFO) if lane 0 took the last entry.
+   * - Both lanes into one VOQ or one multicast FIFO
+     - Lane 0's cell is ahead of lane 1's. Lane 0 counts against the input's
+       limit before lane 1 is checked.
+   * - Enqueue and dequeue of one VOQ in one slot
+     - The grant takes the head cell; the new cell joins the tail. Which cells
+       a snapshot counts follows Unicast queues.
+   * - Full enqueue FIFO, 64 unicast cells, 64 multicast cells, zero fanout
+     - The notification is dropped, returned on its lane at edge e + 2, and
+       counted by reason.
+   * - Counter increment and AHB access to it in one cycle
+     - A read at address edge a sees increments up to edge a + 1. A write
+       takes effect at edge a + 2 and replaces that edge's increment.
+   * - CTRL.MODE, WEIGHT or FRAME_LEN written mid-frame
+     - Comes into force at the next frame start.
+   * - CTRL.ENABLE written mid-slot
+     - Read only at snapshots; a slot that started completes.
+   * - FRAME_LEN = 0
+     - Taken as 1: every slot starts a frame.
+   * - ``egr_ready`` changing mid-slot
+     - Only the value sampled at edge Z(m) - 1 counts.
+   * - Reset in mid-traffic
+     - All held cells are lost; nothing is returned; grants stop.
+   * - First edge after reset, AHB during reset
+     - See Reset.
+   * - Unicast and multicast cells of one input-output pair
+     - Their order is free. Cells of one VOQ leave in order; a multicast cell
+       reaches each output after every older multicast cell of its input that
+       also goes there.
