@@ -123,7 +123,8 @@ Ports
      - Chain outputs. In the RTL they are 0; the chains are stitched in the
        layout.
 
-Every input except ``clk`` goes into a register at the port before any logic.
+Every input except ``clk`` and the scan ports (``scan_en``, ``test_mode``,
+``scan_in``) goes into a register at the port before any logic.
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` also feed the
 ``ahb_hreadyout`` register directly. Every ``gnt_`` and ``ahb_`` output comes
 straight from a register.
@@ -137,7 +138,9 @@ alone. The matching of slot m is sent as grant beats 0 to 7, which the datapath
 samples at edges Z(m) + 25 to Z(m) + 32.
 
 A slot runs only if ``CTRL.ENABLE`` is 1 after edge Z(m) - 1. A slot that does
-not run grants nothing, sends no beats, moves no pointer and changes no budget.
+not run grants nothing, sends no beats, and its matching moves no pointer and
+takes nothing from a budget. Frame starts (see Budgets) happen at every
+snapshot, running or not.
 A slot that runs always sends all eight beats, even with no grant. The enable
 is read at no other time, so a slot that started completes whatever
 ``ENABLE`` does later. Grants therefore stop within 32 cycles after
@@ -196,7 +199,8 @@ Z(m) + 8 can be granted in slot m + 1 and cells popped at Z(m) + 9 and
 Z(m) + 10 in slot m + 2.
 
 A unicast grant of VOQ (i, j) in slot m takes the VOQ's head cell and stops
-counting it after edge Z(m + 1) and by edge Z(m + 2) - 1. At the snapshot of
+counting it after edge Z(m + 1) and by edge Z(m + 2) - 1. Multicast cells never
+enter a VOQ. At the snapshot of
 slot m + 1 the cell is still counted, so the VOQ requests in slot m + 1 only if
 it counts at least two cells (the in-flight correction). From slot m + 2 on the
 cell is gone.
@@ -447,8 +451,8 @@ edge a (its address phase). Every transfer has one wait state:
      - hreadyout 1, hresp 1
 
 A write's data is taken from ``ahb_hwdata`` at edge a + 1 and takes effect at
-edge a + 2. A read returns the register as it stands after edge a + 1, so an
-update at edge a + 1 is seen and one at edge a + 2 is not. ``ahb_hrdata`` is 0
+edge a + 2. A read returns the register as it stands after edge a, so an
+update at edge a is seen and one at edge a + 1 is not. ``ahb_hrdata`` is 0
 except at the completing edge of a read. IDLE and BUSY transfers, and cycles
 with ``ahb_hsel`` 0, get OKAY with no wait state. The next address phase can
 be sampled at the completing edge.
@@ -465,17 +469,21 @@ values. Cells held when reset came are lost and are not returned. The datapath
 is reset with the scheduler. SRAM contents are kept but never read before they
 are written again.
 
-While the logic is reset, ``gnt_beat_valid``, ``gnt_valid`` and
-``gnt_drop_valid`` are sampled 0 from the edge after the first low sample of
-``rst_n``.
+When ``rst_n`` is first sampled low at edge r, the output registers are reset
+at edge r + 1, so ``gnt_beat_valid``, ``gnt_valid`` and ``gnt_drop_valid`` are
+sampled 0 from edge r + 2 until the logic runs again. Values loaded at edge r
+are still delivered at edge r + 1.
 
 A notification sampled together with ``rst_n`` high at edge 0 is handled
 normally, and so is an AHB transfer whose address phase is sampled at edge 0.
 
 AHB during reset. A NONSEQ or SEQ transfer whose address phase is sampled at
-edge a gets the ERROR response when ``rst_n`` is sampled low at edge a or at
-edge a + 1; a write is then lost. IDLE and BUSY get OKAY with no wait state.
-The response registers keep working through reset.
+edge a gets the ERROR response when ``rst_n`` is sampled low at edge a. When
+``rst_n`` is first sampled low at edge a + 1, the transfer completes with OKAY
+but a write is lost, because the logic is reset at edge a + 2. IDLE and BUSY
+get OKAY with no wait state. The response registers are not reset; they keep
+working through reset and settle within two cycles of known bus inputs, so
+hold ``rst_n`` low for at least three cycles after power-up.
 
 Outcomes where requests meet
 ----------------------------
@@ -498,8 +506,8 @@ Outcomes where requests meet
      - The notification is dropped, returned on its lane at edge e + 2, and
        counted by reason.
    * - Counter increment and AHB access to it in one cycle
-     - A read at address edge a sees increments up to edge a + 1. A write
-       takes effect at edge a + 2 and replaces that edge's increment.
+     - A read at address edge a sees increments up to edge a. A write takes
+       effect at edge a + 2 and replaces that edge's increment.
    * - CTRL.MODE, WEIGHT or FRAME_LEN written mid-frame
      - Comes into force at the next frame start.
    * - CTRL.ENABLE written mid-slot

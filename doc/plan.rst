@@ -188,7 +188,8 @@ Slot schedule
    * - +13 to +16
      - Staging reads, local input j at +13+j (read address registered)
    * - +16
-     - ``xsch_grant``, the groups and ``xsch_enqueue`` sample the match result
+     - ``xsch_grant`` samples the match result and the windows' returns; the
+       groups and ``xsch_enqueue`` sample the match result
    * - +17
      - Unicast counts fall (``xsch_enqueue``); grant counts registered
    * - +17 to +20
@@ -241,13 +242,23 @@ is the op register that drives the regfile read address.
    * - I+7
      - Regfile captures the write
 
-Every op writes at I+7, so writes stay in issue order. Because the regfile is
-never read and written at one address in one cycle by design, an op whose read
-overlaps an older op's pending write takes the older op's fields by
-forwarding: count, tail and emptiness are known at I+2 of every op; head and
-head_ptr of a dequeue are known at I+6. An enqueue into a VOQ that an older
-dequeue emptied sets head and head_ptr itself; otherwise it takes them from
-that dequeue at I+6.
+Only unicast ops use the regfile and the unicast store; a multicast op writes
+the multicast store at its issue and passes down the pipeline without a state
+read or write. Every unicast op writes at I+7, so writes stay in issue order.
+An op's read captured at I+1 misses the writes of the ops issued at I-6 to
+I-1 (the one at I-6 writes at the same edge, and its read data is then taken
+as stale). The op therefore takes the whole newest word of its VOQ from the
+youngest of those ops that used the same VOQ: head, head_ptr, tail and count
+of an enqueue, and count, tail and emptiness of a dequeue are known at I+2;
+head and head_ptr of a dequeue are known only at I+6 and are merged there. An
+enqueue into a VOQ that an older dequeue emptied sets head and head_ptr itself.
+
+The free list allocates an enqueue's entry E at I+2, from the bitmap as it
+stands after edge I+1, and a dequeue releases its old head at I+2, straight
+from the regfile's read data. A group can be exactly full (four inputs of 64
+cells each): the first enqueue that the unicast count admits after a dequeue
+is issued at +21 at the earliest and allocates at +23, after the release of
+local input 3's dequeue (issued +20) at +22.
 
 Issue phases: enqueue ops at P+2 for pops at +3 to +10 (edges +5 to +12);
 multicast store writes then capture at +6 to +13. Staging reads at +13 to +16
@@ -334,6 +345,13 @@ for a notification sampled at e; the counters add them at e+2.
 ``xsch_ahb`` outputs: ``ctrl_enable``, ``ctrl_mode``, ``frame_length[15:0]``,
 ``weight[255:0]``. The SLOTS counter counts locally from ``ctrl_enable`` and
 ``phase``.
+
+The kit's simulation models of the three macros do not serve: the regfile's
+has single-port pins, and all three OR a write into the old word. The project
+keeps its own models with the pins of the LEF and Liberty views and plain
+writes. The regfile model returns unknown data for a read of the address
+written at the same edge, so that a use of such data shows in four-state
+simulation.
 
 SRAM wrappers: ``xsch_sram_uc`` and ``xsch_sram_mc`` take ``enable``,
 ``write``, ``address[7:0]``, ``write_data`` and give ``read_data`` one edge

@@ -1,0 +1,261 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it, one kind of failure each: ordinary operation; limits, errors and
+mode changes; budgets. A second reading of the plan and the requirements added
+cases S1 to S4. The plan was then fixed. The table keeps each failing case,
+its severity, the fix, and the bench check or layout run that covers it. Bench
+checks are named in the bench output of the run given (``test=NAME``); a check
+fails the run with its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - LA_DEPTH 2: input 3 holds A (ptr 0x0100, {7}) and B (0x0200, {9}). A
+       is served to output 7 and leaves the window at commit, so the grant
+       unit later reads B's pointer for output 7. Slot n+1's result also
+       arrives while slot n's beats leave.
+     - high
+     - At commit each window returns the pointer and emptied flag of the cell
+       it sent; the grant unit copies the result and the returns at +16, so
+       the match core's registers and the grant unit's copy hold two slots.
+     - Check R1 in ``test=mc_split``: the model compares every beat's pointer
+       and last flag.
+   * - R2
+     - The first unicast cell after reset into VOQ (4, 9) set only tail and
+       count, so the dequeue read an unwritten head_ptr; a one-cell VOQ
+       dequeued and refilled in one pipeline re-granted an old cell.
+     - high
+     - An enqueue into an empty VOQ writes head, head_ptr, tail and count 1;
+       count, tail and emptiness are forwarded between ops in flight, and
+       head and head_ptr from an older dequeue.
+     - Check R2 in ``test=reset``: enqueue into an empty VOQ right after
+       reset, and a one-cell VOQ granted while a new cell for it arrives.
+   * - R3
+     - LA_DEPTH 3, input 0 holds A {1}, B {2}, C {3}; output 1 not ready, B
+       served, refill E {3} put in B's place ahead of C reaches output 3
+       first.
+     - medium
+     - Commit closes the window up in order, and the staged cell enters the
+       lowest free position.
+     - Check R3 in ``test=window_order`` at the default depth: a middle cell
+       served first and a refill behind the older cell; the scoreboard checks
+       per input-output order.
+   * - R4
+     - Cell P with fanout {1, 30} served in one slot: beats 0 and 7 both
+       carried last, so the datapath could free P before output 30's copy.
+     - medium
+     - Exactly one entry per cell carries last: the highest output in the
+       slot where its residue empties.
+     - Check R4 in ``test=mc_split`` and the scoreboard in every run.
+   * - R5
+     - Budget mode with budget[5] = 0: input 0's class-3 cell B at position 1
+       took output 5 ahead of its older cell A {5} at position 0.
+     - medium
+     - The lead's input takes only outputs in its own masked request (order
+       rule, ready and budget applied).
+     - Check R5 in ``test=budget``.
+   * - R6
+     - With every input and output registered, an AHB read in cycle k
+       completed in k+1 with stale data.
+     - high
+     - ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` also feed one gate
+       into the ``ahb_hreadyout`` register, so every transfer has one wait
+       state.
+     - Check R6 in ``test=ahb``: back-to-back reads and writes, unmapped,
+       non-word and read-only accesses.
+   * - R7
+     - ``rst_n`` high in cycle k with an enqueue and an AHB write in cycle k:
+       reset port registers lost both.
+     - high
+     - Port registers carry no reset; the logic behind them is reset through
+       one register stage, the same depth.
+     - Check R7 in ``test=reset``.
+   * - R8
+     - An AHB write to WEIGHT[5] during reset got OKAY and was lost.
+     - high
+     - During reset NONSEQ and SEQ get the ERROR response; the response
+       registers are not reset.
+     - Check R8 in ``test=reset``.
+   * - R9
+     - Enable cleared at slot n+1's t4 either sent 64 entries after the
+       enable fell or suppressed cells that had left their queues.
+     - high
+     - The enable is read only at the snapshot; a slot that started
+       completes; grants stop within 32 cycles.
+     - Check R9 in ``test=enable_toggle``; the scoreboard counts every cell
+       once.
+   * - R10
+     - LA_DEPTH 3: four serial reads of one multicast store after the commit
+       landed the fourth refill after the next snapshot.
+     - medium
+     - Each input keeps one staged cell, moved into the window at commit;
+       staging reads run at +13 to +16 and land by +20.
+     - Check R10 in ``test=window_order``: four inputs of one group each lose
+       a cell every slot and the windows stay full.
+   * - R11
+     - 3,552 flops and 65 arbiters of the matching core did not fit the
+       planned 60 x 40 um; the one-cycle lead-and-take step spanned 100 to
+       140 um.
+     - high
+     - Core planned at about 5,500 um2 as input rows by output columns; each
+       multicast position takes three cycles.
+     - Placed timing of ``u_match`` paths at SS and the core's placed
+       bounding box (runs/).
+   * - R12
+     - The cycle budget was stated as 850 ps; SDFH clock-to-output and setup
+       leave 790 ps in RVT and 830 ps in LVT.
+     - medium
+     - Budget restated; matching core in LVT from the first synthesis.
+     - First placed timing report at SS, worst paths by unit (runs/).
+   * - R13
+     - Outputs timed from an ideal outside clock needed insertion under 300
+       ps.
+     - none
+     - Port budgets count from the mean clock arrival at the registers, so
+       insertion cancels; port registers stay within 30 ps of the mean.
+     - First clock-tree run: ``gnt_`` and ``ahb_`` output slack with
+       propagated clocks.
+   * - R14
+     - Refill at LA_DEPTH 3 needed nine cycles where eight were free.
+     - medium
+     - As R10.
+     - As R10.
+   * - S1
+     - Budget mode, frame of 4 slots, weights 1, 2, 2 on outputs 0 to 2:
+       input 1 queues {0,1,2} then {1,2} every frame and input 4 waits with
+       {0}. The lead rotation skips output 0 in every frame, so input 4 is
+       never served.
+     - high
+     - At each frame start every position's lead pointer is loaded from a
+       frame lead counter that steps by one output a frame.
+     - Check S1 in ``test=budget``: the case above, input 4 served within a
+       bounded number of frames.
+   * - S2
+     - One notification in ten slots dropped: each drop kept one datapath
+       buffer for ever, and all 65,536 pointers were gone after 10.7 ms.
+     - high
+     - Drops are decided at admission only, and each dropped pointer is
+       returned on the drop lane of its enqueue lane (``gnt_drop_valid``,
+       ``gnt_drop_ptr``) two edges after it was sampled.
+     - Check S2 in ``test=drops``: every dropped pointer returned once; the
+       upstream model loses no pointer in any run.
+   * - S3
+     - Output 31 with room for one cell and ready high: the snapshots at t0,
+       t16 and t32 each grant it before egress sees the first grant, and two
+       cells overflow.
+     - medium
+     - ``egr_ready`` high promises room for three cells beyond those
+       received; stated in the interface.
+     - Check S3 in ``test=ready_mask``: egress buffer model with that rule
+       never overflows.
+   * - S4
+     - Inputs 0 and 4 at line rate to output 5: VOQ (0, 5) fills nearly all
+       256 entries of group 0's store and inputs 1 to 3 lose half their
+       cells.
+     - medium
+     - Each input may hold at most 64 unicast and 64 multicast cells; the
+       notification above a limit is dropped, counted and returned. Four
+       inputs can then never exhaust their group's 256 entries. A congested
+       VOQ still shares its own input's 64 entries with that input's other
+       VOQs; no per-VOQ limit is built.
+     - Check S4 in ``test=drops``.
+
+Review of the refined specification
+------------------------------------
+
+The specification and plan that added the drop return, the admission limits
+and the frame lead counter were reviewed in the same way before the RTL was
+complete. Faults found and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The op issued six cycles earlier writes the regfile at the edge that
+       captures a new op's read. VOQ (0, 5) with A and B, dequeued at +1 and
+       enqueued with C popped at +5: C read the old word and A was granted
+       twice.
+     - high
+     - Forward from every op issued at I-6 to I-1 on the same VOQ.
+     - Bench runs with back-to-back cells into one VOQ around its dequeue
+       (``test=reset`` R2, ``test=uc_saturation``); the regfile model gives
+       unknown data for a colliding read.
+   * - F2
+     - Two cells popped at +3 and +4 into one empty VOQ: the second took
+       head and head_ptr from an unwritten word and overwrote the first's
+       correct word.
+     - high
+     - Forward the whole newest word of the VOQ; merge a dequeue's head and
+       head_ptr at I+6.
+     - As F1.
+   * - F3
+     - The kit's macro models OR writes into the old word, and the regfile's
+       has single-port pins.
+     - medium
+     - The project keeps its own macro models.
+     - Every bench run uses them.
+   * - F4
+     - Four inputs of 64 unicast cells fill the group's 256 entries; an
+       enqueue admitted on a freed count could allocate before the release.
+     - medium
+     - Release at I+2 of the dequeue from the read data; the first such
+       enqueue allocates at +23 at the earliest, after the release at +22.
+     - Check S4 in ``test=drops`` with four inputs at their limit.
+   * - F5
+     - About 26,500 flops against the 15,000 behind the first outline; the
+       group engine did not fit below its multicast store.
+     - medium
+     - The outline is set from the synthesized area at 46% starting
+       utilization; the cell count is recorded in runs/.
+     - Synthesis and floorplan runs (runs/).
+   * - F6
+     - The ERROR response for ``rst_n`` first sampled low at a + 1 cannot be
+       built from registered inputs.
+     - medium
+     - ERROR only for ``rst_n`` low at the address edge; a write whose data
+       edge falls in reset completes with OKAY and is lost, as specified.
+     - Check R8 in ``test=reset``.
+   * - F7
+     - Outputs were specified as 0 one edge before their registers reset.
+     - medium
+     - Outputs are sampled 0 from edge r + 2.
+     - The model comparison in ``test=reset``.
+   * - F8
+     - LA_DEPTH 1 commits at +4, the edge at which the last staged cell lands.
+     - low
+     - LA_DEPTH 1 is not supported by this schedule; 2 and 3 are.
+     - None: no build uses LA_DEPTH 1.
+   * - F9
+     - Registering ``scan_en`` and ``test_mode`` at the port contradicts full
+       scan; unreset AHB response registers need known inputs to settle.
+     - low
+     - Scan ports are exempt from port registers; ``rst_n`` is held low for
+       three cycles after power-up.
+     - The four-state simulation after reset.
+   * - A1
+     - A frame start in a slot that does not run could be read as doing
+       nothing.
+     - low
+     - Frame starts happen at every snapshot, running or not.
+     - Check in ``test=budget`` with the enable off across a frame start.
+   * - A2
+     - The read value's edge was stated one edge late.
+     - low
+     - A read returns the register as it stands after the address edge.
+     - Check R6 in ``test=ahb``.
