@@ -1,0 +1,34 @@
+// Unicast store wrapper
+module xsch_sram_uc (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [23:0] write_data,
+  output logic [23:0] read_data
+);
+
+  logic        chip_enable;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] macro_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Hold the macro idle in test mode
+  assign chip_enable = enable & !test_mode;
+
+  // Store the links
+  // Bits 31:24 of the word are unused and written 0.
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   ({8'd0, write_data}),
+    .rd_out  (macro_read_data)
+  );
+
+  // Return the used bits
+  assign read_data = macro_read_data[23:0];
+
+endmodule
