@@ -1,0 +1,27 @@
+# Tools of bellis_xsch and their options
+
+# Threads of every tool
+THREADS ?= 8
+
+# Synthesis: a Tcl script with the design list, output folder and threads
+SYNTHESIS_TOOL = gatesyn
+RUN_SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# Layout: OpenROAD Tcl stages, run to the end of each script
+LAYOUT_TOOL = laypnr
+RUN_LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -exit
+
+# Equivalence of the synthesized netlist with the RTL
+EQUIVALENCE_TOOL = eqcheck
+RUN_EQUIVALENCE = tclsh tools/equiv.tcl
+
+# Simulation, for the bench
+SIMULATION_TOOL = poppy
+
+# Files of this folder that a step reads
+SYNTHESIS_INPUTS = tools/tools.mk tools/synth.tcl
+LAYOUT_INPUTS = tools/tools.mk
+EQUIVALENCE_INPUTS = tools/tools.mk tools/equiv.tcl
+
+# Tool versions, for the stamps
+TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(EQUIVALENCE_TOOL) --version 2>&1 | head -1)
