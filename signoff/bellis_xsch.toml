@@ -1,0 +1,46 @@
+# bellis_xsch: sign-off configuration of the implementation
+include = "signoff/bellis_xsch.limits.toml"
+design = "design.json"
+
+# Built files: the synthesized netlist and the layout of the flow
+[files]
+synth = "build/flow/synth/bellis_xsch.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+# Functional mode: scan_en and test_mode held at 0 by case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/bellis_xsch_func.sdc"]
+
+# Scan shift at 100 MHz: scan_en and test_mode held at 1 by case analysis
+[[mode]]
+name = "shift"
+sdc = ["constraints/bellis_xsch_shift.sdc"]
+
+# Memories of the kit, with the project's own simulation models
+# The kit ships one typical Liberty view of each; the constraints derate
+# them by 10 percent. Its register file model has the wrong pins.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Scan: flops swapped to SDFH after the floorplan, chains stitched after
+# global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches 16 chains by location; the RTL ties the scan outputs low"
+
+# Power in the functional mode; the memory powers come from the limits
+[power]
+mode = "func"
