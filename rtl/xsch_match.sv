@@ -43,7 +43,6 @@ module xsch_match #(
   logic [1:0]           position;
   logic                 multicast_cycle;
   logic                 take_cycle;
-  logic                 unicast_cycle;
   logic                 accept_cycle;
   logic                 first_accept_cycle;
   logic                 highest_cycle;
@@ -52,11 +51,12 @@ module xsch_match #(
 
   logic [31:0]          reserved_input;
   logic [31:0]          reserved_output;
-  logic [31:0]          input_free;
+  logic [31:0]          reserved_input_next;
   logic [31:0]          output_free;
 
-  logic [D-1:0][31:0]   position_input;
-  logic [31:0]          unicast_input;
+  logic [D-1:0][31:0]   row_position;
+  logic [31:0]          row_unicast;
+  logic [31:0]          row_search;
   logic [31:0][31:0]    unicast_column;
   logic [D-1:0][31:0][31:0] multicast_column;
   logic [31:0][31:0]    column_request;
@@ -134,12 +134,12 @@ module xsch_match #(
     end
   end
 
+  // Register the decoded phase
   always_ff @(posedge clk) begin
     position_select <= coming_position_select;
     position <= coming_position;
     multicast_cycle <= |coming_position_select;
     take_cycle <= coming_take;
-    unicast_cycle <= coming_phase > LAST_TAKE_PHASE;
     accept_cycle <= coming_accept;
     first_accept_cycle <= coming_phase == FIRST_ACCEPT_PHASE;
     highest_cycle <= coming_phase == HIGHEST_PHASE;
@@ -147,18 +147,20 @@ module xsch_match #(
     result_cycle <= coming_phase == RESULT_PHASE;
   end
 
-  // Find inputs and outputs taking part
+  // Find the outputs taking part
   // A slot that does not run frees no output, so nothing is taken or
   // granted and no pointer moves.
-  assign input_free = ~reserved_input;
   assign output_free = {32{snap_run}} & ~reserved_output;
 
-  // Select the request source of each input
-  always_comb begin
+  // Select the request source of each input row
+  // The selects are registered for each row, from the reservations of the
+  // coming cycle, so that no single net drives the whole array.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < D; p++) begin
-      position_input[p] = {32{position_select[p]}} & input_free;
+      row_position[p] <= {32{coming_position_select[p]}} & ~reserved_input_next;
     end
-    unicast_input = {32{unicast_cycle}} & input_free;
+    row_unicast <= {32{coming_phase > LAST_TAKE_PHASE}} & ~reserved_input_next;
+    row_search <= {32{coming_phase == HIGHEST_PHASE}};
   end
 
   // Turn the snapshot rows into output columns
@@ -174,9 +176,9 @@ module xsch_match #(
   // Form the requests of each output column
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      column_request[k] = unicast_input & unicast_column[k];
+      column_request[k] = row_unicast & unicast_column[k];
       for (int p = 0; p < D; p++) begin
-        column_request[k] = column_request[k] | (position_input[p] & multicast_column[p][k]);
+        column_request[k] = column_request[k] | (row_position[p] & multicast_column[p][k]);
       end
       column_any[k] = output_free[k] & (|column_request[k]);
     end
@@ -200,9 +202,10 @@ module xsch_match #(
 
   // Register the column choices
   // They load in every cycle: within a position, and within a unicast
-  // iteration, the requests and pointers do not change.
+  // iteration, the requests and pointers do not change. The valid bits
+  // hold only for take and accept cycles, the cycles that read them.
   always_ff @(posedge clk) begin
-    column_valid <= column_any;
+    column_valid <= column_any & {32{coming_take | coming_accept}};
     column_index <= column_choice;
   end
 
@@ -316,9 +319,9 @@ module xsch_match #(
   // pointer 0 finds the highest output of the set.
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      accept_request[i] = ({32{accept_cycle}} & choice_row[i]) | ({32{highest_cycle}} & reversed_set[i]);
+      accept_request[i] = choice_row[i] | ({32{row_search[i]}} & reversed_set[i]);
       accept_any[i] = |accept_request[i];
-      accept_arb_pointer[i] = highest_cycle ? 5'd0 : accept_pointer[i];
+      accept_arb_pointer[i] = {5{~row_search[i]}} & accept_pointer[i];
     end
   end
 
@@ -341,15 +344,26 @@ module xsch_match #(
   end
 
   // Track the reserved inputs and outputs
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (clear_cycle) begin
-      reserved_input <= '0;
+      reserved_input_next = '0;
+    end else if (take_cycle) begin
+      reserved_input_next = reserved_input | take_any;
+    end else if (accept_cycle) begin
+      reserved_input_next = reserved_input | accept_any;
+    end else begin
+      reserved_input_next = reserved_input;
+    end
+  end
+
+  // Register the reservations
+  always_ff @(posedge clk) begin
+    reserved_input <= reserved_input_next;
+    if (clear_cycle) begin
       reserved_output <= '0;
     end else if (take_cycle) begin
-      reserved_input <= reserved_input | take_any;
       reserved_output <= reserved_output | column_valid;
     end else if (accept_cycle) begin
-      reserved_input <= reserved_input | accept_any;
       reserved_output <= reserved_output | accepted;
     end
   end
@@ -431,29 +445,32 @@ module xsch_match #(
 
   // Gate the commit rows
   // A row loads at each position where its input is still free, so it
-  // ends with the set that its input took, or none.
+  // ends with the set that its input took, or none. A row that took at an
+  // early position is final before +3D; the windows read the rows only at
+  // +3D+1.
   for (genvar i = 0; i < 32; i++) begin : g_commit
+    logic        taken;
+    logic [1:0]  taken_position;
+    logic [31:0] taken_set;
+
     xsch_cg u_commit_cg (
       .clk       (clk),
       .reset_n   (reset_n),
       .test_mode (test_mode),
-      .enable    (take_cycle & input_free[i]),
+      .enable    (take_cycle & ~reserved_input[i]),
       .gated_clk (commit_clock[i])
     );
 
-    logic        row_take;
-    logic [1:0]  row_position;
-    logic [31:0] row_set;
-
+    // Load the commit row
     always_ff @(posedge commit_clock[i]) begin
-      row_take <= take_any[i];
-      row_position <= position;
-      row_set <= take_row[i];
+      taken <= take_any[i];
+      taken_position <= position;
+      taken_set <= take_row[i];
     end
 
-    assign commit_take[i] = row_take;
-    assign commit_pos[2*i +: 2] = row_position;
-    assign commit_set[32*i +: 32] = row_set;
+    assign commit_take[i] = taken;
+    assign commit_pos[2*i +: 2] = taken_position;
+    assign commit_set[32*i +: 32] = taken_set;
   end
 
   // Collect the budgeted copies

@@ -48,6 +48,7 @@ module xsch_window #(
   logic [D-1:0][1:0]  next_class;
   logic [15:0]        served_pointer;
 
+  // Find the commit cycle
   assign commit_cycle = phase == COMMIT_PHASE;
 
   // Remove the served outputs
@@ -82,8 +83,9 @@ module xsch_window #(
   end
 
   // Form the next positions
-  // The top position keeps its own data when it shifts out, as it is then
-  // empty and its data unused.
+  // Only the cell at commit_pos is served, so a cell that moves down keeps
+  // its residue. The top position keeps its own data when it shifts out, as
+  // it is then empty and its data unused.
   always_comb begin
     for (int p = 0; p < D; p++) begin
       next_valid[p] = kept_valid[p] | enter[p];
@@ -92,7 +94,7 @@ module xsch_window #(
         next_pointer[p] = staged_pointer;
         next_class[p] = staged_class;
       end else if (p < D - 1 && shift[p]) begin
-        next_residue[p] = reduced[(p + 1) % D];
+        next_residue[p] = residue[(p + 1) % D];
         next_pointer[p] = pointer[(p + 1) % D];
         next_class[p] = class_code[(p + 1) % D];
       end else begin
