@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each worked concrete cases
-through it, one kind of failure each: ordinary operation; limits, errors and
-mode changes; budgets. A second reading of the plan and the requirements added
+The plan was reviewed before design work from the requirements and the plan
+alone. Concrete cases were worked through it for three kinds of failure:
+ordinary operation; limits, errors and mode changes; budgets. A second reading of the plan and the requirements added
 cases S1 to S4. The plan was then fixed. The table keeps each failing case,
 its severity, the fix, and the bench check or layout run that covers it. Bench
 checks are named in the bench output of the run given (``test=NAME``); a check

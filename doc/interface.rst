@@ -6,7 +6,7 @@ bellis_xsch schedules the crossbar of one 32-port fabric pipe. Every 16 cycles
 cells that it holds, and sends the 32 grant entries of that matching to the
 crossbar datapath as eight beats of four entries. This document gives what you
 see at the ports and registers, fully enough to verify the block from. The
-microarchitecture is in the plan (plan.rst).
+microarchitecture is in the Plan of bellis_xsch.
 
 Conventions
 -----------
@@ -122,6 +122,37 @@ Ports
      - 16
      - Chain outputs. In the RTL they are 0; the chains are stitched in the
        layout.
+
+Port timing
+-----------
+
+Budgets in the functional mode count from the mean clock arrival at the
+port registers, so the clock's insertion delay cancels in them. The time
+given is what the outside uses of the 1.024 ns cycle; the block has the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside delay
+   * - ``enq_*``
+     - in
+     - 460 ps
+   * - ``egr_ready``
+     - in
+     - 410 ps
+   * - ``gnt_*`` (grant beats and drop return)
+     - out
+     - 512 ps
+   * - ``ahb_*``, ``rst_n``
+     - in and out
+     - 560 ps
+   * - every port in scan shift (10 ns)
+     - in and out
+     - 4.0 ns
+
+Every port is taken as driven by a ``BUFx2_ASAP7_75t_R`` and loaded by 4 fF.
 
 Every input except ``clk`` and the scan ports (``scan_en``, ``test_mode``,
 ``scan_in``) goes into a register at the port before any logic.

@@ -5,25 +5,26 @@ bellis_xsch is the unicast and multicast crossbar scheduler of one 32-port
 fabric pipe. Each pipe switches 32 ports of 100GE as 256-byte cells with 1.25x
 fabric speedup, so a cell slot is 16.384 ns, or 16 cycles of the 1.024 ns
 fabric clock. In every slot the block computes one matching of inputs to
-outputs: a multicast pass with fanout splitting, a rotating lead output and a
-look-ahead window, then at least three iterations of iSLIP over the inputs and
-outputs left over. The block is built flat in asap7 from about 50,000 standard
-cells and 24 SRAM macros.
+outputs. A multicast pass with fanout splitting, a rotating lead output and a
+look-ahead window comes first. At least three iterations of iSLIP then match
+the inputs and outputs left over. The block is built flat in asap7 from about
+130,000 standard cells and 24 SRAM macros.
 
-What the ports and registers do is in the interface specification
-(interface.rst). This plan gives the units, the memories, the slot schedule,
-the internal interfaces, and the floorplan, clocking and power grid.
+The ports, the registers and their timing are those of the Interface of
+bellis_xsch, and nothing here overrides it. This plan tells you how the RTL
+builds that behaviour, so that you can read it, change it and lay it out.
+Every measured figure names the run that made it.
 
 Method
 ------
 
 The multicast pass follows the look-ahead scheduler of Traffic Management for
-Next Generation Transport Networks, Section 4.4: outputs submit their choices,
-one output dictates in rotation, the others take their own decision where the
-dictator's input does not claim them, and cells behind the head of the window
+Next Generation Transport Networks, Section 4.4. Outputs submit their choices,
+one output dictates in rotation, and the others take their own decision where
+the dictator's input does not claim them. Cells behind the head of the window
 take part in order. A cell served to part of its fanout keeps its residue in
 place. The budgeted share is a weighted round-robin over frames in the manner
-of Scheduling Real-Time Messages in Packet-Switched Networks, Chapter 4: each
+of Scheduling Real-Time Messages in Packet-Switched Networks, Chapter 4. Each
 output's multicast copies are capped per frame by a weight, and class 3 is
 exempt.
 
@@ -46,21 +47,92 @@ Parameters
      - 3 up to (15 - 3D) / 2
      - Unicast iterations
 
-The staging schedule below needs D of at least 2: at D = 1 the commit falls at
-edge +4, before the last staged cell lands.
+The staging schedule needs D of at least 2. At D = 1 the commit would fall at
+edge +4, the edge at which the last staged cell of the previous slot lands.
+The bench and every run so far use the defaults.
+
+Sizes and margins
+-----------------
+
+These are the main sizes of the block. Each is derived once here, and the rest
+of the plan refers to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Size
+     - Value and derivation
+     - Source
+   * - Standard cells
+     - 129,646 cells and 17,987 um2 by their LEF outlines, of which 29,274
+       are registers
+     - Run 02, synthesis
+   * - Memories
+     - 24 macros, 10,674 um2. Per group 351.1 um2 of unicast store (8.36 x
+       42.0 um), 280.9 um2 of VOQ register file (8.36 x 33.6 um) and
+       702.2 um2 of multicast store (16.72 x 42.0 um)
+     - LEF outlines
+   * - Core
+     - (17,987 + 10,674) um2 / 0.46 = 62,307 um2 in a 2:1 rectangle, which
+       snaps up to 353.052 x 176.580 um on the site grid (45.97% starting
+       utilization)
+     - Run 02, floorplan stage
+   * - Die
+     - 357.372 x 180.900 um, the core plus a margin of 2.16 um (8 rows)
+     - Run 02, floorplan stage
+   * - Group tile
+     - 31.158 x 75.600 um. The west column is 8.37 um wide (unicast store
+       above the register file), the pin channel 6.08 um, and the multicast
+       store 16.72 um
+     - Run 02, macros stage
+   * - Centre gap
+     - 20.034 um between tiles 3 and 4, for the 122 north pins (about 15 um
+       of M5 tracks) and rows of at least 16 um that keep their taps
+     - Run 02, macros stage
+   * - Side margins
+     - 41.85 um at each end of the row of tiles, which is
+       (353.052 - 8 x 31.158 - 20.034) / 2 snapped down to the site grid
+     - Run 02, macros stage
+   * - Matching core region
+     - 127.6 x 48.1 um at (114.9, 31.5), which holds the 3,357.7 um2 of
+       ``u_match`` at 55% density with sides of 8 to 3
+     - Run 02, macros stage
+   * - South pin pitch
+     - 276 pins spread evenly over the middle 60% of the 357.372 um edge,
+       214.42 um, so 0.777 um a pin
+     - Pin order, Run 02 outline
+   * - North pin pitch
+     - 53 pins over 9 um west of ``clk`` (0.170 um a pin) and 68 pins over
+       9 um east of it (0.132 um a pin)
+     - Pin order
+   * - Cycle budget
+     - 1,024 ps less 30 ps of setup uncertainty leaves 994 ps. Cells and wires
+       are derated by 5% late, memories by 10%. After SDFH clock-to-output
+       (103 to 125 ps in RVT at a 40 ps clock slew into 2.9 to 5.8 fF) and
+       setup, about 790 ps remain for logic in RVT and 830 ps in LVT
+     - Constraints; ``SDFHx1`` in the kit's SS RVT library
+   * - Placed utilization
+     - 51.1% of the core after repair buffers and taps
+     - Run 03, detailed placement
+
+The outline follows the synthesized area at a starting utilization of 46%, so
+it moves with the RTL until the RTL is frozen. Run 03 kept the outline of
+Run 02.
 
 Units
 -----
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 34 44
 
    * - Module
      - Instances
      - Function
    * - ``bellis_xsch``
      - top
-     - Instances and wiring only
+     - Instances and wiring only; ties ``scan_out`` to 0
    * - ``xsch_reset``
      - ``u_reset``
      - Port register of ``rst_n``; its output ``reset_n`` is the synchronous
@@ -70,22 +142,22 @@ Units
      - Phase counter of the slot
    * - ``xsch_enqueue``
      - ``u_enqueue``
-     - Enqueue port registers, admission, per-input counts, the eight enqueue
-       FIFOs, drop return
+     - Enqueue port registers, admission, per-input counts, the eight
+       enqueue FIFOs in flops, drop return
    * - ``xsch_group``
-     - ``u_group_0`` .. ``u_group_7``
-     - Inputs 4g to 4g + 3: VOQ state engine, unicast store, free list,
-       multicast FIFOs, staging reads, dequeues
+     - ``g_group[0].u_group`` to ``g_group[7].u_group``
+     - Queues of inputs 4g to 4g + 3, with the VOQ pipeline, unicast
+       store, free list, multicast FIFOs, staging reads and dequeues
    * - ``xsch_freelist``
-     - one a group
-     - 256-entry free bitmap with a find-first-free encoder
+     - ``g_group[g].u_group.u_freelist``
+     - 256-entry free bitmap with one offered entry
    * - ``xsch_window``
-     - ``u_window_0`` .. ``u_window_31``
+     - ``g_window[0].u_window`` to ``g_window[31].u_window``
      - One input's window of D cells and its staged cell
    * - ``xsch_request``
      - ``u_request``
-     - ``egr_ready`` port register, VOQ occupancy flags, in-flight correction,
-       snapshot registers
+     - ``egr_ready`` port register, VOQ occupancy flags, in-flight
+       correction, snapshot registers
    * - ``xsch_budget``
      - ``u_budget``
      - Frame counter, frame lead counter, per-output budgets
@@ -93,7 +165,8 @@ Units
      - ``u_match``
      - Multicast pass and unicast iterations
    * - ``xsch_rr_arb``
-     - in ``xsch_match``
+     - ``u_match.g_column[k].u_column_arb`` (32),
+       ``u_match.g_row[i].u_accept_arb`` (32), ``u_match.u_lead_arb``
      - 32-way round-robin arbiter in one cycle
    * - ``xsch_grant``
      - ``u_grant``
@@ -102,16 +175,20 @@ Units
      - ``u_ahb``
      - AHB-Lite slave, registers, counters
    * - ``xsch_sram_uc``, ``xsch_sram_mc``, ``xsch_rf_voq``
-     - one each a group
+     - ``g_group[g].u_group.u_sram_uc``, ``.u_sram_mc``, ``.u_rf_voq``, each
+       holding its macro as ``u_macro``
      - SRAM wrappers, the only modules that name a macro
    * - ``xsch_cg``
-     - where gated
-     - Clock gate wrapper (``ICGx1_ASAP7_75t_R``, test enable ``test_mode``)
+     - 184 instances, listed under Clock gates
+     - Clock gate wrapper around ``ICGx1_ASAP7_75t_R``
+
+The layout finds the groups and their memories by the path
+``g_group[g].u_group``, and the matching core by ``u_match``.
 
 Memories
 --------
 
-Each group has three macros, 24 in all (10,674 um2 of LEF area).
+Each group has three macros, 24 in all.
 
 .. list-table::
    :header-rows: 1
@@ -128,298 +205,967 @@ Each group has three macros, 24 in all (10,674 um2 of LEF area).
      - ``fakeram_256x64`` (1RW)
      - fanout[31:0], ptr[15:0], class[1:0] (bits 49:0)
      - Four circular FIFOs of 64 words, one a local input (address
-       {input[1:0], slot[5:0]})
+       {input[1:0], pointer[5:0]})
    * - VOQ state, 128 x 64
      - ``fakeregfile_128x64`` (1R1W, ``rclk`` = ``wclk`` = ``clk``)
      - head[7:0], tail[7:0], count[6:0], head_ptr[15:0] (bits 38:0)
-     - One word a VOQ, address {input[1:0], output[4:0]}; whole-word writes,
-       ``wmask_in`` tied high
+     - One word a VOQ, address {input[1:0], output[4:0]}; whole-word
+       writes, ``wmask_in`` tied high
 
-Unused word bits are written 0. A count never passes 64, because each input may
-hold at most 64 unicast cells; four inputs can therefore never exhaust the 256
-entries of their store.
+Unused word bits are written 0. A count never passes 64, because each input
+may hold at most 64 unicast cells. Four inputs can therefore never exhaust the
+256 entries of their store.
 
-Unicast enqueue of cell C into VOQ v with tail T: take a free entry E; if v
-holds cells, write store[T] = {E, C} and state {head, head_ptr, tail = E,
-count + 1}; if v is empty, write no store word and state {head = E,
-head_ptr = C, tail = E, count = 1}. Dequeue: the granted pointer is head_ptr;
-read store[head] for the new head and head_ptr; free the old head; count - 1.
-A state word is valid only while the VOQ's occupancy flag is set, so SRAM
-contents need no reset.
+Unicast enqueue of cell C into VOQ v with tail T takes a free entry E. If v
+holds cells, the group writes store[T] = {E, C} and the state {head, head_ptr,
+tail = E, count + 1}. If v is empty, it writes no store word and the state
+{head = E, head_ptr = C, tail = E, count = 1}. A dequeue grants head_ptr,
+reads store[head] for the new head and head_ptr, frees the old head and
+lowers the count. A state word counts only while the group's occupancy bit of
+its VOQ is set, so the SRAM contents need no reset.
+
+The wrappers ``xsch_sram_uc`` and ``xsch_sram_mc`` take ``enable``,
+``write``, ``address[7:0]`` and ``write_data``, and give ``read_data`` one
+edge after a read. ``xsch_rf_voq`` takes ``read_enable``,
+``read_address[6:0]``, ``write_enable``, ``write_address[6:0]`` and
+``write_data[38:0]``, and gives ``read_data[38:0]``. Each wrapper holds its
+macro's enables low while ``test_mode`` is 1.
+
+The kit's simulation models of the three macros do not serve. The register
+file's has single-port pins, and all three OR a write into the old word. The
+project keeps its own models with the pins of the LEF and Liberty views and
+plain writes. The register file model returns unknown data for a read of the
+address written at the same edge, so that a use of such data shows in
+four-state simulation. The group never makes such a read (see Group
+pipeline).
 
 Timing notation
 ---------------
 
-Edge +k is edge Z(m) + k of the current slot m (interface.rst, Slots).
-``phase`` from ``xsch_slot`` is k mod 16 during the cycle that ends at edge +k.
-A register that loads "at edge +k" is enabled by ``phase == k mod 16``. Every
-inter-unit signal below is a register output unless marked.
+Edge +k is edge Z(m) + k of the current slot m, as defined in the Interface of
+bellis_xsch, section Slots. ``phase`` from ``u_slot`` is k mod 16 during the
+cycle that ends at edge +k. A register that loads "at edge +k" is enabled by
+``phase == k mod 16``. Phase 0 is the cycle after a reset edge, so the first
+snapshot is edge 1. Every inter-unit signal is a register output unless the
+tables under Internal interfaces mark it combinational.
 
 Slot schedule
 -------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 84
 
    * - Edge
      - Work
    * - +0
-     - Snapshot registers load (``xsch_request``); lead pointers reload at a
-       frame start; budgets reload at a frame start (``xsch_budget``)
+     - ``u_request`` loads the snapshot. ``u_budget`` steps the frame
+       counter and, at a frame start, reloads the budgets, brings MODE and
+       FRAME_LEN into force and steps the frame lead counter. ``u_match``
+       clears its reservations and, at a frame start, loads every lead
+       pointer. SLOTS counts a running slot.
    * - +1 to +3D
-     - Multicast position p in three cycles: +(3p+1) each output's choice and
-       the lead; +(3p+2) the lead's input I is registered; +(3p+3) I takes its
-       outputs, reservations are registered
-   * - +3D
-     - Commit outputs of ``xsch_match`` load (take, position, set, budget
-       takes)
-   * - +3D+1
-     - Windows commit and load their returns (pointer, emptied); budgets
-       decrement
-   * - +3D+1 to +3D+2U
-     - Unicast iteration u: grant registered at the first edge, accept and
-       mask update at the second
-   * - +3D+2U (at most +15)
-     - Match result registers load; held until the next slot's result
+     - Multicast position p in three cycles. At +(3p+1) each output's choice
+       and the lead are registered. At +(3p+2) the lead's input I and its
+       requested outputs are registered. At +(3p+3) I takes its outputs, the
+       other outputs take their own choice, and the reservations, the commit
+       rows of free inputs, the budgeted copies and the lead and multicast
+       pointers load.
    * - +3 to +10
-     - Enqueue FIFO pops (one per FIFO per edge)
+     - Enqueue FIFO pops, one per FIFO per edge
    * - P+2
-     - Group issues the enqueue op popped at edge P
+     - The group issues the op popped at edge P (+5 to +12)
+   * - +6 to +13
+     - Multicast store writes of multicast ops captured
+   * - +3D+1
+     - Windows commit and load their returns (pointer, emptied). Budgets
+       decrement. ``u_match`` registers the multicast outputs and the highest
+       output of each input's multicast set. The first unicast grant is
+       registered.
+   * - +3D+1 to +3D+2U
+     - Unicast iteration u (from 0). The grant is registered at +3D+1+2u;
+       the accept and the reservations at +3D+2+2u. Grant and accept
+       pointers move at +3D+2 only.
+   * - +3D+2U (at most +15)
+     - Match result registers load, with the last accept joined directly.
+       They hold until the next slot's result.
+   * - +12
+     - Each group samples ``staged_empty`` of its four windows
    * - +13 to +16
-     - Staging reads, local input j at +13+j (read address registered)
+     - Staging reads. Local input j's read address is registered at +13+j,
+       the store captures at +14+j, the data is registered at +15+j and
+       sent on the fill bus at +16+j.
    * - +16
-     - ``xsch_grant`` samples the match result and the windows' returns; the
-       groups and ``xsch_enqueue`` sample the match result
+     - ``u_grant`` copies the match result and the windows' emptied flags,
+       and loads each input's pointer from the window's return
    * - +17
-     - Unicast counts fall (``xsch_enqueue``); grant counts registered
-   * - +17 to +20
-     - Dequeue of local input j issued at +17+j (regfile read address
-       registered)
+     - ``u_enqueue`` lowers the unicast counts. ``u_grant`` registers the
+       grant counts. Each group reports the inputs whose staging read took
+       a cell.
+   * - +17+j
+     - Window 4g+j loads its staged cell. Group g issues the dequeue of
+       local input j.
    * - +18
      - GNT_UC and GNT_MC count
    * - +19
      - Multicast counts fall for the staging of this slot
    * - +19+j
      - Head pointer of local input j's dequeue registered in its group
+   * - +22+j
+     - The dequeue's flag update reaches the occupancy flags
    * - +23
-     - ``xsch_grant`` registers the head pointers
+     - ``u_grant`` loads the head pointer of every input with a unicast
+       match
+   * - +23 to +30
+     - Lane registers of beat b (valid, input, last) load at +23+b
    * - +24 to +31
-     - Beat registers load beats 0 to 7; sampled at +25 to +32
+     - Beat registers load beat b at +24+b; the datapath samples it at
+       +25+b
+   * - +32
+     - Beat registers clear
 
-One matching starts every 16 cycles at any depth. At D = 3 and U = 3 the core
-uses all 16 cycles and its result is sampled in the next slot's snapshot cycle.
-
-Group pipeline
---------------
-
-A group issues at most one operation a cycle into one ordered pipeline. Stage 0
-is the op register that drives the regfile read address.
+The phases that depend on the parameters are these. If you change D or U,
+only these phases move.
 
 .. list-table::
    :header-rows: 1
 
+   * - Work
+     - D = 2, U = 3
+     - D = 3, U = 3
+   * - Multicast positions (take edges)
+     - +1 to +6 (+3, +6)
+     - +1 to +9 (+3, +6, +9)
+   * - Window commit, budget decrement, highest output
+     - +7
+     - +10
+   * - Unicast grants
+     - +7, +9, +11
+     - +10, +12, +14
+   * - Unicast accepts
+     - +8, +10, +12
+     - +11, +13, +15
+   * - Result
+     - +12
+     - +15
+
+One matching starts every 16 cycles at any depth. At D = 3 and U = 3 the core
+uses all 16 cycles, and its result is read in the next slot's snapshot cycle.
+
+Readers of the match result
+---------------------------
+
+The match result holds from +3D+2U until the next slot's result at
++16+3D+2U, which is +28 or later. Units that need the unicast part read it in
+place at their own phase instead of copying it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - Unit
+     - Signals
+     - Phase read
+     - Use
+   * - ``u_request``
+     - ``uc_valid``, ``uc_output``
+     - 0 (edge +16)
+     - In-flight correction of the next snapshot
+   * - ``u_enqueue``
+     - ``uc_valid``
+     - 1 (edge +17)
+     - Unicast counts fall
+   * - group g
+     - ``uc_valid[4g +: 4]``, ``uc_output[20g +: 20]``
+     - 1 to 4 (edges +17 to +20)
+     - Dequeue of local input j issued at phase 1+j
+   * - ``u_grant``
+     - ``result_valid``, ``result_input``, ``result_mc``,
+       ``result_highest``, ``result_run``
+     - 0 (edge +16)
+     - Copied, since the beats run to +31
+   * - ``u_grant``
+     - ``uc_valid``
+     - 7 (edge +23)
+     - Head pointer load of inputs with a unicast match
+
+The grant unit's copy and the match core's registers thus hold two slots at
+once, as the beats of slot m leave while slot m + 1 is matched.
+
+Matching core
+-------------
+
+``u_match`` is laid out as input rows by output columns. It decodes the phase
+of the coming cycle and registers the decoded selects, so that its wide select
+nets start from its own flops rather than from ``u_slot``. Each input row also
+registers its own request selects from the reservations of the coming cycle.
+
+The core has 65 arbiters of one kind, ``xsch_rr_arb``. Each grants the first
+request at or after its pointer in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Arbiters
+     - Pointer
+     - Work
+   * - 32 column arbiters, one an output
+     - multicast pointer in multicast cycles, unicast grant pointer
+       otherwise
+     - The multicast choice c(k) in multicast cycles and the unicast grant
+       in unicast grant cycles. Their choices are registered in every cycle.
+       The valid bits are kept only for take and accept cycles.
+   * - 32 row arbiters, one an input
+     - accept pointer, or 0 in the first grant cycle
+     - The unicast accept in accept cycles. In the first grant cycle
+       (+3D+1), where they are otherwise idle, each row holds its input's
+       multicast set in reverse bit order, so the arbiter finds the highest
+       output of the set.
+   * - 1 lead arbiter
+     - lead pointer of the position
+     - The lead output among the outputs with a multicast request
+
+A multicast position runs in three cycles. In the first, the column arbiters
+choose and the lead arbiter finds the lead. In the second, the lead's choice I
+and the outputs that I requests are registered. In the third, every output
+that I requests takes I, and every other output with a request takes its own
+choice. An output that I requests and whose own choice was I also counts as
+having taken its own choice, so its multicast pointer moves.
+
+Each input has a commit row (take, position, set) behind its own clock gate.
+The row loads at every take edge while its input is still free. It therefore
+ends with the set that its input took, or none, and is final at +3D. The
+windows read the rows at +3D+1.
+
+A slot that does not run frees no output. Nothing is then taken or granted, no
+pointer moves, and the result loads with every valid bit 0.
+
+Group pipeline
+--------------
+
+A group issues at most one unicast operation a cycle into one ordered
+pipeline. Dequeues of local input j issue at +17+j (phases 1 to 4). Enqueues
+issue at P+2 (phases 5 to 12), so the two never meet. A multicast op does not
+enter the pipeline. Its store write is registered from the op register at its
+issue edge P+2, and the store captures it at P+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
    * - Edge
      - Stage
+     - Work
+   * - P+1
+     - op
+     - The op register takes the op from ``u_enqueue``
    * - I
-     - Stage 0 loads (regfile read address; multicast store write for a
-       multicast op)
+     - 0
+     - Stage 0 loads the VOQ {local input, output} and the cell pointer; it
+       drives the register file's read address
    * - I+1
-     - Regfile captures the read
+     - 1
+     - The register file captures the read. If the op issued at I-6 writes
+       the same VOQ at this edge, the read is skipped and the word comes
+       from stage 7. Match bits register which older ops hold the same VOQ.
    * - I+2
-     - State word registered; early fields (count, tail, empty) forwarded
-       from older ops still in the pipeline
+     - 2
+     - The state after the op is registered (count, tail, head, head_ptr),
+       taken from the youngest older op of the same VOQ, else from the read
+       word. An enqueue into an empty VOQ sets head_ptr to its own cell. A
+       dequeue's granted pointer is registered for ``u_grant``.
    * - I+3
-     - Flag update registered (to ``xsch_request``); store address
-       registered: write store[T] for an enqueue, read store[head] for a
-       dequeue
+     - 3
+     - The free list takes the allocation (an enqueue takes the offered
+       entry as its tail, and as its head if the VOQ was empty) and the
+       release of a dequeue's old head. The flag update for ``u_request``
+       and the unicast store access (write store[T] for an enqueue into a
+       VOQ that holds cells, read store[head] for a dequeue) are registered.
    * - I+4
-     - Store captures
+     - 4
+     - The unicast store captures
    * - I+5
-     - Store read data registered
+     - 5
+     - The store's read data is registered. A dequeue's new head and
+       head_ptr are known in this stage and pass to younger ops of the same
+       VOQ in stages 2 to 4 that wait for them.
    * - I+6
-     - New state word registered; head and head_ptr forwarded from an older
-       dequeue of the same VOQ
+     - 6
+     - The new state word is registered
    * - I+7
-     - Regfile captures the write
+     - 7
+     - The register file captures the write, the group's occupancy bit of
+       the VOQ is set or cleared, and the word is kept one more cycle for a
+       read that was skipped
 
-Only unicast ops use the regfile and the unicast store; a multicast op writes
-the multicast store at its issue and passes down the pipeline without a state
-read or write. Every unicast op writes at I+7, so writes stay in issue order.
-An op's read captured at I+1 misses the writes of the ops issued at I-6 to
-I-1 (the one at I-6 writes at the same edge, and its read data is then taken
-as stale). The op therefore takes the whole newest word of its VOQ from the
-youngest of those ops that used the same VOQ: head, head_ptr, tail and count
-of an enqueue, and count, tail and emptiness of a dequeue are known at I+2;
-head and head_ptr of a dequeue are known only at I+6 and are merged there. An
-enqueue into a VOQ that an older dequeue emptied sets head and head_ptr itself.
+Every unicast op writes at I+7, so writes stay in issue order. An op's read
+at I+1 misses the writes of the ops issued at I-6 to I-1. The op therefore
+takes the whole newest word of its VOQ from the youngest of those ops that
+used the same VOQ. Stages 2 to 5 hold the ops issued at I-1 to I-4, and the
+word registers 6 and 7 hold those issued at I-5 and I-6. Count and tail are
+known from stage 2 on. A dequeue knows its new head only in stage 5, so an
+enqueue behind it in the pipeline waits as pending and takes the head there.
+An enqueue into a VOQ that an older dequeue emptied sets head and head_ptr
+itself.
 
-The free list allocates an enqueue's entry E at I+2, from the bitmap as it
-stands after edge I+1, and a dequeue releases its old head at I+2, straight
-from the regfile's read data. A group can be exactly full (four inputs of 64
-cells each): the first enqueue that the unicast count admits after a dequeue
-is issued at +21 at the earliest and allocates at +23, after the release of
-local input 3's dequeue (issued +20) at +22.
+A dequeue never needs head or head_ptr by forwarding. The enqueue that made
+the VOQ visible to the snapshot wrote by edge +1, and the previous dequeue of
+the same VOQ wrote at the previous slot's +11 at the latest. It can still need
+count and tail from an enqueue popped at +9 or +10 and still in the pipeline.
 
-Issue phases: enqueue ops at P+2 for pops at +3 to +10 (edges +5 to +12);
-multicast store writes then capture at +6 to +13. Staging reads at +13 to +16
-capture at +14 to +17, so the two never meet on the multicast store. Dequeues
-at +17 to +20 (the next slot's +1 to +4). A dequeue never needs head or
-head_ptr by forwarding: the enqueue that made the VOQ visible to the snapshot
-was written by edge +1, and the previous dequeue of the same VOQ wrote at the
-previous slot's +11 at the latest. It can still need count and tail from an
-enqueue popped at +9 or +10 and still in the pipeline.
+Each group keeps 128 occupancy bits of its own, one a VOQ, written with each
+state word at I+7. A read word counts only while its bit is set, so after
+reset every VOQ reads as empty whatever the register file holds.
+
+The free list keeps a bitmap of the free entries and one offered entry. After
+reset entry 0 is offered and entries 1 to 255 are in the bitmap. When the
+offered entry is taken, or none is offered, the lowest free entry of the
+bitmap moves into the offer, found by a search over 16 chunks of 16 bits. A
+released entry goes back into the bitmap, or straight into the offer when the
+bitmap is empty. A group can be exactly full (four inputs of 64 cells each).
+The first enqueue that the unicast count admits after a dequeue is sampled at
++17, popped at +19 and issued at +21 at the earliest, so it allocates at +24.
+The release of local input 3's dequeue (issued at +20) comes at +23, one edge
+before.
+
+The four multicast FIFOs of a group live in its multicast store, with 7-bit
+read and write pointers in flops, so that a full FIFO of 64 differs from an
+empty one. Enqueue ops issue at +5 to +12 and their writes capture at +6 to
++13. Staging reads issue at +13 to +16 and capture at +14 to +17, so the two
+never meet on the store.
+
+At +12 the group samples which of its windows have an empty staged cell. In
+the staging phases it keeps only the inputs whose read found a cell. Those
+inputs get their fill at +16+j, and are reported on ``unstaged`` at +17.
 
 The flag update of an enqueue popped at P is registered in the group at P+5,
-in ``xsch_request`` at P+6, and reaches the flags at P+7. A dequeue's flag
-update reaches the flags at +22+j, before the next snapshot.
+in ``u_request`` at P+6, and reaches the flags at P+7. A dequeue's flag update
+reaches the flags at +22+j, before the next snapshot.
 
 Internal interfaces
 -------------------
 
-All modules take ``clk`` and ``reset_n`` (synchronous, active low, from
-``u_reset``). ``phase[3:0]`` comes from ``u_slot``. Buses are packed, element x
-at ``[x*W +: W]``; an index (i, p) over inputs and positions is i*D + p, and
-(i, k) over inputs and outputs is i*32 + k.
+All modules take ``clk`` and ``reset_n``. Buses are packed, element x at
+``[x*W +: W]``. An index (i, p) over inputs and window positions is D*i + p,
+and (i, k) over inputs and outputs is 32*i + k. Group g serves inputs 4g to
+4g + 3, and local input j of group g is input 4g + j.
 
-``xsch_enqueue`` to ``xsch_group`` g (loaded at the pop edge P, one cycle wide):
-``op_valid``, ``op_input[1:0]`` (local input), ``op_mc``, ``op_dest[31:0]``
-(fanout, or output in bits 4:0), ``op_ptr[15:0]``, ``op_class[1:0]``. The
-group registers it at P+1 and issues it at P+2.
+Control and registers.
 
-``xsch_group`` g to ``xsch_request``: ``flag_valid``, ``flag_voq[6:0]``
-({local input, output}), ``flag_ne``, ``flag_m2``, loaded at I+3.
-``xsch_request`` registers them and writes ``ne`` and ``m2`` of VOQ
-(4g + input, output) one edge later.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 14 22 36
 
-``xsch_group`` g to ``xsch_window`` 4g+j: ``fill_valid``, ``fill_fanout[31:0]``,
-``fill_ptr[15:0]``, ``fill_class[1:0]``, a one-cycle pulse loaded at +16+j;
-the window loads its staged cell at +17+j.
+   * - Signal
+     - Width
+     - Source
+     - Readers
+     - Packing and timing
+   * - ``reset_n``
+     - 1
+     - ``u_reset``
+     - every unit
+     - ``rst_n`` as sampled at the previous edge
+   * - ``phase``
+     - 4
+     - ``u_slot``
+     - every unit but ``u_reset``
+     - k mod 16 in the cycle that ends at edge +k
+   * - ``ctrl_enable``
+     - 1
+     - ``u_ahb``
+     - ``u_request``, ``u_ahb``
+     - CTRL.ENABLE; the snapshot reads it in phase 0, SLOTS counts from it
+   * - ``ctrl_mode``
+     - 1
+     - ``u_ahb``
+     - ``u_budget``
+     - CTRL.MODE
+   * - ``frame_length``
+     - 16
+     - ``u_ahb``
+     - ``u_budget``
+     - FRAME_LEN
+   * - ``weight``
+     - 256
+     - ``u_ahb``
+     - ``u_budget``
+     - WEIGHT[k] at [8k +: 8]
+   * - ``status_enable``
+     - 1
+     - ``u_request``
+     - ``u_ahb``
+     - The snapshot's run bit, STATUS[0]
+   * - ``mode_in_force``
+     - 1
+     - ``u_budget``
+     - ``u_ahb``
+     - STATUS[1]
 
-``xsch_window`` to ``xsch_group``: ``staged_empty`` (1 when the staged cell is
-empty), which the group samples at +12.
+Enqueue and groups.
 
-``xsch_group`` g to ``xsch_enqueue``: ``unstaged[3:0]``, loaded at +17, one
-cycle wide: local inputs whose staging read of this slot took a cell.
-``xsch_enqueue`` registers it at +18 and lowers the multicast counts at +19.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 14 22 36
 
-``xsch_group`` g to ``xsch_grant``: ``head_ptr[63:0]`` (local input j at
-[16j +: 16]), lane j loaded at +19+j and held to the next dequeue of that input.
+   * - Signal
+     - Width
+     - Source
+     - Readers
+     - Packing and timing
+   * - ``op_valid``
+     - 8
+     - ``u_enqueue``
+     - group g
+     - Bit g, loaded at the pop edge P for one cycle
+   * - ``op_input``
+     - 16
+     - ``u_enqueue``
+     - group g
+     - Local input at [2g +: 2]. The op data follow the FIFO head in every
+       cycle and count only with ``op_valid``.
+   * - ``op_mc``
+     - 8
+     - ``u_enqueue``
+     - group g
+     - Bit g, multicast
+   * - ``op_dest``
+     - 256
+     - ``u_enqueue``
+     - group g
+     - [32g +: 32], fanout, or the output in bits 4:0
+   * - ``op_ptr``
+     - 128
+     - ``u_enqueue``
+     - group g
+     - [16g +: 16]
+   * - ``op_class``
+     - 16
+     - ``u_enqueue``
+     - group g
+     - [2g +: 2]
+   * - ``flag_valid``
+     - 8
+     - group g
+     - ``u_request``
+     - Bit g, loaded at I+3
+   * - ``flag_voq``
+     - 56
+     - group g
+     - ``u_request``
+     - [7g +: 7] = {local input[1:0], output[4:0]}
+   * - ``flag_ne``, ``flag_m2``
+     - 8 each
+     - group g
+     - ``u_request``
+     - Bit g, the VOQ holds at least one or at least two cells after the
+       op; ``u_request`` registers them and writes the flags one edge later
+   * - ``unstaged``
+     - 32
+     - group g
+     - ``u_enqueue``
+     - [4g +: 4], loaded at +17 for one cycle; ``u_enqueue`` holds it at +18
+       and lowers the multicast counts at +19
+   * - ``head_ptr``
+     - 512
+     - group g
+     - ``u_grant``
+     - [64g +: 64], so input i at [16i +: 16]; local input j loaded at
+       +19+j and held to its next dequeue
+   * - ``count_enq_uc``, ``count_enq_mc``, ``count_drop_fifo``,
+       ``count_drop_fanout``, ``count_drop_uc_limit``,
+       ``count_drop_mc_limit``
+     - 2 each
+     - ``u_enqueue``
+     - ``u_ahb``
+     - Loaded at e+1 for a notification sampled at e; the counters add them
+       at e+2
 
-``xsch_match`` to ``xsch_window`` i (loaded at +3D, held to the next load):
-``commit_take[i]``, ``commit_pos[2i +: 2]``, ``commit_set[32i +: 32]``; and
-``match_run`` (the slot runs). The window commits at +3D+1 (phase 3D).
+Groups and windows.
 
-``xsch_window`` i to ``xsch_grant``: ``return_ptr[15:0]`` and
-``return_empty`` (the cell sent this slot left the window), loaded at +3D+1.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 14 22 36
 
-``xsch_window`` i to ``xsch_request``: ``window_valid[D-1:0]``,
-``window_residue[32D-1:0]``, ``window_class[2D-1:0]`` (register outputs).
+   * - Signal
+     - Width
+     - Source
+     - Readers
+     - Packing and timing
+   * - ``fill_valid``
+     - 32
+     - group g
+     - window i
+     - Bit i = 4g + j, from the group's ``fill_valid[3:0]``; loaded at
+       +16+j for one cycle
+   * - ``fill_fanout``
+     - 256
+     - group g
+     - windows 4g to 4g+3
+     - [32g +: 32], one bus shared by the group's four windows and told
+       apart by the valid bits; loaded at +16+j with bit j
+   * - ``fill_ptr``
+     - 128
+     - group g
+     - windows 4g to 4g+3
+     - [16g +: 16], shared as above
+   * - ``fill_class``
+     - 16
+     - group g
+     - windows 4g to 4g+3
+     - [2g +: 2], shared as above
+   * - ``staged_empty``
+     - 32
+     - window i
+     - group i/4
+     - Bit i; the group samples it at +12
+   * - ``window_valid``
+     - 32D
+     - window i
+     - ``u_request``
+     - Position p of input i at bit D*i + p; loaded at +3D+1
+   * - ``window_residue``
+     - 1024D
+     - window i
+     - ``u_request``
+     - Position p of input i at [32(D*i + p) +: 32]; loaded at +3D+1
+   * - ``window_class``
+     - 64D
+     - window i
+     - ``u_request``
+     - Position p of input i at [2(D*i + p) +: 2]; loaded at +3D+1
+   * - ``return_ptr``
+     - 512
+     - window i
+     - ``u_grant``
+     - [16i +: 16], pointer of the cell sent this slot; loaded at +3D+1
+   * - ``return_empty``
+     - 32
+     - window i
+     - ``u_grant``
+     - Bit i, the cell sent this slot left the window; loaded at +3D+1
 
-``xsch_budget`` to ``xsch_request`` (combinational in the snapshot cycle):
-``budget_zero[31:0]`` and ``budget_mode``, already reloaded when the snapshot
-starts a frame. To ``xsch_match``: ``frame_start`` and ``lead_value[4:0]``,
-valid in the snapshot cycle (phase 0). To ``xsch_ahb``: ``mode_in_force``.
+Budgets, snapshot and match.
 
-``xsch_match`` to ``xsch_budget``: ``budget_take[31:0]``, loaded at +3D with
-the commit outputs; budgets decrement at +3D+1 in budget mode.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 14 22 36
 
-``xsch_request`` to ``xsch_match`` (snapshot registers, loaded at +0):
-``snap_run``, ``snap_ureq[1023:0]`` (i, j), ``snap_mreq[32*D*32-1:0]``
-((i, p), output), ``snap_mbudget[32*D-1:0]`` (cell (i, p) uses the budget). To
-``xsch_ahb``: ``status_enable``.
+   * - Signal
+     - Width
+     - Source
+     - Readers
+     - Packing and timing
+   * - ``budget_zero``
+     - 32
+     - ``u_budget``
+     - ``u_request``
+     - Combinational, read in phase 0; taken from WEIGHT when the snapshot
+       starts a frame
+   * - ``budget_mode``
+     - 1
+     - ``u_budget``
+     - ``u_request``
+     - Combinational; CTRL.MODE when the snapshot starts a frame, else the
+       mode in force
+   * - ``frame_start``
+     - 1
+     - ``u_budget``
+     - ``u_match``
+     - Combinational (frame counter at 0), read in phase 0
+   * - ``lead_value``
+     - 5
+     - ``u_budget``
+     - ``u_match``
+     - Frame lead counter, read in phase 0 at a frame start
+   * - ``snap_run``
+     - 1
+     - ``u_request``
+     - ``u_match``
+     - Loaded at +0
+   * - ``snap_ureq``
+     - 1024
+     - ``u_request``
+     - ``u_match``
+     - Bit 32i + j; loaded at +0
+   * - ``snap_mreq``
+     - 1024D
+     - ``u_request``
+     - ``u_match``
+     - Bit 32(D*i + p) + k; loaded at +0
+   * - ``snap_mbudget``
+     - 32D
+     - ``u_request``
+     - ``u_match``
+     - Bit D*i + p, cell (i, p) uses the budget; loaded at +0
+   * - ``commit_take``
+     - 32
+     - ``u_match``
+     - window i
+     - Bit i; commit row, final at +3D, read at +3D+1
+   * - ``commit_pos``
+     - 64
+     - ``u_match``
+     - window i
+     - [2i +: 2]; as ``commit_take``
+   * - ``commit_set``
+     - 1024
+     - ``u_match``
+     - window i
+     - [32i +: 32]; as ``commit_take``
+   * - ``match_run``
+     - 1
+     - ``u_match``
+     - windows
+     - ``snap_run`` passed through
+   * - ``budget_take``
+     - 32
+     - ``u_match``
+     - ``u_budget``
+     - Budgeted copies, gathered at each take edge and final at +3D;
+       budgets decrement at +3D+1
 
-``xsch_match`` result (loaded at +3D+2U, held until the next): per output
-``result_valid[31:0]``, ``result_input[159:0]``, ``result_mc[31:0]``,
-``result_highest[31:0]`` (k is the highest output of its input's multicast
-set); per input ``uc_valid[31:0]`` and ``uc_output[159:0]``; ``result_run``.
-A slot that does not run loads all valid bits as 0. ``xsch_request`` reads
-``uc_valid`` and ``uc_output`` in the snapshot cycle (in-flight correction);
-``xsch_grant``, the groups and ``xsch_enqueue`` sample them at +16.
+Match result and grant counts.
 
-``xsch_grant`` to ``xsch_ahb``: ``count_uc[5:0]``, ``count_mc[5:0]``, loaded at
-+17 for one cycle. ``xsch_enqueue`` to ``xsch_ahb``: ``count_enq_uc``,
-``count_enq_mc``, ``count_drop_fifo``, ``count_drop_fanout``,
-``count_drop_uc_limit``, ``count_drop_mc_limit`` (2 bits each), loaded at e+1
-for a notification sampled at e; the counters add them at e+2.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 14 22 36
 
-``xsch_ahb`` outputs: ``ctrl_enable``, ``ctrl_mode``, ``frame_length[15:0]``,
-``weight[255:0]``. The SLOTS counter counts locally from ``ctrl_enable`` and
-``phase``.
+   * - Signal
+     - Width
+     - Source
+     - Readers
+     - Packing and timing
+   * - ``result_valid``
+     - 32
+     - ``u_match``
+     - ``u_grant``
+     - Bit k, output k has an entry; loaded at +3D+2U
+   * - ``result_input``
+     - 160
+     - ``u_match``
+     - ``u_grant``
+     - [5k +: 5]
+   * - ``result_mc``
+     - 32
+     - ``u_match``
+     - ``u_grant``
+     - Bit k, the entry is multicast
+   * - ``result_highest``
+     - 32
+     - ``u_match``
+     - ``u_grant``
+     - Bit k, k is the highest output of its input's multicast set
+   * - ``result_run``
+     - 1
+     - ``u_match``
+     - ``u_grant``
+     - The slot ran
+   * - ``uc_valid``
+     - 32
+     - ``u_match``
+     - ``u_request``, ``u_enqueue``, groups, ``u_grant``
+     - Bit i, input i has a unicast match; group g reads [4g +: 4]
+   * - ``uc_output``
+     - 160
+     - ``u_match``
+     - ``u_request``, groups
+     - [5i +: 5]; group g reads [20g +: 20]
+   * - ``count_uc``, ``count_mc``
+     - 6 each
+     - ``u_grant``
+     - ``u_ahb``
+     - Loaded at +17 for one cycle; GNT_UC and GNT_MC add them at +18
 
-The kit's simulation models of the three macros do not serve: the regfile's
-has single-port pins, and all three OR a write into the old word. The project
-keeps its own models with the pins of the LEF and Liberty views and plain
-writes. The regfile model returns unknown data for a read of the address
-written at the same edge, so that a use of such data shows in four-state
-simulation.
-
-SRAM wrappers: ``xsch_sram_uc`` and ``xsch_sram_mc`` take ``enable``,
-``write``, ``address[7:0]``, ``write_data`` and give ``read_data`` one edge
-after a read; ``xsch_rf_voq`` takes ``read_enable``, ``read_address[6:0]``,
-``write_enable``, ``write_address[6:0]``, ``write_data[38:0]`` and gives
-``read_data[38:0]``. Each holds its macro's chip enables low while
-``test_mode`` is 1.
+The SLOTS counter counts in ``u_ahb`` from ``ctrl_enable`` and ``phase``.
 
 Reset
 -----
 
-``rst_n`` goes through one port register in ``xsch_reset``; its output
-``reset_n`` resets every register behind the port registers at the next edge.
-The enqueue, ``egr_ready`` and AHB port registers also have one stage and no
-reset, so a transfer sampled with the first high ``rst_n`` meets logic that is
-already out of reset. Every clock gate's enable includes ``!reset_n``, so
-gated registers reset too. The AHB response registers are not reset; they
-settle from their inputs within two cycles and take the reset state from
-``reset_n``.
+``rst_n`` goes through one register in ``u_reset``, which has no reset of its
+own. Its output ``reset_n`` resets every register behind the port registers at
+the next edge. The enqueue, ``egr_ready`` and AHB port registers also have one
+stage and no reset, so a transfer sampled with the first high ``rst_n`` meets
+logic that is already out of reset.
 
-Clock, scan and clock gating
-----------------------------
+Control state, valid bits, counts and pointers reset. Data registers that a
+valid bit guards do not reset. These are the FIFO entries, op data, pipeline
+data, window cells, snapshot requests, commit rows and result data.
 
-One tree from the ``clk`` pin at the centre of the north edge. Skew at most 80
-ps over flops and SRAM clock pins; insertion at most 350 ps. The SRAM clock
-pins hang on a branch about 40 ps earlier than the flop mean, which covers
-most of the 50 ps SRAM input hold; the 218 ps SRAM read leaves setup room.
-Registers at ports stay within 30 ps of the flop mean.
+``xsch_cg`` opens its gate itself while ``reset_n`` is low, as its cell enable
+is the wanted enable or ``!reset_n``. A register behind a clock gate therefore
+sees every edge during reset and resets synchronously like the others; no unit
+adds the reset to its gate's enable.
 
-Every flop is a scan flop (SDFH), in 16 chains stitched by location after
-global placement, ordered so that no chain crosses the die more than once.
-Clock gates are ``ICGx1`` behind ``xsch_cg`` with test enable ``test_mode``.
-Windows, free bitmaps, AHB registers and counters, and grant registers are
-gated.
+The AHB response registers (``ahb_hreadyout``, ``ahb_hresp``,
+``ahb_hrdata``) are not reset. They settle from their inputs within two
+cycles, and a NONSEQ or SEQ transfer gets the ERROR response while
+``reset_n`` is low.
+
+Clock gates
+-----------
+
+Every gate is an ``xsch_cg`` around ``ICGx1_ASAP7_75t_R``, with test enable
+``test_mode``. Synthesis keeps the instantiated gates and infers none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 40
+
+   * - Unit
+     - Instance
+     - Count
+     - Registers and enable
+   * - ``u_request``
+     - ``u_snapshot_cg``
+     - 1
+     - Snapshot registers, phase 0
+   * - ``u_budget``
+     - ``u_budget_cg``
+     - 1
+     - The 32 budgets, a frame start in phase 0 or phase 3D+1
+   * - ``u_match``
+     - ``g_commit[i].u_commit_cg``
+     - 32
+     - Commit row i, take cycles while input i is free
+   * - ``u_match``
+     - ``u_result_cg``
+     - 1
+     - Result registers, phase 3D+2U
+   * - ``g_window[i].u_window``
+     - ``u_commit_cg``
+     - 32
+     - Window positions and returns, phase 3D+1
+   * - ``g_window[i].u_window``
+     - ``u_staged_cg``
+     - 32
+     - Staged cell data, ``fill_valid``
+   * - ``g_group[g].u_group.u_freelist``
+     - ``u_cg``
+     - 8
+     - Bitmap and offered entry, on an allocation, a missing offer or a
+       release
+   * - ``u_grant``
+     - ``u_result_cg``
+     - 1
+     - Result copy, run bit and emptied flags, phase 0
+   * - ``u_grant``
+     - ``g_pointer[i].u_pointer_cg``
+     - 32
+     - Pointer of input i, phase 0, or phase 7 with ``uc_valid[i]``
+   * - ``u_grant``
+     - ``u_lane_cg``
+     - 1
+     - Lane registers, phases 7 to 14
+   * - ``u_grant``
+     - ``u_beat_cg``
+     - 1
+     - Grant beat output registers, phases 8 to 15 and 0
+   * - ``u_ahb``
+     - ``u_frame_cg``
+     - 1
+     - FRAME_LEN, on its write
+   * - ``u_ahb``
+     - ``g_weight[k].u_weight_cg``
+     - 32
+     - WEIGHT[k], on its write
+   * - ``u_ahb``
+     - ``g_counter[c].u_counter_cg``
+     - 9
+     - Counter c, on its write or a non-zero increment
+
+That makes 184 gates. ``u_enqueue``, the group pipelines and multicast FIFOs,
+the occupancy flags of ``u_request``, the working registers of ``u_match``,
+the frame counters and CTRL run on the ungated clock.
+
+Clock and scan
+--------------
+
+One tree runs from the ``clk`` pin at the centre of the north edge. The
+targets are a skew of at most 80 ps over flops and SRAM clock pins and an
+insertion delay of at most 350 ps. The SRAM clock pins hang on a branch about
+40 ps earlier than the flop mean, which covers most of the 50 ps SRAM input
+hold, and the 218 ps SRAM read leaves setup room. Registers at ports stay
+within 30 ps of the flop mean. No clock tree is built yet, so these are
+targets, not results.
+
+Synthesis maps every register to ``DFFHQNx1`` to ``DFFHQNx3``. After the
+floorplan the layout swaps each for the ``SDFHx1`` to ``SDFHx3`` of the same
+threshold under the same name, and joins its SE pin to ``scan_en``. After
+global placement it stitches 16 chains by location. Each chain takes a strip
+of the die with an equal share of the flops, runs south through the strip's
+western half and back north through its eastern half, and goes from
+``scan_in[c]`` to ``scan_out[c]``. Each flop's QN drives the next SI. Run 02
+stitched 16 chains of 1,829 to 1,830 flops. ``test_mode`` opens every clock
+gate and holds every memory idle. The memories are on no chain.
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, fixed at RTL freeze from a starting
-utilization of 46%. The first estimate is a core of about 286 x 143 um.
+The outline is a 2:1 rectangle set from the synthesized area (see Sizes and
+margins).
 
-* North band: the eight group tiles g0 to g7, west to east, each about 31 x 76
-  um: the unicast store above the VOQ regfile on the tile's west side (mirrored,
-  pins east), a 6 um pin channel, and the multicast store on the east side
-  (pins west). The group engine sits in the pocket below the multicast store. A
-  10 um gap between g3 and g4 carries the clock, AHB, reset and scan pins and
-  the clock trunk. Signals cross the macros on M5 to M7.
-* Centre band: windows and the request builder below the tiles; the matching
-  core at the centre, about 5,500 um2, laid out as input rows by output
-  columns; budgets beside it.
-* South strip: port registers at their pins. South edge, west to east, over
-  its middle 60%: ``enq_`` lane 0, lane 1, ``gnt_drop_``, ``egr_ready[0..31]``,
-  ``gnt_`` lanes 0 to 3 with ``gnt_beat``. North edge: ``clk`` at the centre,
-  then ``rst_n``, ``ahb_``, ``scan_``, ``test_mode``.
+* North band. The eight group tiles g0 to g7 run west to east along the
+  core's top edge. In each tile the unicast store sits above the VOQ register
+  file on the west side (mirrored, pins east), then comes a pin channel under
+  a placement blockage, and the multicast store on the east side (pins west).
+  Tiles 0 to 3 abut west of the centre gap and tiles 4 to 7 east of it. The
+  gap carries the north pins, their port registers and the clock trunk. The
+  group logic has no region of its own; the pocket below each multicast store
+  is open to it.
+* Centre band. The matching core is bound to its region at the centre of the
+  band between the south strip (8 um) and the tiles. The windows, the request
+  builder, budgets and grant unit have no regions.
+* South edge. The data ports lie over the middle 60% of the edge. From west
+  to east they are ``enq_`` lane 0, lane 1, ``gnt_drop_``,
+  ``egr_ready[0..31]``, the ``gnt_`` lanes 0 to 3, then ``gnt_beat_valid``
+  and ``gnt_beat``.
+* North edge. ``clk`` lies at the centre. West of it lie ``rst_n`` and the
+  AHB inputs; east of it the AHB outputs, ``scan_en``, ``scan_in``,
+  ``scan_out`` and ``test_mode``.
+
+Pins are on M5. Signals are routed on M2 to M7 and cross the macros on M5 to
+M7; no routing has been run yet.
 
 Power grid
 ----------
 
-Rails on M1 and M2; sparse straps on M5 and M6; a mesh on M8 and M9; supply
-pins on M9 over the whole block. Macro supply pins (M4) are joined by M5
-straps over each macro. Static drop at most 3% per rail, with 1.5 mW per
-``fakeram_256x64`` and 1.0 mW per other macro.
+Rails run on M1 and M2, sparse straps on M5 and M6 (10.8 um pitch), and a mesh
+on M8 and M9 (21.6 um pitch). The block's supply pins are its M9 stripes. The
+M6 straps join the M9 mesh through stacked vias, because M6 and M8 both run
+east to west. The macros' supply pins on M4 are joined by M5 straps 2.16 um
+apart over each macro. The static drop limit is 3% per rail, with 1.5 mW per
+``fakeram_256x64`` and 1.0 mW per other macro. No drop analysis has run yet.
 
 Timing budget
 -------------
 
-At SS, 1,024 ps less 30 ps uncertainty, SDFH clock-to-output (103 to 125 ps in
-RVT) and setup, less 5% OCV on the data path, leaves about 790 ps in RVT and
-830 ps in LVT. A 32-way round-robin grant fits one cycle with its requests
-registered beside it; the lead-and-take step of a multicast position needs the
-three cycles of the schedule. The matching core is synthesized in LVT.
+The cycle budget is in Sizes and margins. A 32-way round-robin grant fits one
+cycle with its requests registered beside it. The lead-and-take step of a
+multicast position needs the three cycles of the schedule. Synthesis maps to
+LVT and RVT at SS with SLVT barred. The layout swaps every RVT cell of
+``u_match`` to its LVT twin after the floorplan, and only timing repair may
+use SLVT.
+
+Results
+-------
+
+The RTL of these runs predates the sharing of the column arbiters between
+multicast choice and unicast grant, so the figures of ``u_match`` may differ
+for the present RTL. No run of the present RTL is recorded yet.
+
+Synthesis by unit (Run 02, medium effort).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - ``g_group[g].u_group``, each of 8
+     - 4,472
+     - 638.1
+   * - ``u_match``
+     - 29,221
+     - 3,357.7
+   * - ``u_request``
+     - 20,868
+     - 2,866.9
+   * - ``u_enqueue``
+     - 17,264
+     - 2,718.4
+   * - ``u_grant``
+     - 4,578
+     - 618.7
+   * - ``u_ahb``
+     - 2,752
+     - 404.3
+   * - ``u_budget``
+     - 1,407
+     - 186.7
+   * - ``g_window[i].u_window``, each of 32
+     - 490 to 510
+     - about 82
+   * - top-level glue
+     - 1,912
+     - 95.8
+   * - total
+     - 129,646
+     - 17,987
+
+Placement at SS with estimated wires and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 02
+     - Run 03
+   * - Synthesized cells
+     - 129,646
+     - 130,542
+   * - Registers
+     - 29,274
+     - 29,445
+   * - Placed cells
+     - 140,582
+     - 141,797
+   * - Placed cell area (um2)
+     - 20,978.9
+     - 20,980.4
+   * - Utilization
+     - 51.1%
+     - 51.1%
+   * - Worst setup slack (ps)
+     - +31.8
+     - +32.8
+   * - Total negative slack (ps)
+     - 0
+     - 0
+   * - Worst hold slack (ps)
+     - +16.2
+     - +8.7
+   * - SLVT share of cells
+     - 5.2%
+     - 5.0%
+   * - Global placement overflow
+     - 0.099
+     - 0.099
+
+Worst setup slack by unit in Run 03 (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Slack
+   * - ``u_match``
+     - +32.8
+   * - ``u_grant``
+     - +36.5
+   * - output ports
+     - +93.8
+   * - ``u_group``
+     - +125.6
+   * - ``u_enqueue``
+     - +128.7
+   * - ``u_ahb``
+     - +132.3
+   * - ``u_window``
+     - +161.9
+   * - ``u_request``
+     - +170.1
+   * - ``u_budget``
+     - +217.4
+
+Open points.
+
+* The synthesized count of about 130,000 cells is above the ceiling of
+  100,000 cells in the sign-off limits, which were set from the first
+  estimate of 50,000. The count stands as measured and the limit stands as
+  set, so the limit is not met.
+* No clock tree, routing, drop analysis or full sign-off has run. The
+  slacks above use ideal clocks and estimated wires.
+* The bench step of Run 03 was stopped after 21 minutes of its simulator
+  build at 32 GB, so no run records the bench passing.
