@@ -29,9 +29,30 @@ foreach memory {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64} {
     lappend libraries $nldm/$memory.lib
 }
 
-# Copy the netlist and the synthesis stages below the working folder
+# Copy the netlist and the synthesis hints below the working folder
+# The hints hold the stages and the clock gates that synthesis inferred.
+if {![file isfile $synth_dir/hints/hints.lec]} {
+    puts stderr "equiv: synthesis wrote no hints in $synth_dir/hints"
+    exit 1
+}
 file copy $synth_dir/$design_top.v $input_dir/net.v
-file copy $synth_dir/stages $input_dir/stages
+file copy $synth_dir/hints $input_dir/hints
+
+# Read the keys that the hints ask of the job
+# The hints begin with lines '# the job needs KEY: VALUE'.
+set hint_keys [dict create]
+set channel [open $input_dir/hints/hints.lec r]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^# the job needs (\w+): (\S+)$} $line -> key value]} {
+        dict set hint_keys $key $value
+    } elseif {![string match "#*" $line]} {
+        break
+    }
+}
+close $channel
+dict for {key value} $hint_keys {
+    puts "equiv: the hints need $key: $value"
+}
 
 # Write the reference from the RTL
 # The memories are cells without a function, compared at their pins.
@@ -68,6 +89,9 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # Write the job
+# test_mode is held at 0, the functional mode: under test_mode the clock
+# gates that synthesis infers stand open for scan shift, where the RTL
+# holds those registers by multiplexers.
 set library_list [join [lmap library $libraries { format "'%s'" $library }] ", "]
 set job [open $work_dir/job.yaml w]
 puts $job "input_paths:"
@@ -80,7 +104,11 @@ puts $job "mode: replace"
 puts $job "golden_x: [expr {$dont_care ? "dont_care" : "free"}]"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk'\]"
-puts $job "hints: \['in/stages'\]"
+puts $job "constants: {test_mode: 0}"
+puts $job "hints: \['in/hints'\]"
+dict for {key value} $hint_keys {
+    puts $job "$key: $value"
+}
 puts $job "report_json: 'report.json'"
 puts $job "log_file: 'equiv.log'"
 puts $job "threads: $threads"

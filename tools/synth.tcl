@@ -46,8 +46,9 @@ foreach memory $memories {
 # Bar cells that layout or scan cannot take
 # SLVT: only timing repair may use it.
 # DFFHQx4: its Q output has no scan twin; DFFHQN flops become SDFH later.
-# SDF*, ICG*, latches, falling-edge and asynchronous flops: none is inferred;
-# the clock gates that the RTL instantiates stay.
+# SDF*, latches, falling-edge and asynchronous flops: none is inferred.
+# ICG*: only the clock gate named below is inferred; the clock gates that
+# the RTL instantiates stay.
 # *xp* and *x1p*: the weakest sizes crowd pin access on asap7.
 set_dont_use {
     *_ASAP7_75t_SL
@@ -64,6 +65,16 @@ set_dont_use {
 
 # Tie constants to tie cells
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# Gate the clocks of register banks with an enable
+# A gate replaces the hold multiplexer of each bit behind it. Banks of
+# fewer than 4 bits keep their multiplexers, since a gate for each
+# 2-bit flag pair would put about 1,000 gates into the clock tree; a gate
+# takes at most 64 bits. The enable of a bank that the reset clears holds
+# the reset term, so its gate opens during reset, as the RTL's own do.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+unset_dont_use $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -min_bits 4 -max_bits 64
 
 # Keep every register of the RTL, in its polarity
 # Sign-off pairs registers by name with the RTL, and scan needs each one.
@@ -95,11 +106,146 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-# Synthesize with stages for the equivalence check
+# Synthesize with stages and hints for the equivalence check
+# The hints tell the checker which enables became clock gates.
+file delete -force $out_dir/hints
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
+
+# Find the clock gates that synthesis inferred
+# Their test pins are tied low; the RTL's own gates have theirs on
+# test_mode.
+set test_port test_mode
+if {[llength [get_ports $test_port]] != 1} {
+    error "synth: the design has no port $test_port for the clock gates' test pins"
+}
+set inferred_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set test_net [get_nets -of_objects [get_pins [get_full_name $cell]/SE]]
+    if {[get_full_name $test_net] eq $test_port} {
+        continue
+    }
+    set drivers [get_cells -of_objects [get_pins -of_objects $test_net -filter "direction == output"]]
+    if {[llength $drivers] != 1 || ![string match TIELO* [get_property $drivers ref_name]]} {
+        error "synth: [get_full_name $cell]/SE is neither on $test_port nor tied low"
+    }
+    lappend inferred_gates $cell
+}
+
+# Count the registers behind each inferred gate
+set bank_sizes {}
+set gated_count 0
+foreach cell $inferred_gates {
+    set gated_net [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]
+    set size [llength [get_pins -of_objects $gated_net -filter "direction == input"]]
+    lappend bank_sizes $size
+    incr gated_count $size
+}
+if {[llength $bank_sizes]} {
+    set bank_sizes [lsort -integer $bank_sizes]
+    puts "synth: [llength $inferred_gates] inferred clock gates over $gated_count registers,\
+        banks of [lindex $bank_sizes 0] to [lindex $bank_sizes end]"
+} else {
+    puts "synth: no inferred clock gates"
+}
+
+# Join the test pins of the inferred gates to test_mode
+# Synthesis ties the SE pin of each gate that it infers to a constant 0.
+# Scan shift needs every gate open under test_mode, as the RTL's own gates
+# are, and no synthesis command joins a pin, so the written netlist is
+# edited: each such SE pin moves to the port, and a tie cell left unread
+# goes. The netlist then equals the RTL with test_mode held at 0.
+proc join_test_pins {netlist_file gate_names test_port} {
+    set channel [open $netlist_file r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+
+    # Move the SE pins of the named gates, noting the nets they leave
+    set wanted [dict create]
+    foreach name $gate_names {
+        dict set wanted [string map {/ .} $name] 1
+    }
+    set instance ""
+    set left_nets [dict create]
+    set joined 0
+    set index 0
+    foreach line $lines {
+        if {[regexp {^  (\S+) \\?(\S+)\s+\($} $line -> cell name]} {
+            set instance [expr {[string match ICG* $cell] && [dict exists $wanted $name] ? $name : ""}]
+        } elseif {$instance ne "" && [regexp {^(\s+)\.SE\((.*)\)(,?)$} $line -> indent net comma]} {
+            dict set left_nets [string trim $net] 1
+            lset lines $index "$indent.SE($test_port)$comma"
+            incr joined
+        }
+        incr index
+    }
+    if {$joined != [llength $gate_names]} {
+        error "synth: joined $joined of [llength $gate_names] clock gate test pins"
+    }
+
+    # Count the uses of each net that the gates left
+    # Pins, concatenations and assignments count; declarations do not. A
+    # name is escaped (up to a blank) or plain.
+    set use_counts [dict create]
+    foreach line $lines {
+        if {[regexp {^\s*(wire|input|output)\s} $line]} {
+            continue
+        }
+        foreach word [regexp -all -inline {\\\S+|[A-Za-z_][A-Za-z0-9_$]*} $line] {
+            if {[dict exists $left_nets $word]} {
+                dict incr use_counts $word
+            }
+        }
+    }
+
+    # Drop the tie cells that nothing reads now, with their nets
+    set kept {}
+    set block {}
+    set dropped 0
+    foreach line $lines {
+        if {[llength $block]} {
+            lappend block $line
+            if {$line eq "  );"} {
+                set unread 0
+                foreach pin_line $block {
+                    if {[regexp {^\s+\.L\((.*)\)$} $pin_line -> net]} {
+                        set net [string trim $net]
+                        set unread [expr {[dict exists $use_counts $net] && [dict get $use_counts $net] == 1}]
+                    }
+                }
+                if {$unread} {
+                    incr dropped
+                } else {
+                    lappend kept {*}$block
+                }
+                set block {}
+            }
+            continue
+        }
+        if {[regexp {^  TIELO\S* \S+\s+\($} $line]} {
+            set block [list $line]
+            continue
+        }
+        if {[regexp {^  wire (.*);$} $line -> net]} {
+            set net [string trim $net]
+            if {[dict exists $use_counts $net] && [dict get $use_counts $net] == 1} {
+                continue
+            }
+        }
+        lappend kept $line
+    }
+
+    # Write the netlist back
+    set channel [open $netlist_file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    return [list $joined $dropped]
+}
 
 # Write the netlist and the reports
 write_netlist -flat -paths $out_dir/$design_top.v
+lassign [join_test_pins $out_dir/$design_top.v [lmap cell $inferred_gates { get_full_name $cell }] $test_port] joined dropped
+puts "synth: $joined clock gate test pins joined to $test_port, $dropped unread tie cells removed"
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
