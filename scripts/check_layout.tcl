@@ -358,9 +358,9 @@ proc net_source {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
+        if {[string match BUF* $master] || [string match HB* $master]} {
             set net [[$inst findITerm A] getNet]
-        } elseif {[string match INV* $master]} {
+        } elseif {[string match INV* $master] || [string match CKINVDC* $master]} {
             set net [[$inst findITerm A] getNet]
             incr inversions
         } else {

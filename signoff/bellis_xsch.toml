@@ -41,6 +41,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches 16 chains by location; the RTL ties the scan outputs low"
 
+# Clock gates inferred by synthesis: their test enable is joined to test_mode
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "synthesis"
+reason = "synthesis gates register banks of 4 to 64 bits with ICG cells whose test enable it joins to test_mode; the RTL's enable multiplexers hold those registers in functional mode only"
+
 # Power in the functional mode; the memory powers come from the limits
 [power]
 mode = "func"
