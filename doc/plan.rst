@@ -906,8 +906,12 @@ cycles, and a NONSEQ or SEQ transfer gets the ERROR response while
 Clock gates
 -----------
 
-Every gate is an ``xsch_cg`` around ``ICGx1_ASAP7_75t_R``, with test enable
-``test_mode``. Synthesis keeps the instantiated gates and infers none.
+Every gate of the RTL is an ``xsch_cg`` around ``ICGx1_ASAP7_75t_R``, with
+test enable ``test_mode``. Synthesis keeps these gates and also gates the
+other enabled register banks of 4 to 64 bits with the same cell: 433 more
+gates in Run 04, each with its test enable joined to ``test_mode``. Their
+enables are the RTL's load enables, which include the synchronous reset
+wherever the register is reset. The gates of the RTL are:
 
 .. list-table::
    :header-rows: 1
