@@ -27,7 +27,7 @@ FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place early equiv picture check check-fault ci signoff signoff-bench clean FORCE
+.PHONY: all synth floorplan place early equiv picture check check-fault sim4 ci signoff signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -126,18 +126,26 @@ picture: $(PLACED).odb | $(REPORTS_DIR)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_FILE=$(REPORTS_DIR)/placed.png \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
-	@echo "make: picture in $(REPORTS_DIR)/placed.png"
+	@convert $(REPORTS_DIR)/placed.png -resize 1200x -colors 64 runs/placed.png
+	@echo "make: picture in $(REPORTS_DIR)/placed.png, reduced copy in runs/placed.png"
+
+# Run the reset test four-state: no output may be unknown once reset acts
+sim4:
+	@tclsh scripts/sim_list.tcl $(DESIGN_JSON) $(SIM4_DIR)/files.f
+	@$(RUN_SIM4) -f $(SIM4_DIR)/files.f +test=reset +seed=10 +period_ns=1.024 > $(SIM4_DIR)/reset.log 2>&1; \
+	    status=$$?; tail -2 $(SIM4_DIR)/reset.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM4_DIR)/reset.log)" = "BENCH PASS" ]
 
 # Judge the design and the bench
 signoff-bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(THREADS)
 
 # Run every sign-off check
 signoff:
 	signoff run $(CONFIG) -j $(THREADS)
 
 # Run what CI runs
-ci: signoff-bench synth place early equiv check check-fault
+ci: signoff-bench sim4 synth place early equiv check check-fault
 
 clean:
 	rm -rf $(BUILD_DIR) $(EARLY_DIR)

@@ -100,7 +100,8 @@ fails the run with its name.
      - Each input keeps one staged cell, moved into the window at commit;
        staging reads run at +13 to +16 and land by +20.
      - Check R10 in ``test=window_order``: four inputs of one group each lose
-       a cell every slot and the windows stay full.
+       a cell every slot and the windows stay full. The bench runs the
+       default LA_DEPTH of 2 only, so the depth-3 case itself is not run.
    * - R11
      - 3,552 flops and 65 arbiters of the matching core did not fit the
        planned 60 x 40 um; the one-cycle lead-and-take step spanned 100 to
@@ -109,13 +110,13 @@ fails the run with its name.
      - Core planned at about 5,500 um2 as input rows by output columns; each
        multicast position takes three cycles.
      - Placed timing of ``u_match`` paths at SS and the core's placed
-       bounding box (runs/).
+       region, in Run 02 and Run 04 of the run table.
    * - R12
      - The cycle budget was stated as 850 ps; SDFH clock-to-output and setup
        leave 790 ps in RVT and 830 ps in LVT.
      - medium
      - Budget restated; matching core in LVT from the first synthesis.
-     - First placed timing report at SS, worst paths by unit (runs/).
+     - Placed timing at SS, worst slack by unit, in Run 02.
    * - R13
      - Outputs timed from an ideal outside clock needed insertion under 300
        ps.
@@ -123,7 +124,7 @@ fails the run with its name.
      - Port budgets count from the mean clock arrival at the registers, so
        insertion cancels; port registers stay within 30 ps of the mean.
      - First clock-tree run: ``gnt_`` and ``ahb_`` output slack with
-       propagated clocks.
+       propagated clocks. Not run yet: no clock tree is built.
    * - R14
      - Refill at LA_DEPTH 3 needed nine cycles where eight were free.
      - medium
@@ -213,16 +214,20 @@ complete. Faults found and their fixes:
      - Four inputs of 64 unicast cells fill the group's 256 entries; an
        enqueue admitted on a freed count could allocate before the release.
      - medium
-     - Release at I+2 of the dequeue from the read data; the first such
-       enqueue allocates at +23 at the earliest, after the release at +22.
-     - Check S4 in ``test=drops`` with four inputs at their limit.
+     - The group allocates and releases entries in one pipeline stage, and a
+       released entry is handed straight out when the bitmap is empty; the
+       first enqueue admitted on the freed count allocates at +24 at the
+       earliest, after the release of local input 3's dequeue at +23.
+     - Open: ``test=uc_saturation`` loads whole groups, but no run is known
+       to reach an empty free bitmap, and no check is named for it.
    * - F5
      - About 26,500 flops against the 15,000 behind the first outline; the
        group engine did not fit below its multicast store.
      - medium
      - The outline is set from the synthesized area at 46% starting
-       utilization; the cell count is recorded in runs/.
-     - Synthesis and floorplan runs (runs/).
+       utilization. The cell count is recorded, and stays a listed miss
+       against the estimate.
+     - Run 02 and Run 04: cells, area and outline.
    * - F6
      - The ERROR response for ``rst_n`` first sampled low at a + 1 cannot be
        built from registered inputs.
@@ -252,7 +257,8 @@ complete. Faults found and their fixes:
        nothing.
      - low
      - Frame starts happen at every snapshot, running or not.
-     - Check in ``test=budget`` with the enable off across a frame start.
+     - No named check. The model comparison in ``test=budget`` covers it,
+       since the R5 case passes a frame start with the enable off.
    * - A2
      - The read value's edge was stated one edge late.
      - low

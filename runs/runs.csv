@@ -3,3 +3,4 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,cell_area_um2,cells,utilization_
 02_first_rtl,RTL of the design (first full version),detailed placement,31.8,0.0,0.099,20978.9,140582,51.1,129646 cells and 17987 um2 synthesized against about 50000 and 8200 planned; outline 353 x 177 um; a second repair after legalization recovered 70 ps; early sign-off passes
 03_ci_run,RTL of the design as of 15:19,detailed placement,32.8,0.0,0.099,20980.4,141797,51.1,.ci/run end to end: 6 steps passed; the bench step failed when its Verilator build was stopped at 21 minutes and 32 GB; the project's own steps take about 9 minutes
 04_clock_gating,RTL of the design as of 15:35 with inferred clock gates (banks of 4 to 64 bits),detailed placement,27.2,0.0,0.099,20155.9,131925,51.2,121892 cells synthesized against 129382 without gating (-5.8%) and 433 inferred gates with SE on test_mode; baseline of the same RTL placed at +44.6 ps (+65.5 with another seed); equivalence passes with test_mode held at 0; the layout check fails scan.enable here and in the baseline (CKINVDCx16 in the scan_en tree)
+05_function_checks,RTL with the corrected bench,bench coverage mutants four-state,,,,,,,bench 13 of 13; coverage 100% lines and branches; mutants pass with 4 of 30 and 1 of 20 surviving; four-state reset run passes and fails on a copy with an unknown beat valid
