@@ -25,3 +25,10 @@ EQUIVALENCE_INPUTS = tools/tools.mk tools/equiv.tcl
 
 # Tool versions, for the stamps
 TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(EQUIVALENCE_TOOL) --version 2>&1 | head -1)
+
+# Four-state simulation of one bench run after reset
+# The clock gate cell's model is read from the kit, in place.
+SIM4_DIR = build/sim4
+SIM4_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RUN_SIM4 = $(SIMULATION_TOOL) sim --top bellis_xsch_tb --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(SIM4_DIR)/cache -v $(SIM4_CELLS)
+SIM4_INPUTS = tools/tools.mk
