@@ -4,3 +4,4 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,cell_area_um2,cells,utilization_
 03_ci_run,RTL of the design as of 15:19,detailed placement,32.8,0.0,0.099,20980.4,141797,51.1,.ci/run end to end: 6 steps passed; the bench step failed when its Verilator build was stopped at 21 minutes and 32 GB; the project's own steps take about 9 minutes
 04_clock_gating,RTL of the design as of 15:35 with inferred clock gates (banks of 4 to 64 bits),detailed placement,27.2,0.0,0.099,20155.9,131925,51.2,121892 cells synthesized against 129382 without gating (-5.8%) and 433 inferred gates with SE on test_mode; baseline of the same RTL placed at +44.6 ps (+65.5 with another seed); equivalence passes with test_mode held at 0; the layout check fails scan.enable here and in the baseline (CKINVDCx16 in the scan_en tree)
 05_function_checks,RTL with the corrected bench,bench coverage mutants four-state,,,,,,,bench 13 of 13; coverage 100% lines and branches; mutants pass with 4 of 30 and 1 of 20 surviving; four-state reset run passes and fails on a copy with an unknown beat valid
+06_look_ahead_depth,RTL of commit 7692534 at LA_DEPTH 2 and 3,synthesis,,,,27635.4 / 29372.6,121892 / 136325,,depth 2 kept as the supported value nearest 50000 cells; depth 1 not supported by the staging schedule
