@@ -1,4 +1,4 @@
-# Build of bellis_xsch: synthesis, layout through placement, checks
+# Build of bellis_xsch: synthesis, layout through global route, checks
 
 # Each step runs again when the content of its inputs changes: a stamp
 # holds a hash of them (scripts/stamp.tcl) and changes only with it.
@@ -27,7 +27,7 @@ FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place early equiv picture check check-fault sim4 ci signoff signoff-bench clean FORCE
+.PHONY: all synth floorplan place cts groute early equiv picture check check-fault sim4 ci signoff signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -78,9 +78,13 @@ $(eval $(call layout_stage,global_place,7_global,$(STAMP_DIR)/scan_swap.stamp,,$
 $(eval $(call layout_stage,scan_stitch,8_scan_stitch,$(STAMP_DIR)/global_place.stamp,,$(RESULTS_DIR)/7_global.odb))
 $(eval $(call layout_stage,place_repair,9_place_repair,$(STAMP_DIR)/scan_stitch.stamp,,$(RESULTS_DIR)/8_scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,10_placed,$(STAMP_DIR)/place_repair.stamp,,$(RESULTS_DIR)/9_place_repair.odb))
+$(eval $(call layout_stage,cts,11_cts,$(STAMP_DIR)/detail_place.stamp,flow/corners.tcl,$(RESULTS_DIR)/10_placed.odb))
+$(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/corners.tcl,$(RESULTS_DIR)/11_cts.odb))
 
 floorplan: $(RESULTS_DIR)/6_scan_swap.odb
 place: $(PLACED).odb
+cts: $(RESULTS_DIR)/11_cts.odb
+groute: $(RESULTS_DIR)/12_groute.odb
 
 # ---------------------------------------------------------------- checks
 
