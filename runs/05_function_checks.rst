@@ -29,9 +29,15 @@ pins, unused reads or scan mode) and redrawn. The survivors:
   exhausts those two outputs' budgets.
 * 31: the update of one VOQ's ``m2`` flag with its condition inverted.
 
-Each survivor is listed as a weakness of the bench. The better tests are
-a budget-mode workload over every output with all four classes, and a read
-of every register after reset; they are not written yet.
+Each survivor is listed as a weakness of the bench. Better tests were
+drafted: a read of every register after reset, a budget-mode phase over
+every output with all four classes, and uniform unicast traffic over all
+1,024 VOQs. With them the ten runs passed the bench check in 96 s, but the
+coverage build then spent over 18 minutes compiling one generated function
+of the bench's per-edge monitor, which would put CI past its time. They
+were set aside. The fix is to keep the port loops of the monitor from
+being unrolled (a variable bound, as the model does) before adding them
+again.
 
 The four-state run is seen to fail: a copy of the RTL in which
 ``gnt_beat_valid`` holds its old value ORed into the new one stays unknown
