@@ -32,3 +32,6 @@ SIM4_DIR = build/sim4
 SIM4_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RUN_SIM4 = $(SIMULATION_TOOL) sim --top bellis_xsch_tb --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(SIM4_DIR)/cache -v $(SIM4_CELLS)
 SIM4_INPUTS = tools/tools.mk
+
+# Line of the synthesis log that gives cells, registers, area and slack
+SYNTHESIS_SUMMARY = FLOW-040
