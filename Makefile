@@ -50,7 +50,7 @@ $(NETLIST): $(STAMP_DIR)/synth.stamp | $(LOG_DIR)
 	@rm -rf $(SYNTH_DIR)/stages
 	@$(RUN_SYNTHESIS) $(SYNTH_DIR)/design.tcl $(SYNTH_DIR) $(THREADS) > $(LOG_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(LOG_DIR)/synth.log || true
+	@grep -h "$(SYNTHESIS_SUMMARY)" $(LOG_DIR)/synth.log || true
 
 synth: $(NETLIST)
 

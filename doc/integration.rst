@@ -27,17 +27,17 @@ Outline
      - Value
      - Source
    * - Die
-     - 357.372 x 180.900 um, a 2:1 rectangle
-     - Run 02
+     - 352.350 x 178.470 um, a 2:1 rectangle
+     - Run 04
    * - Core
-     - 353.052 x 176.580 um, 2.16 um inside the die on every side
-     - Run 02
+     - 348.030 x 174.150 um, 2.16 um inside the die on every side
+     - Run 04
    * - Starting utilization
-     - 46% of the core filled by the synthesized cells (17,987 um2) and the
-       24 memories (10,674 um2)
-     - Run 02
+     - 45.95% of the core filled by the synthesized cells (17,178 um2) and
+       the 24 memories (10,674 um2)
+     - Run 04
    * - Placed utilization
-     - 51.1%, with repair buffers and taps
+     - 51.2%, with repair buffers and taps
      - Run 03
    * - Memories
      - A row of eight tiles of 31.158 x 75.600 um along the top of the core,
@@ -416,17 +416,14 @@ Hand-off views
 Not built yet
 -------------
 
-* The clock tree, routing, fill and the GDS. The layout flow ends at detailed
-  placement.
-* The LEF abstract, the Liberty timing model, the SPEF, the routed netlist,
-  the clock report and constraints with propagated clocks.
+* Detailed routing, fill and the GDS. The layout flow ends at global route
+  (Run 07), where skew and insertion at SS still miss their targets.
+* The LEF abstract, the Liberty timing model, the SPEF, the routed netlist
+  and constraints with propagated clocks. The clock report exists for the
+  tree and global route stages (Run 07).
 * Any analysis of power or static drop.
 * A timing mode for scan capture, test patterns and any memory test.
-* A run of the present RTL. Runs 02 and 03 predate the sharing of the column
-  arbiters in the matching core, and the outline will follow the area of the
-  frozen RTL.
-* A recorded bench pass. The bench step of Run 03 was stopped after 21
-  minutes of its simulator build at 32 GB.
 
-The synthesized count of about 130,000 cells (Run 03) is above the ceiling of
-100,000 cells in the sign-off limits, so that limit is not met.
+The synthesized count of 121,892 cells (Run 04) is above the planned
+100,000 cells of the sign-off limits, and far above the estimate of about
+50,000. The size check itself allows 150,000.

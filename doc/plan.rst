@@ -98,6 +98,12 @@ of the plan refers to this table.
      - 127.6 x 48.1 um at (114.9, 31.5), which holds the 3,357.7 um2 of
        ``u_match`` at 55% density with sides of 8 to 3
      - Run 02, macros stage
+   * - Outline after clock gating
+     - 121,892 cells and 17,178 um2 give (17,178 + 10,674) um2 / 0.46,
+       which snaps to a core of 348.030 x 174.150 um (45.95%) and a die of
+       352.350 x 178.470 um. The rows above keep the derivation of the
+       first outline.
+     - Run 04, floorplan stage
    * - South pin pitch
      - 276 pins spread evenly over the middle 60% of the 357.372 um edge,
        214.42 um, so 0.777 um a pin
@@ -1165,10 +1171,10 @@ Worst setup slack by unit in Run 03 (ps).
 
 Open points.
 
-* The synthesized count of about 130,000 cells is above the ceiling of
-  100,000 cells in the sign-off limits, which were set from the first
-  estimate of 50,000. The count stands as measured and the limit stands as
-  set, so the limit is not met.
+* The synthesized count of 121,892 cells (Run 04) is above the planned
+  100,000 cells of the sign-off limits, which were set from the first
+  estimate of 50,000. The count stands as measured, and the miss is
+  listed.
 * No clock tree, routing, drop analysis or full sign-off has run. The
   slacks above use ideal clocks and estimated wires.
 * The bench step of Run 03 was stopped after 21 minutes of its simulator

@@ -23,7 +23,7 @@ Synthesis (medium effort, LVT and RVT at SS, SLVT barred):
   95.8 (the floorplan stage writes ``floorplan_units.rpt``).
 - The estimate missed 1,024 ps by 113 ps; the worst path runs from the
   slot phase register ``u_slot.phase`` through its decoders to
-  ``u_match``. High effort (``synthesize -effort high``, tried once) gave
+  ``u_match``. A higher synthesis effort (tried once) gave
   125,098 cells and missed by 218 ps, so medium stays.
 - 30 s on 8 threads.
 

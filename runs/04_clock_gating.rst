@@ -16,8 +16,8 @@ How the trials ran: each trial is a copy of ``tools/synth.tcl`` with one
 setting changed, synthesized on 8 threads into a work folder below
 ``build/``; the chosen ones then ran through the layout stages with
 ``make place`` (same flow, its own build folder) and through the
-equivalence job. Synthesis figures are gatesyn's: cells, area with the 24
-memories (10,674 um2), and the estimated slack at SS (FLOW-040, which
+equivalence job. Synthesis figures are the synthesis tool's: cells, area with the 24
+memories (10,674 um2), and the estimated slack at SS (the tool's own estimate, which
 varies by some 50 ps from one build to the next). Placed figures are at
 SS with estimated wires and ideal clocks (``placed_timing.rpt``).
 
@@ -30,7 +30,7 @@ Synthesis script as committed before this run:
   by their LEF outlines); the estimate missed 1,024 ps by 17 ps.
 - Placed: 140,469 cells, 21,113.3 um2, utilization 51.4%, WNS +44.6 ps,
   TNS 0, worst hold +16.9 ps; core 352.674 x 176.580 um.
-- The same script with ``synthesize -seed 2``: 129,016 cells, placed WNS
+- The same script with another synthesis seed: 129,016 cells, placed WNS
   +65.5 ps. Placed WNS moves by some 20 ps with the seed alone.
 - Equivalence with the RTL: EQUIVALENT (exit 0).
 
@@ -40,7 +40,7 @@ Of the cells, 29,285 are ``DFFHQNx1``, 28,932 ``INVx1``, 11,661
 Option 1: clock gating in synthesis
 -----------------------------------
 
-``set_clock_gating -cells ICGx1_ASAP7_75t_R`` with bank limits; a gate
+Clock gating with ``ICGx1_ASAP7_75t_R`` and bank limits; a gate
 replaces the hold multiplexer of each bit of an enabled bank. Gates and
 banks are counted from each netlist (inferred gates only; the RTL's own
 184 gates stay as they are).
@@ -58,9 +58,9 @@ Bank limits (bits)   Cells    Area      Estimate  Gates        Banks
 16 to 64             122,122  27,689.5  -40 ps    188          16 to 64
 ===================  =======  ========  ========  ===========  =========
 
-- Without ``-max_bits`` the banks stay near the minimum (at most 6, 8 and
-  16 bits), which multiplies the gates; ``-max_bits 64`` lets a wide bank
-  share one gate.
+- Without an upper bank limit the banks stay near the minimum (at most 6,
+  8 and 16 bits), which multiplies the gates; an upper limit of 64 bits
+  lets a wide bank share one gate.
 - From 2 bits on, 1,025 of the 1,459 gates hold 2 bits each (1,024 of
   them the occupancy flag pairs of ``u_request``): about 2,200 cells fewer
   than at 4 bits, but a thousand more gates in the clock tree, so 4 stays
@@ -112,8 +112,8 @@ Option 2: the inverters behind the flops
   of the first, 2,210 inverters feed only the data pin of another flop
   (register to register copies), which needs the true value under the
   same polarity. 12,485 flops are read from QN directly already.
-- Without ``set_design_rules -same_polarity`` the netlist is byte for
-  byte the same: under ``set_register_policy keep`` no register is
+- Without the same-polarity rule the netlist is byte for byte the same:
+  with every register kept no register is
   complemented anyway, so the polarity rule costs no cell here. It stays.
 - Freeing the weakest sizes (``*xp*``, ``*x1p*``), which hold most of
   the kit's inverting complex gates: 128,766 cells (-616), ``INVx1`` from
@@ -128,12 +128,12 @@ Option 2: the inverters behind the flops
 Option 3: other settings of the script
 --------------------------------------
 
-- Flat synthesis (no ``set_keep_hierarchy``): 129,929 cells (+547).
-- Without ``set_keep_registers``: 127,473 cells (-1,909), 266 registers
+- Flat synthesis (no kept hierarchy): 129,929 cells (+547).
+- Without keeping every register: 127,473 cells (-1,909), 266 registers
   fewer (233 joined with equal ones, 33 more removed).
   Sign-off's rtl check pairs registers by name and cannot follow joined
   ones, so the setting stays.
-- ``synthesize -goal area`` beside the chosen gating: 121,598 cells
+- Synthesis aimed at area beside the chosen gating: 121,598 cells
   (-294), estimate missed by 120 ps, 1.5 times the CPU. Not taken.
 - Buffers and tie cells: about 160 buffers and 17 tie cells in the whole
   netlist; nothing to gain there.
@@ -142,10 +142,10 @@ Chosen and committed
 --------------------
 
 ``tools/synth.tcl``: clock gating with ``ICGx1_ASAP7_75t_R``, banks of 4
-to 64 bits, ``write_hints`` after ``synthesize``, and the SE pins of the
+to 64 bits, the synthesis hints written for equivalence, and the SE pins of the
 inferred gates joined to ``test_mode`` in the written netlist.
 ``tools/equiv.tcl``: the hints in place of the stages, the keys that the
-hints ask for (``clock_gates: as_enables``) and ``test_mode`` held at 0.
+hints ask for (clock gates taken as enables) and ``test_mode`` held at 0.
 
 ``make synth place early equiv check THREADS=8`` (8 minutes 19 s):
 
