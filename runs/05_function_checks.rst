@@ -17,27 +17,38 @@ Check                                     Time      Result
 
 The workload run prints ``FIGURE slot_cycles 16``, the goal's bound.
 
-Mutants: of 30 over all modules, four survived; of 20 in control logic,
-one survived. Two more were set aside by the command's rule (idle RAM
-pins, unused reads or scan mode) and redrawn. The survivors:
+Mutants: of 30 over all modules, four survived at first; of 20 in control
+logic, one survived. Two more were set aside by the command's rule (idle
+RAM pins, unused reads or scan mode) and redrawn. The survivors were:
 
-* 7: ``u_window`` of input 17, class bit stuck at 0. No run serves a
-  class-3 cell of input 17 under an exhausted budget.
-* 11: the reset value of WEIGHT[22], bit 2. No run reads that weight
-  before writing it.
-* 12 and 93: the budget of outputs 30 and 25, one bit stuck. No run
-  exhausts those two outputs' budgets.
+* 7: ``u_window`` of input 17, class bit stuck at 0.
+* 11: the reset value of WEIGHT[22], bit 2.
+* 12 and 93: the budget of outputs 30 and 25, one bit stuck.
 * 31: the update of one VOQ's ``m2`` flag with its condition inverted.
 
-Each survivor is listed as a weakness of the bench. Better tests were
-drafted: a read of every register after reset, a budget-mode phase over
-every output with all four classes, and uniform unicast traffic over all
-1,024 VOQs. With them the ten runs passed the bench check in 96 s, but the
-coverage build then spent over 18 minutes compiling one generated function
-of the bench's per-edge monitor, which would put CI past its time. They
-were set aside. The fix is to keep the port loops of the monitor from
-being unrolled (a variable bound, as the model does) before adding them
-again.
+Better tests followed: the ``ahb`` run reads every register after reset,
+after writing non-reset values, and after a second reset; the ``budget``
+run adds a budget-mode phase over all 32 inputs with all four classes that
+runs until every output has spent its budget while a budgeted cell waited
+and every input has had a class-3 copy pass a spent output; the
+``uc_saturation`` run adds bursts over all 1,024 VOQs until every VOQ has
+been granted in consecutive slots and held back by the in-flight
+correction. A first draft of these made the coverage build compile one
+generated function for over 18 minutes, because its port loops were
+unrolled; with variable loop bounds the build is as fast as before.
+
+================================================  ========  ===============
+Check, with the better tests                      Time      Result
+================================================  ========  ===============
+``signoff run --only bench`` (-j 4)               79 s      PASS, 10 runs
+``signoff run --only coverage,mutants`` (-j 8)    267 s     PASS: lines and
+                                                            branches 100%;
+                                                            mutants 30 of
+                                                            30, 20 of 20
+================================================  ========  ===============
+
+The five earlier survivors are caught by the runs named above, by the model
+comparison.
 
 The four-state run is seen to fail: a copy of the RTL in which
 ``gnt_beat_valid`` holds its old value ORed into the new one stays unknown
