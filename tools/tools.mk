@@ -15,6 +15,11 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 EQUIVALENCE_TOOL = eqcheck
 RUN_EQUIVALENCE = tclsh tools/equiv.tcl
 
+# Equivalence of the layout netlist with the synthesized netlist
+# Each job has a budget of 1,200 s and 9 GB; the script stops one at 1,500 s.
+EQUIV_FINAL_THREADS = 3
+RUN_EQUIVALENCE_FINAL = tclsh tools/equiv_final.tcl
+
 # Simulation, for the bench
 SIMULATION_TOOL = poppy
 
@@ -32,6 +37,17 @@ SIM4_DIR = build/sim4
 SIM4_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RUN_SIM4 = $(SIMULATION_TOOL) sim --top bellis_xsch_tb --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(SIM4_DIR)/cache -v $(SIM4_CELLS)
 SIM4_INPUTS = tools/tools.mk
+
+# Scan flush of a layout netlist
+# The kit's cell models are read in place, without their timing: the flush
+# checks the chains' connections, not their timing.
+FLUSH_DIR = build/flush
+FLUSH_THREADS = 3
+FLUSH_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+RUN_FLUSH = $(SIMULATION_TOOL) sim --top scan_flush_tb --timescale 1ns/1ps -nospecify \
+    --threads $(FLUSH_THREADS) --build-threads $(FLUSH_THREADS) --cache $(FLUSH_DIR)/cache
 
 # Line of the synthesis log that gives cells, registers, area and slack
 SYNTHESIS_SUMMARY = FLOW-040
