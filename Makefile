@@ -27,7 +27,7 @@ FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place cts groute early equiv picture check check-fault sim4 ci signoff signoff-bench clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds early equiv picture check check-fault sim4 ci signoff signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -80,11 +80,32 @@ $(eval $(call layout_stage,place_repair,9_place_repair,$(STAMP_DIR)/scan_stitch.
 $(eval $(call layout_stage,detail_place,10_placed,$(STAMP_DIR)/place_repair.stamp,,$(RESULTS_DIR)/9_place_repair.odb))
 $(eval $(call layout_stage,cts,11_cts,$(STAMP_DIR)/detail_place.stamp,flow/corners.tcl,$(RESULTS_DIR)/10_placed.odb))
 $(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/corners.tcl,$(RESULTS_DIR)/11_cts.odb))
+$(eval $(call layout_stage,detail_route,13_route,$(STAMP_DIR)/global_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/12_groute.odb))
+$(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/13_route.odb))
+$(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl,$(RESULTS_DIR)/14_eco.odb))
+
+# Merge the cell layouts into the final GDS
+$(STAMP_DIR)/gds.stamp: $(STAMP_DIR)/final.stamp FORCE | $(STAMP_DIR)
+	@tclsh scripts/stamp.tcl $@ $(STAMP_DIR)/final.stamp scripts/gds_merge.py
+
+$(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.stamp | $(RESULTS_DIR)/final.odb $(LOG_DIR)
+	@echo "make: GDS of $(RESULTS_DIR)/final.def"
+	@$(PYTHON_EXE) scripts/gds_merge.py $(FLOW_HOME)/platforms/asap7 $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final_new.gds bellis_xsch \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(foreach memory,fakeram7_256x32 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) \
+	    > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@mv $(RESULTS_DIR)/final_new.gds $@
+	@tail -1 $(LOG_DIR)/gds.log
 
 floorplan: $(RESULTS_DIR)/6_scan_swap.odb
 place: $(PLACED).odb
 cts: $(RESULTS_DIR)/11_cts.odb
 groute: $(RESULTS_DIR)/12_groute.odb
+route: $(RESULTS_DIR)/13_route.odb
+eco: $(RESULTS_DIR)/14_eco.odb
+final: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
 
 # ---------------------------------------------------------------- checks
 
@@ -125,6 +146,43 @@ check-fault: $(PLACED).odb
 	        || { echo "make: the check missed the damage under $$item"; exit 1; }; \
 	    echo "make: the damaged layout fails $$item, as it must"; done
 
+# Name the databases of the layout measurements
+# MEASURE_DB is the final layout unless given; the starting database is
+# the synthesized netlist in the frozen outline, before any repair.
+MEASURE_DB ?= $(RESULTS_DIR)/final.odb
+MEASURE_START_DB = $(RESULTS_DIR)/1_floorplan.odb
+.PHONY: measure measure-fault
+
+# Measure the utilization, SLVT share and hold buffers against their caps
+measure: | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "make: layout figures of $(MEASURE_DB) and $(MEASURE_START_DB)"
+	@$(LAYOUT_ENV) MEASURE_DB=$(MEASURE_DB) MEASURE_START_DB=$(MEASURE_START_DB) MEASURE_REPORT=$(REPORTS_DIR)/measure.rpt \
+	    $(RUN_LAYOUT) scripts/measure_layout.tcl > $(LOG_DIR)/measure.log 2>&1; status=$$?; \
+	    grep "^measure: \(PASS\|FAIL\|INFO\) \|passed, " $(LOG_DIR)/measure.log; exit $$status
+
+# Show that the measurements fail on damaged copies and before hold repair
+# The placed layout has had no hold repair, so the hold rule must match
+# nothing there.
+measure-fault: | $(RESULTS_DIR) $(LOG_DIR)
+	@echo "make: layout figures of damaged copies, which must fail"
+	@$(LAYOUT_ENV) DAMAGE_DB=$(MEASURE_DB) DAMAGE_OUT=$(RESULTS_DIR)/measure_damaged.odb $(RUN_LAYOUT) scripts/damage_measure.tcl \
+	    > $(LOG_DIR)/measure_damage.log 2>&1 || { tail -20 $(LOG_DIR)/measure_damage.log; exit 1; }
+	@$(LAYOUT_ENV) DAMAGE_DB=$(MEASURE_START_DB) DAMAGE_OUT=$(RESULTS_DIR)/measure_damaged_start.odb $(RUN_LAYOUT) scripts/damage_measure.tcl \
+	    > $(LOG_DIR)/measure_damage_start.log 2>&1 || { tail -20 $(LOG_DIR)/measure_damage_start.log; exit 1; }
+	@if $(LAYOUT_ENV) MEASURE_DB=$(RESULTS_DIR)/measure_damaged.odb MEASURE_START_DB=$(RESULTS_DIR)/measure_damaged_start.odb \
+	    $(RUN_LAYOUT) scripts/measure_layout.tcl > $(LOG_DIR)/measure_damaged.log 2>&1; then \
+	    echo "make: the measurements passed a damaged layout"; exit 1; fi
+	@for item in utilization.start hold_buffers.start slvt hold_buffers; do \
+	    grep -q "^measure: FAIL $$item:" $(LOG_DIR)/measure_damaged.log \
+	        || { echo "make: the measurements missed the damage under $$item"; exit 1; }; \
+	    echo "make: the damaged layout fails $$item, as it must"; done
+	@if $(LAYOUT_ENV) MEASURE_DB=$(PLACED).odb MEASURE_START_DB=$(MEASURE_START_DB) \
+	    $(RUN_LAYOUT) scripts/measure_layout.tcl > $(LOG_DIR)/measure_placed.log 2>&1; then \
+	    echo "make: the measurements passed a layout before hold repair"; exit 1; fi
+	@grep -q "^measure: FAIL hold_buffers: the rule .* matches nothing" $(LOG_DIR)/measure_placed.log \
+	    || { echo "make: the hold rule did not fail on $(PLACED).odb, which had no hold repair"; exit 1; }
+	@echo "make: $(PLACED).odb, before hold repair, fails hold_buffers, as it must"
+
 # Draw the placed layout
 picture: $(PLACED).odb | $(REPORTS_DIR)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_FILE=$(REPORTS_DIR)/placed.png \
@@ -140,16 +198,95 @@ sim4:
 	    status=$$?; tail -2 $(SIM4_DIR)/reset.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM4_DIR)/reset.log)" = "BENCH PASS" ]
 
+# ---------------------------------------------------------------- layout equivalence
+
+# Name the layout netlist and the working folder
+# The netlist is written without physical-only cells. The checker refuses
+# paths through a link; the script hands it the real path of the folder.
+EQUIV_FINAL_NETLIST ?= $(RESULTS_DIR)/final.v
+EQUIV_FINAL_DIR = build/equiv_final
+EQUIV_FINAL_FAULTS = gate flops
+.PHONY: equiv-final equiv-final-fault
+
+# Prove the layout netlist equal to the synthesized netlist
+# The functional mode: scan_en and test_mode held at 0, scan outputs off.
+equiv-final:
+	@mkdir -p $(EQUIV_FINAL_DIR)
+	@echo "make: equivalence of $(EQUIV_FINAL_NETLIST) with $(NETLIST)"
+	@$(RUN_EQUIVALENCE_FINAL) $(DESIGN_JSON) $(NETLIST) $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/proof \
+	    $(EQUIV_FINAL_THREADS) equal > $(EQUIV_FINAL_DIR)/proof.log 2>&1; status=$$?; \
+	    grep "^equiv-final: \(job .*: exit\|PASS\|FAIL\|job .* proved\)" $(EQUIV_FINAL_DIR)/proof.log; \
+	    [ $$status -eq 0 ] || { echo "make: no proof, see $(EQUIV_FINAL_DIR)/proof.log"; exit 1; }
+
+# Show that the check fails on damaged copies of the layout netlist
+# gate: two inputs of one gate before a flop swapped; flops: the D nets of
+# two flops swapped. Each job must find a difference, and the paired job
+# must name the damaged flops.
+equiv-final-fault:
+	@mkdir -p $(EQUIV_FINAL_DIR)
+	@for kind in $(EQUIV_FINAL_FAULTS); do \
+	    echo "make: equivalence of a copy with a $$kind fault, which must fail"; \
+	    tclsh scripts/damage_netlist.tcl $(EQUIV_FINAL_NETLIST) $$kind $(EQUIV_FINAL_DIR)/damaged_$$kind.v \
+	        $(EQUIV_FINAL_DIR)/damaged_$$kind.txt > $(EQUIV_FINAL_DIR)/damage_$$kind.log 2>&1 \
+	        || { tail -5 $(EQUIV_FINAL_DIR)/damage_$$kind.log; exit 1; }; \
+	    grep "^damage: .* swapped" $(EQUIV_FINAL_DIR)/damage_$$kind.log; \
+	    $(RUN_EQUIVALENCE_FINAL) $(DESIGN_JSON) $(NETLIST) $(EQUIV_FINAL_DIR)/damaged_$$kind.v $(EQUIV_FINAL_DIR)/fault_$$kind \
+	        $(EQUIV_FINAL_THREADS) different $(EQUIV_FINAL_DIR)/damaged_$$kind.txt > $(EQUIV_FINAL_DIR)/fault_$$kind.log 2>&1; \
+	        status=$$?; \
+	    grep "^equiv-final: \(job .*: exit\|job paired .*name\|job .* found no\|PASS\|FAIL\)" $(EQUIV_FINAL_DIR)/fault_$$kind.log; \
+	    [ $$status -eq 0 ] || { echo "make: the check missed the $$kind fault, see $(EQUIV_FINAL_DIR)/fault_$$kind.log"; exit 1; }; \
+	    echo "make: the copy with a $$kind fault fails the check, as it must"; \
+	done
+
+# ---------------------------------------------------------------- scan flush
+
+# Name the layout netlist and its chain report
+# The netlist is written without physical-only cells; the report must come
+# from the stitching of the same layout.
+FLUSH_NETLIST ?= $(RESULTS_DIR)/final.v
+FLUSH_CHAINS ?= $(REPORTS_DIR)/scan_chains.rpt
+FLUSH_FAULT_CHAIN ?= 5
+FLUSH_SECONDS ?= 1800
+FLUSH_PASS_DIR = $(FLUSH_DIR)/pass
+FLUSH_FAULT_DIR = $(FLUSH_DIR)/fault
+.PHONY: flush flush-fault
+
+# Shift a stream through every scan chain of the netlist
+flush:
+	@echo "make: scan flush of $(FLUSH_NETLIST)"
+	@tclsh scripts/flush_inputs.tcl $(FLUSH_NETLIST) $(FLUSH_CHAINS) $(FLUSH_PASS_DIR) $(FLUSH_CELLS)
+	@timeout $(FLUSH_SECONDS) $(RUN_FLUSH) -f $(FLUSH_PASS_DIR)/files.f -f $(FLUSH_PASS_DIR)/chains.f tb/scan_flush_tb.sv \
+	    > $(FLUSH_PASS_DIR)/flush.log 2>&1; status=$$?; \
+	    grep "^scan flush: [0-9]* chains\|chain .* \(PASS\|FAIL\)\|FLUSH" $(FLUSH_PASS_DIR)/flush.log; \
+	    [ $$status -eq 0 ] && [ "$$(grep -c '^chain .* PASS: ' $(FLUSH_PASS_DIR)/flush.log)" -eq 16 ] \
+	        && grep -qx "FLUSH PASS" $(FLUSH_PASS_DIR)/flush.log \
+	        || { echo "make: the scan flush failed (status $$status), see $(FLUSH_PASS_DIR)/flush.log"; exit 1; }
+
+# Show that the flush fails on a netlist with one chain one flop short
+flush-fault:
+	@echo "make: scan flush of a copy with chain $(FLUSH_FAULT_CHAIN) broken, which must fail"
+	@tclsh scripts/flush_fault.tcl $(FLUSH_NETLIST) $(FLUSH_CHAINS) $(FLUSH_FAULT_CHAIN) $(FLUSH_FAULT_DIR)/broken.v
+	@tclsh scripts/flush_inputs.tcl $(FLUSH_FAULT_DIR)/broken.v $(FLUSH_CHAINS) $(FLUSH_FAULT_DIR) $(FLUSH_CELLS)
+	@if timeout $(FLUSH_SECONDS) $(RUN_FLUSH) -f $(FLUSH_FAULT_DIR)/files.f -f $(FLUSH_FAULT_DIR)/chains.f tb/scan_flush_tb.sv \
+	    > $(FLUSH_FAULT_DIR)/flush.log 2>&1; then echo "make: the flush passed a broken chain"; exit 1; fi
+	@grep "chain .* \(PASS\|FAIL\)\|FLUSH" $(FLUSH_FAULT_DIR)/flush.log
+	@grep -q "chain *$(FLUSH_FAULT_CHAIN) FAIL: " $(FLUSH_FAULT_DIR)/flush.log \
+	    || { echo "make: the flush missed the break in chain $(FLUSH_FAULT_CHAIN)"; exit 1; }
+	@[ "$$(grep -c '^chain .* PASS: ' $(FLUSH_FAULT_DIR)/flush.log)" -eq 15 ] \
+	    || { echo "make: chains other than $(FLUSH_FAULT_CHAIN) did not pass"; exit 1; }
+	@if grep -q "FLUSH PASS" $(FLUSH_FAULT_DIR)/flush.log; then echo "make: the flush passed a broken chain"; exit 1; fi
+	@echo "make: the broken chain $(FLUSH_FAULT_CHAIN) fails the flush, as it must"
+
 # Judge the design and the bench
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(THREADS)
 
 # Run every sign-off check
-signoff:
+signoff: $(RESULTS_DIR)/final.gds
 	signoff run $(CONFIG) -j $(THREADS)
 
 # Run what CI runs
-ci: signoff-bench sim4 synth place early equiv check check-fault
+ci: signoff-bench sim4 synth place early equiv check check-fault gds measure measure-fault flush flush-fault equiv-final equiv-final-fault
 
 clean:
-	rm -rf $(BUILD_DIR) $(EARLY_DIR)
+	rm -rf $(BUILD_DIR) $(EARLY_DIR) $(FLUSH_DIR) $(EQUIV_FINAL_DIR)

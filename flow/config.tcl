@@ -50,6 +50,9 @@ dict set flow_config MESH_PITCH 21.6
 dict set flow_config MIN_ROUTING_LAYER M2
 dict set flow_config MAX_ROUTING_LAYER M7
 
+# Build the clock tree in SLVT
+dict set flow_config CLOCK_FLAVOUR SL
+
 # Place and repair
 dict set flow_config PLACE_DENSITY 0.60
 dict set flow_config PLACE_SEED 1

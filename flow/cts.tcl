@@ -14,13 +14,19 @@ set stage_start [clock seconds]
 # latest flop 44 ps later, one at 60 ps left hold 14 ps worse.
 set tree_skew [flow_setting CTS_MAX_SKEW 0]
 set memory_lead [flow_setting MEMORY_CLOCK_LEAD 40]
-set memory_buffer [flow_setting MEMORY_CLOCK_BUFFER BUFx6f_ASAP7_75t_L]
-set memory_driver [flow_setting MEMORY_CLOCK_DRIVER BUFx12f_ASAP7_75t_L]
 set hold_margin [flow_setting HOLD_SLACK_MARGIN 5]
-set tree_buffers [flow_setting CTS_BUFFERS {
-    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-}]
+
+# Build the tree and its clock gates in one threshold flavour
+# With LVT buffers and regular-threshold gates the latest flop came at
+# 415 ps at SS on global routes; with SLVT at 326 ps (insertion limit 350),
+# for about 2,800 SLVT cells.
+set tree_flavour [flow_setting CLOCK_FLAVOUR]
+set tree_buffers {}
+foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+    lappend tree_buffers ${size}_ASAP7_75t_$tree_flavour
+}
+set memory_buffer [flow_setting MEMORY_CLOCK_BUFFER BUFx6f_ASAP7_75t_$tree_flavour]
+set memory_driver [flow_setting MEMORY_CLOCK_DRIVER BUFx12f_ASAP7_75t_$tree_flavour]
 
 # Price clock wires as M5
 # The kit's clock value is 51 ohm/um; the tree's wires run on M5 at 19.
@@ -29,6 +35,28 @@ set tree_buffers [flow_setting CTS_BUFFERS {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corner_slack "before the tree"
+
+# Give the clock gates the tree's threshold flavour
+# Synthesis places regular-threshold gates; each gate is a stage of the
+# tree, and at SS a regular-threshold ICGx1 took about as long as two
+# tree buffers.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_([A-Z]+)$} $master_name -> size flavour]} {
+        continue
+    }
+    if {$flavour eq $tree_flavour} {
+        continue
+    }
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$tree_flavour]
+    if {$master eq "NULL"} {
+        error "flow: no clock gate ${size}_ASAP7_75t_$tree_flavour"
+    }
+    $inst swapMaster $master
+    incr swapped
+}
+flow_note "gave $swapped clock gates the flavour $tree_flavour"
 
 # Take the memory clock pins off the clock net
 # The tree builder would balance them with the flops; they get their own
@@ -49,7 +77,9 @@ set names_before {}
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
+unset_dont_use $tree_buffers
 clock_tree_synthesis -buf_list $tree_buffers -max_skew $tree_skew
+bar_repair_cells
 set tree_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $names_before [$inst getName]]} {
@@ -228,11 +258,12 @@ proc net_span {net} {
 # snapshot registers; routed, each such stage took about 50 ps and the
 # registers behind it came 40 to 50 ps after the flop mean. A BUFx12f
 # drives those wires at about half that delay.
-proc strengthen_long_branches {tree_cells span_limit strong_cell} {
-    set strong [[ord::get_db] findMaster $strong_cell]
+proc strengthen_long_branches {tree_cells span_limit flavour} {
+    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+    set weak [list BUFx4_ASAP7_75t_$flavour BUFx6f_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour]
     set sized 0
     foreach inst $tree_cells {
-        if {[[$inst getMaster] getName] ni {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}} {
+        if {[[$inst getMaster] getName] ni $weak} {
             continue
         }
         if {[net_span [[$inst findITerm Y] getNet]] > $span_limit} {
@@ -249,7 +280,7 @@ proc strengthen_long_branches {tree_cells span_limit strong_cell} {
 # Trim the tail of late flops
 set long_branch [flow_setting LONG_CLOCK_BRANCH 40]
 if {$long_branch > 0} {
-    strengthen_long_branches $tree_cells $long_branch BUFx12f_ASAP7_75t_L
+    strengthen_long_branches $tree_cells $long_branch $tree_flavour
 }
 pull_gate_buffers $tree_cells [flow_setting LATE_LEAF_MARGIN 12]
 

@@ -111,6 +111,59 @@ for {set group 0} {$group < 8} {incr group} {
     place_memory $mc [expr {$tile_x + $tile_width - [[$mc getMaster] getWidth]}] $top_y R0
 }
 
+# Keep M5 vias off the memory pins
+# The memory pins are 0.024 um strips on M4 at one edge, between M4 supply
+# rails that stop 0.048 um from that edge. The register file's M4
+# obstruction begins 0.1 um in (the stores' covers the edge). A via from M5 dropped onto a pin left its M4 landing
+# within spacing of the rail ends: the first detailed route kept 1,300
+# such violations at the register files, whose pins lie 0.144 um apart.
+# An M5 obstruction over the strip between the edge and the M4 obstruction
+# has the router reach each pin on M4 from the pin channel.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set strip_count 0
+foreach inst [$block getInsts] {
+    if {![is_memory $inst]} {
+        continue
+    }
+    set master [$inst getMaster]
+    set strip_width ""
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] eq $m4} {
+            set strip_width [$box xMin]
+        }
+    }
+    if {$strip_width eq ""} {
+        error "macros: [$master getName] has no M4 obstruction"
+    }
+    if {$strip_width <= 0} {
+        continue
+    }
+    set pin_ly ""
+    set pin_uy ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {$pin_ly eq "" || [$box yMin] < $pin_ly} {
+            set pin_ly [$box yMin]
+        }
+        if {$pin_uy eq "" || [$box yMax] > $pin_uy} {
+            set pin_uy [$box yMax]
+        }
+    }
+    set inst_box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set strip_lx [expr {[$inst_box xMax] - $strip_width}]
+    } else {
+        set strip_lx [$inst_box xMin]
+    }
+    odb::dbObstruction_create $block $m5 $strip_lx $pin_ly [expr {$strip_lx + $strip_width}] $pin_uy
+    incr strip_count
+}
+flow_note "$strip_count memory pin strips kept free of M5"
+
 # Keep placement out of the pin channels
 # The channel between a tile's columns carries the memory pins; rows there
 # are too short for taps, so the channel holds no cells.

@@ -39,8 +39,9 @@ proc port_net {name} {
 }
 
 # Free a scan output from its tie cell
-# The RTL ties the scan outputs low until stitching; the tie cell goes once
-# nothing else reads its net.
+# The RTL ties the scan outputs low until stitching; synthesis drives each
+# from one tie cell through a buffer. Walking back from the port, each
+# buffer and the tie cell go once nothing else reads their output net.
 proc free_scan_output {name} {
     set block [ord::get_db_block]
     set port [$block findBTerm $name]
@@ -49,24 +50,34 @@ proc free_scan_output {name} {
         return
     }
     $port disconnect
-    set readers 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        } else {
-            incr readers
-        }
-    }
-    if {$readers == 0 && [llength [$net getBTerms]] == 0} {
-        foreach driver $drivers {
-            if {[string match TIE* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
-                odb::dbInst_destroy $driver
+    while {$net ne "NULL"} {
+        set readers 0
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr readers
             }
         }
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
+        if {$readers > 0 || [llength [$net getBTerms]] > 0} {
+            return
         }
+        if {[llength $drivers] != 1} {
+            error "scan_stitch: the old net of $name has [llength $drivers] drivers"
+        }
+        set driver [lindex $drivers 0]
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            set input_net NULL
+        } elseif {[string match BUF* $master]} {
+            set input_net [[$driver findITerm A] getNet]
+        } else {
+            error "scan_stitch: $name was driven by [$driver getName] ($master), not a tie cell or buffer"
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input_net
     }
 }
 

@@ -1,0 +1,59 @@
+# Timing repair on the routed layout
+
+set flow_stage eco
+source flow/common.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+open_stage_corners 13_route
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set rules $platform_dir/rcx_patterns.rules
+set setup_margin [flow_setting ECO_SETUP_MARGIN 3]
+set hold_margin [flow_setting ECO_HOLD_MARGIN 3]
+
+# Time the routed layout on extracted wires
+# The timer takes the extracted wires only with -for_timing.
+extract_parasitics -for_timing -ext_model_file $rules
+set routed [report_corner_slack "routed, extracted"]
+
+# Find whether any corner misses setup or hold by the margins
+set missed 0
+dict for {corner figures} $routed {
+    lassign $figures setup setup_total hold hold_total
+    if {$setup < $setup_margin || $hold < $hold_margin} {
+        set missed 1
+    }
+}
+
+# Repair the misses on the routed wires
+# The fillers make way for the new cells; the gaps are filled again after
+# the repair with fillers alone, since decap cells put in beside routed
+# wires can break their spacing.
+if {$missed} {
+    set fillers [llength [get_cells -quiet -filter "ref_name =~ FILLER* || ref_name =~ DECAP*"]]
+    remove_fillers
+    flow_note "took out $fillers decap and filler cells for the repair"
+    free_repair_cells
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+    bar_repair_cells
+    set fill_masters {}
+    foreach size {FILLER FILLERxp5} {
+        foreach flavour {R L SL} {
+            lappend fill_masters ${size}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fill_masters
+    global_connect
+    extract_parasitics -for_timing -ext_model_file $rules
+    report_corner_slack "repaired, extracted"
+} else {
+    flow_note "setup and hold are met by the margins at both corners: no repair"
+}
+
+# Count the violations left by the router
+detailed_route -check_only -output_drc $reports_dir/eco_drc.rpt
+flow_note [format "eco took %d s" [expr {[clock seconds] - $stage_start}]]
+
+save_stage 14_eco
