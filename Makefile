@@ -27,7 +27,7 @@ FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place cts groute route eco final gds early equiv picture check check-fault sim4 ci signoff signoff-bench clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -79,10 +79,25 @@ $(eval $(call layout_stage,scan_stitch,8_scan_stitch,$(STAMP_DIR)/global_place.s
 $(eval $(call layout_stage,place_repair,9_place_repair,$(STAMP_DIR)/scan_stitch.stamp,,$(RESULTS_DIR)/8_scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,10_placed,$(STAMP_DIR)/place_repair.stamp,,$(RESULTS_DIR)/9_place_repair.odb))
 $(eval $(call layout_stage,cts,11_cts,$(STAMP_DIR)/detail_place.stamp,flow/corners.tcl,$(RESULTS_DIR)/10_placed.odb))
-$(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/corners.tcl,$(RESULTS_DIR)/11_cts.odb))
+$(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/corners.tcl flow/clock_tune.tcl,$(RESULTS_DIR)/11_cts.odb))
 $(eval $(call layout_stage,detail_route,13_route,$(STAMP_DIR)/global_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/12_groute.odb))
 $(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/13_route.odb))
 $(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl,$(RESULTS_DIR)/14_eco.odb))
+
+# Write the hand-off views: a timing model for each corner, in a session
+# of its own, and the LEF abstract with the slow corner
+VIEW_CORNERS = ss tt ff
+$(STAMP_DIR)/views.stamp: $(STAMP_DIR)/final.stamp FORCE | $(STAMP_DIR)
+	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS)" $(STAMP_DIR)/final.stamp flow/views.tcl $(FLOW_COMMON)
+
+$(RESULTS_DIR)/bellis_xsch.lef: $(STAMP_DIR)/views.stamp | $(RESULTS_DIR)/final.odb $(LOG_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "make: timing view at $$corner"; \
+	    $(LAYOUT_ENV) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	    grep -h "^flow .* views: wrote" $(LOG_DIR)/views_$$corner.log; done
+
+views: $(RESULTS_DIR)/bellis_xsch.lef
 
 # Merge the cell layouts into the final GDS
 $(STAMP_DIR)/gds.stamp: $(STAMP_DIR)/final.stamp FORCE | $(STAMP_DIR)
@@ -190,6 +205,14 @@ picture: $(PLACED).odb | $(REPORTS_DIR)
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@convert $(REPORTS_DIR)/placed.png -resize 1200x -colors 64 runs/placed.png
 	@echo "make: picture in $(REPORTS_DIR)/placed.png, reduced copy in runs/placed.png"
+
+# Draw the routed layout
+picture-final: $(RESULTS_DIR)/final.odb | $(REPORTS_DIR)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_FILE=$(REPORTS_DIR)/routed.png \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }
+	@convert $(REPORTS_DIR)/routed.png -resize 1600x -colors 128 runs/routed.png
+	@echo "make: picture in $(REPORTS_DIR)/routed.png, reduced copy in runs/routed.png"
 
 # Run the reset test four-state: no output may be unknown once reset acts
 sim4:

@@ -74,7 +74,12 @@ set_case_analysis $test_mode_value [get_ports test_mode]
 # ---------------------------------------------------------------- port electrical
 
 # Drive every input by a mid-size buffer
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views of the block leave the driver out (sdc_views set): a
+# view's arcs would otherwise carry this driver's delay, and the top adds
+# its own driver.
+if {!([info exists ::sdc_views] && $::sdc_views)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Load every output with 4 fF
 set_load 4 [all_outputs]

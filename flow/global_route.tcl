@@ -37,10 +37,22 @@ global_route -congestion_report_file $reports_dir/groute_congestion.rpt -allow_c
 estimate_parasitics -global_routing
 report_corner_slack "after routing"
 
+# Tune the tree on the global routes
+# Sized cells are legalized with the repairs below. Hanging the gates that
+# stayed late one tree stage higher gained 3 to 22 ps each, but their
+# load on the trunk made the latest flop 5 ps later and a port register
+# 36 ps late: not kept.
+global_route -start_incremental
+source flow/clock_tune.tcl
+set_wire_rc -clock -layer M5
+tune_late_gates [flow_setting LATE_GATE_MARGIN 30]
+tune_memory_branches [flow_setting MEMORY_CLOCK_LEAD 40]
+write_clock_report $reports_dir/groute_clock_tuned.rpt "the tree tuned on global routes"
+report_corner_slack "after tuning the tree"
+
 # Repair setup, then hold at both corners, with SLVT allowed
 # Setup aims 5 ps past 0: a trial that aimed at 0 ended 1 ps short. The
 # hold buffers are the cells that hold repair adds.
-global_route -start_incremental
 free_repair_cells
 repair_timing -setup -setup_margin $setup_margin
 set names_before {}

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a placed or routed layout
 
 # Read the settings
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -19,7 +19,7 @@ foreach memory {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64} {
 }
 read_def $layout_def
 
-# Save the picture: cells, memories, pins and blockages; no wires
+# Save the picture: cells, memories, pins, blockages and signal wires
 # Pin markers belong to the signal nets: hide only the supply nets.
 # Display controls work only through save_image outside the GUI.
 set options {}

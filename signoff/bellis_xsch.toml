@@ -48,6 +48,15 @@ ports = []
 stage = "synthesis"
 reason = "synthesis gates register banks of 4 to 64 bits with ICG cells whose test enable it joins to test_mode; the RTL's enable multiplexers hold those registers in functional mode only"
 
+# The bus unit reads only the upper bit of ahb_htrans: IDLE and BUSY
+# (0x) start no transfer, NONSEQ and SEQ (1x) start one, and the block
+# gives every transfer the same single wait state (Interface of
+# bellis_xsch, section Bus timing).
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave without bursts tells a transfer from no transfer by HTRANS[1] alone; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE"
+
 # Power in the functional mode; the memory powers come from the limits
 [power]
 mode = "func"
