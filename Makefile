@@ -309,7 +309,7 @@ signoff: $(RESULTS_DIR)/final.gds
 	signoff run $(CONFIG) -j $(THREADS)
 
 # Run what CI runs
-ci: signoff-bench sim4 synth place early equiv check check-fault gds measure measure-fault flush flush-fault equiv-final equiv-final-fault
+ci: signoff-bench sim4 synth place early equiv check check-fault gds views measure measure-fault flush flush-fault equiv-final equiv-final-fault
 
 clean:
 	rm -rf $(BUILD_DIR) $(EARLY_DIR) $(FLUSH_DIR) $(EQUIV_FINAL_DIR)

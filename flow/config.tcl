@@ -44,6 +44,7 @@ dict set flow_config ROW_MIN_WIDTH 14.0
 
 # Space the power straps
 dict set flow_config STRAP_PITCH 10.8
+dict set flow_config M5_STRAP_PITCH 5.4
 dict set flow_config MESH_PITCH 21.6
 
 # Route signals on M2 to M7; M1 holds cell pins, M8 and M9 the supply

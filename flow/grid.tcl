@@ -11,15 +11,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the core grid: rails, sparse straps and the top mesh
-# Rails on M1 and M2 follow the rows. Straps on M5 and M6 stand 10.8 um
-# apart, a pair taking under 10 percent of each layer's tracks. The mesh on
-# M8 and M9 carries the supply, with the block's pins on M9.
+# Rails on M1 and M2 follow the rows. Straps on M6 stand 10.8 um apart,
+# on M5 5.4 um, a pair taking 7 percent of M5's tracks. The mesh on M8 and
+# M9 carries the supply, with the block's pins on M9. With M5 straps 10.8
+# um apart, the rows beside the register files' north ends, where no M5
+# strap fell between a register file and its tile's multicast store, had
+# the worst static drop: 3.5% on VDD and 3.8% on VSS, over the 3% limit.
 set strap_pitch [flow_setting STRAP_PITCH]
+set m5_strap_pitch [flow_setting M5_STRAP_PITCH]
 set mesh_pitch [flow_setting MESH_PITCH]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 5.4
