@@ -182,3 +182,21 @@ proc group_of {name} {
     }
     return -1
 }
+
+# Fill the rows: decap cells first, the largest that fits, then fillers
+# The placer fills each gap with cells of its neighbours' threshold
+# implant, so every flavour is given.
+proc fill_rows {} {
+    set masters {}
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        foreach flavour {R L SL} {
+            set name ${size}_ASAP7_75t_$flavour
+            if {[[ord::get_db] findMaster $name] eq "NULL"} {
+                error "flow: no fill master $name"
+            }
+            lappend masters $name
+        }
+    }
+    filler_placement $masters
+    global_connect
+}

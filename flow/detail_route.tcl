@@ -9,22 +9,8 @@ open_stage_corners 12_groute
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-# Fill the rows: decap cells first, the largest that fits, then fillers
-# Placed before routing, the router sees them; decap cells placed after
-# routing can break spacing to wires. The placer fills each gap with cells
-# of its neighbours' threshold implant, so every flavour is given.
-set fill_masters {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    foreach flavour {R L SL} {
-        set name ${size}_ASAP7_75t_$flavour
-        if {[[ord::get_db] findMaster $name] eq "NULL"} {
-            error "flow: no fill master $name"
-        }
-        lappend fill_masters $name
-    }
-}
-filler_placement $fill_masters
-global_connect
+# Fill the rows before routing, so that the router sees the decap cells
+fill_rows
 check_placement -verbose
 
 # Count the decap and fill cells

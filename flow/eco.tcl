@@ -27,9 +27,9 @@ dict for {corner figures} $routed {
 }
 
 # Repair the misses on the routed wires
-# The fillers make way for the new cells; the gaps are filled again after
-# the repair with fillers alone, since decap cells put in beside routed
-# wires can break their spacing.
+# The decap and filler cells make way for the new cells and fill the rows
+# again after the repair; the router then mends any spacing that the new
+# decap cells break beside the routed wires.
 if {$missed} {
     set fillers [llength [get_cells -quiet -filter "ref_name =~ FILLER* || ref_name =~ DECAP*"]]
     remove_fillers
@@ -38,14 +38,11 @@ if {$missed} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules]
     bar_repair_cells
-    set fill_masters {}
-    foreach size {FILLER FILLERxp5} {
-        foreach flavour {R L SL} {
-            lappend fill_masters ${size}_ASAP7_75t_$flavour
-        }
-    }
-    filler_placement $fill_masters
-    global_connect
+    fill_rows
+    detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
+        -bottom_routing_layer [flow_setting MIN_ROUTING_LAYER] \
+        -top_routing_layer [flow_setting MAX_ROUTING_LAYER] \
+        -verbose 1
     extract_parasitics -for_timing -ext_model_file $rules
     report_corner_slack "repaired, extracted"
 } else {
