@@ -26,6 +26,13 @@ dict for {corner figures} $routed {
     }
 }
 
+# Find whether any slew or load limit is broken
+with_output_to_variable limit_report {report_check_types -max_slew -max_capacitance -violators}
+if {[string match *VIOLATED* $limit_report]} {
+    set missed 1
+    flow_note "slew or load limits are broken"
+}
+
 # Repair the misses on the routed wires
 # The decap and filler cells make way for the new cells and fill the rows
 # again after the repair; the router then mends any spacing that the new
@@ -36,7 +43,8 @@ if {$missed} {
     flow_note "took out $fillers decap and filler cells for the repair"
     free_repair_cells
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+        -extract_args [list -ext_model_file $rules] \
+        -design_args [list -case_ports -slew_margin [flow_setting SLEW_MARGIN 10] -cap_margin [flow_setting CAP_MARGIN 10]]
     bar_repair_cells
     fill_rows
     detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
@@ -45,6 +53,7 @@ if {$missed} {
         -verbose 1
     extract_parasitics -for_timing -ext_model_file $rules
     report_corner_slack "repaired, extracted"
+    report_check_types -max_slew -max_capacitance -violators
 } else {
     flow_note "setup and hold are met by the margins at both corners: no repair"
 }
