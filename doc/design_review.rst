@@ -111,19 +111,20 @@ fails the run with its name.
        multicast position takes three cycles.
      - Placed timing of ``u_match`` paths at SS and the core's placed
        region, in Run 02 and Run 04 of the run table. Run 08, routed and
-       extracted: the region is 124.74 x 46.98 um (5,860 um2) for 27,366
-       cells of 3,207.9 um2; ``u_match`` holds the worst setup slack of the
-       block, +30.1 ps at SS by the flow's extraction and +52.8 ps by the
-       sign-off timing (``column_index[69]`` to ``reserved_output[7]``).
+       extracted (layout of commit ed5fc14): the region is 124.74 x 46.98
+       um (5,860 um2) for 27,366 cells of 3,207.9 um2; ``u_match`` holds
+       the worst setup slack of the block, +60.3 ps at SS by the flow's
+       extraction (SIGNOFF_R11 by the sign-off timing).
    * - R12
      - The cycle budget was stated as 850 ps; SDFH clock-to-output and setup
        leave 790 ps in RVT and 830 ps in LVT.
      - medium
      - Budget restated; matching core in LVT from the first synthesis.
      - Placed timing at SS, worst slack by unit, in Run 02. Run 08, routed
-       and extracted, worst setup slack by unit over SS and FF: ``u_match``
-       +30.1 ps, ``u_enqueue`` +71.2, ``u_grant`` +80.4, the groups +87.8
-       and more, the windows +83.6 and more.
+       and extracted, worst setup slack by unit over SS and FF:
+       ``u_match`` +60.3 ps, the windows +97.0 and more, ``u_enqueue``
+       +99.3, the groups +104.0 and more, ``u_ahb`` +104.3, ``u_grant``
+       +106.3.
    * - R13
      - Outputs timed from an ideal outside clock needed insertion under 300
        ps.
@@ -131,10 +132,10 @@ fails the run with its name.
      - Port budgets count from the mean clock arrival at the registers, so
        insertion cancels; port registers stay within 30 ps of the mean.
      - ``gnt_`` and ``ahb_`` output slack with propagated clocks, Run 08
-       (routed, extracted): ``gnt_`` setup +106.7 ps and hold +66.9 ps at
-       SS, +310.7 and +22.5 ps at FF; ``ahb_`` +101.9 and +87.9 ps at SS,
-       +231.2 and +32.2 ps at FF. Port registers lie -16.8 to +12.3 ps from
-       the flop mean at SS.
+       (routed, extracted): ``gnt_`` setup +96.5 ps and hold +76.6 ps at
+       SS, +302.6 and +27.4 ps at FF; ``ahb_`` +110.3 and +110.4 ps at SS,
+       +248.3 and +49.4 ps at FF. Port registers lie -19.9 to +18.2 ps
+       from the flop mean at SS.
    * - R14
      - Refill at LA_DEPTH 3 needed nine cycles where eight were free.
      - medium

@@ -11,10 +11,9 @@ the Plan of bellis_xsch.
 
 These notes give what you need to place, clock, reset, power, time and test
 the block in a chip. They come from the layout flow as it stands and from
-Run 02 (first synthesis and placement of the RTL) and Run 03 (the CI script
-end to end). The block is placed but not yet routed. Its outline follows the
-synthesized area, so the outline and the pin positions hold only until the
-RTL is frozen.
+its runs, the last being Run 08 (route, final files and the whole sign-off
+run). The RTL and the outline are frozen (README, section RTL freeze), so
+the outline and the pin positions below are final.
 
 Outline
 -------
@@ -139,8 +138,13 @@ The port budgets count from the mean arrival of ``clk`` at the block's
 registers, not from the ``clk`` pin. Balance the chip's clock tree to that
 point. The block's own insertion delay from the ``clk`` pin is part of your
 tree; the plan sets it at no more than 350 ps, with a skew of no more than 80
-ps inside the block. No clock tree is built yet, so neither figure is
-measured.
+ps inside the block. On the final layout (Run 08, extracted wires) the flops
+see 221.3 to 301.9 ps at SS (mean 248.6 ps) and 142.4 to 201.2 ps at FF
+(mean 161.0 ps); the memory clock pins run 24 to 43 ps ahead of the flop
+mean at SS, and the skew over flops and memories is 96.2 ps at SS (over
+the plan's 80 ps) and 68.2 ps at FF. The port registers lie within 20 ps
+of the mean at both corners. ``runs/08_clock_report.txt`` gives each group
+and macro type.
 
 Reset
 -----
@@ -256,9 +260,10 @@ a register at the pin, and every ``gnt_`` and ``ahb_`` output comes straight
 from a register. The ``ahb_hreadyout`` register also sees ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` through one gate.
 
-No port slack with a built clock tree exists yet. Run 03 placed the block
-with ideal clocks and estimated wires, and its output ports had a worst setup
-slack of +93.8 ps.
+On the final layout (Run 08, propagated clocks, extracted wires by the
+flow's own timing) the ``gnt_`` outputs have +96.5 ps of setup and +76.6 ps
+of hold slack at SS (+302.6 and +27.4 ps at FF), and the ``ahb_`` outputs
++110.3 and +110.4 ps at SS (+248.3 and +49.4 ps at FF).
 
 Power
 -----
@@ -277,8 +282,9 @@ Power
    * - Mesh
      - M8 and M9, 1.6 um wide at a 21.6 um pitch
    * - Straps
-     - M5 (0.12 um) and M6 (0.288 um) at a 10.8 um pitch; M5 at a 2.16 um
-       pitch over each memory, joined to its M4 supply pins
+     - M5 (0.12 um) at a 5.4 um pitch and M6 (0.288 um) at a 10.8 um
+       pitch; M5 at a 2.16 um pitch over each memory, joined to its M4
+       supply pins
    * - Rails
      - M1 and M2 along the rows
    * - Memory power
@@ -291,8 +297,8 @@ Power
      - The kit's SS (0.63 V, 100 C), TT and FF
 
 Join the chip's supply to the block on M9, where the block's mesh stripes are
-its pins. The memory figures are the limits' estimates. No power of the logic
-has been estimated and no drop analysis has run.
+its pins. The memory figures are the limits' estimates. The sign-off run of
+Run 08 gives SIGNOFF_POWER and a static drop of SIGNOFF_IR.
 
 Routing layers
 --------------
@@ -359,6 +365,9 @@ to the pointer pool.
 Hand-off views
 --------------
 
+All are written below ``build/flow/results`` by the targets named; Run 08
+records the layout of commit ed5fc14.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 22 48
@@ -368,61 +377,57 @@ Hand-off views
      - State
    * - Synthesized netlist, flat Verilog with module paths in the cell names
      - ``make synth``
-     - Built in Runs 02 and 03; it holds no scan chains
+     - Built; it holds no scan chains
    * - Equivalence of that netlist with the RTL
      - ``make equiv``
-     - EQUIVALENT in Run 03, with the 24 memories compared at their pins
-   * - Placed layout, database and DEF, with the scan chains stitched
-     - ``make place``
-     - Built in Runs 02 and 03
-   * - Placed reports, timing by unit, area, cells by unit, scan chains
-     - ``make place``
-     - Built in Runs 02 and 03
-   * - Layout check of outline, memories, pins and scan
-     - ``make check``, ``make check-fault``
-     - 17 passed, 0 failed in Run 03; the damaged copy failed as it must
-   * - Picture of the placed layout
-     - ``make picture``
-     - The target exists; no run records it
-   * - Constraints, functional and shift modes
-     - Kept as source, not generated
-     - Exist, for the placed layout with ideal clocks
-   * - Early sign-off of the placed layout
-     - ``make early``
-     - SIGNOFF PARTIAL in Run 03, with lock, placement, exceptions,
-       constrained and sdc passed
-   * - Clock tree and clock report
-     - No target yet
-     - Not built
-   * - Routed layout and routed netlist
-     - No target yet
-     - Not built
+     - EQUIVALENT (Run 04), with the 24 memories compared at their pins
+   * - Final netlist ``final.v`` (no decap, filler or tap cells), scan
+       chains stitched
+     - ``make final``
+     - Built (Run 08); proved equal to the synthesized netlist in the
+       functional mode by ``make equiv-final``; all 16 chains shift in
+       ``make flush``
+   * - Final database and DEF, ``final.odb`` and ``final.def``
+     - ``make final``
+     - Built (Run 08): routed with no violation, decap and fill
+   * - GDS ``final.gds``
+     - ``make gds``
+     - Built (Run 08) from the final DEF with the kit's cell layouts; the
+       kit has no layout of the three memories, which stay empty cells of
+       their LEF outline
+   * - LEF abstract ``bellis_xsch.lef``
+     - ``make views``
+     - Built (Run 08); pins on M5, blockages over every layer in use
+   * - Liberty timing models ``bellis_xsch_ss.lib``, ``_tt.lib``,
+       ``_ff.lib``
+     - ``make views``
+     - Built (Run 08), each corner in a session of its own, from the
+       constraints without the input driving cell, so that the top adds
+       its own
+   * - Constraints with propagated clocks ``final.sdc``
+     - ``make final``
+     - Written by the final stage; the sources are
+       ``constraints/bellis_xsch_func.sdc`` and ``_shift.sdc``
+   * - Clock report
+     - ``make final`` (``final_clock.rpt``)
+     - Built (Run 08; ``runs/08_clock_report.txt``): insertion and skew at
+       SS and FF for the flops, for the memory pins of each group and each
+       macro type, and the port registers
    * - SPEF
-     - No target yet
-     - Not built
-   * - GDS
-     - No target yet
-     - Not built
-   * - LEF abstract
-     - No target yet
-     - Not built
-   * - Liberty timing model
-     - No target yet
-     - Not built
+     - The sign-off run
+     - The flow writes none; the sign-off run extracts its own per corner
+       into ``build/signoff/bellis_xsch/parasitics``
    * - Full sign-off
      - ``make signoff``
-     - Cannot pass yet, as it needs the final DEF and GDS
+     - Run 08: see ``runs/signoff_excerpt.txt`` and signoff/pending
 
 Not built yet
 -------------
 
-* Detailed routing, fill and the GDS. The layout flow ends at global route
-  (Run 07), where skew and insertion at SS still miss their targets.
-* The LEF abstract, the Liberty timing model, the SPEF, the routed netlist
-  and constraints with propagated clocks. The clock report exists for the
-  tree and global route stages (Run 07).
-* Any analysis of power or static drop.
 * A timing mode for scan capture, test patterns and any memory test.
+* A proof of the scan mode: the layout netlist is proved equal to the
+  synthesized one with ``scan_en`` and ``test_mode`` at 0; the chains are
+  only shifted in simulation.
 
 The synthesized count of 121,892 cells (Run 04) is above the planned
 100,000 cells of the sign-off limits, and far above the estimate of about

@@ -1036,17 +1036,21 @@ margins).
   ``scan_out`` and ``test_mode``.
 
 Pins are on M5. Signals are routed on M2 to M7 and cross the macros on M5 to
-M7; no routing has been run yet.
+M7; M5 is kept off the register files' pin strips, so that their pins are
+reached on M4 from the pin channel. Run 08 routed the block with no
+violation.
 
 Power grid
 ----------
 
-Rails run on M1 and M2, sparse straps on M5 and M6 (10.8 um pitch), and a mesh
+Rails run on M1 and M2, straps on M5 (5.4 um pitch) and M6 (10.8 um pitch), and a mesh
 on M8 and M9 (21.6 um pitch). The block's supply pins are its M9 stripes. The
 M6 straps join the M9 mesh through stacked vias, because M6 and M8 both run
 east to west. The macros' supply pins on M4 are joined by M5 straps 2.16 um
 apart over each macro. The static drop limit is 3% per rail, with 1.5 mW per
-``fakeram_256x64`` and 1.0 mW per other macro. No drop analysis has run yet.
+``fakeram_256x64`` and 1.0 mW per other macro. With M5 straps at 10.8 um the
+first sign-off run read 3.5% and 3.8% at rows beside the register files,
+where no M5 strap reached; at 5.4 um, Run 08 reads SIGNOFF_IR.
 
 Timing budget
 -------------
@@ -1175,7 +1179,7 @@ Open points.
   100,000 cells of the sign-off limits, which were set from the first
   estimate of 50,000. The count stands as measured, and the miss is
   listed.
-* No clock tree, routing, drop analysis or full sign-off has run. The
-  slacks above use ideal clocks and estimated wires.
+* The slacks above use ideal clocks and estimated wires; Run 08 has the
+  routed and extracted figures and the whole sign-off run.
 * The bench step of Run 03 was stopped after 21 minutes of its simulator
   build at 32 GB, so no run records the bench passing.
