@@ -200,3 +200,28 @@ proc fill_rows {} {
     filler_placement $masters
     global_connect
 }
+
+# Repair slew and load on every net, the nets of held ports too
+# The constraints hold scan_en and test_mode by case analysis, and the
+# timer then computes no slew on their trees, which sign-off still checks
+# against the limits: it found 36 inverters of those trees at 331 ps
+# against 320 ps at SS. The repair runs with the ports free and holds them
+# again after it. The margins keep room for the gap between the flow's
+# extraction and sign-off's.
+proc repair_limits {} {
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
+    free_repair_cells
+    repair_design -case_ports -slew_margin [flow_setting SLEW_MARGIN 10] -cap_margin [flow_setting CAP_MARGIN 10]
+    bar_repair_cells
+    set_case_analysis 0 $held
+}
+
+# Tell whether any slew or load limit is broken, held ports' nets too
+proc limits_broken {} {
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set_case_analysis 0 $held
+    return [string match *VIOLATED* $report]
+}

@@ -27,8 +27,7 @@ dict for {corner figures} $routed {
 }
 
 # Find whether any slew or load limit is broken
-with_output_to_variable limit_report {report_check_types -max_slew -max_capacitance -violators}
-if {[string match *VIOLATED* $limit_report]} {
+if {[limits_broken]} {
     set missed 1
     flow_note "slew or load limits are broken"
 }
@@ -46,6 +45,15 @@ if {$missed} {
         -extract_args [list -ext_model_file $rules] \
         -design_args [list -case_ports -slew_margin [flow_setting SLEW_MARGIN 10] -cap_margin [flow_setting CAP_MARGIN 10]]
     bar_repair_cells
+    extract_parasitics -for_timing -ext_model_file $rules
+    if {[limits_broken]} {
+        flow_note "slew or load limits still broken after the repair: repairing the held ports' nets"
+        global_route -start_incremental
+        repair_limits
+        detailed_placement
+        global_connect
+        global_route -end_incremental
+    }
     fill_rows
     detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
         -bottom_routing_layer [flow_setting MIN_ROUTING_LAYER] \
@@ -53,7 +61,9 @@ if {$missed} {
         -verbose 1
     extract_parasitics -for_timing -ext_model_file $rules
     report_corner_slack "repaired, extracted"
-    report_check_types -max_slew -max_capacitance -violators
+    if {[limits_broken]} {
+        error "flow: slew or load limits are still broken after the repair"
+    }
 } else {
     flow_note "setup and hold are met by the margins at both corners: no repair"
 }

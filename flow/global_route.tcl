@@ -51,13 +51,8 @@ write_clock_report $reports_dir/groute_clock_tuned.rpt "the tree tuned on global
 report_corner_slack "after tuning the tree"
 
 # Repair slew and load, the nets of held ports too
-# The larger clock gates load the test_mode tree, which the timer holds by
-# case analysis: without -case_ports its nets keep all their loads, and
-# sign-off found 27 pins over the 320 ps slew limit at SS. The margins
-# keep room for the gap between the flow's extraction and sign-off's.
-free_repair_cells
-repair_design -case_ports -slew_margin [flow_setting SLEW_MARGIN 10] -cap_margin [flow_setting CAP_MARGIN 10]
-bar_repair_cells
+# The larger clock gates load the test_mode tree.
+repair_limits
 
 # Repair setup, then hold at both corners, with SLVT allowed
 # Setup aims 5 ps past 0: a trial that aimed at 0 ended 1 ps short. The
