@@ -111,10 +111,11 @@ fails the run with its name.
        multicast position takes three cycles.
      - Placed timing of ``u_match`` paths at SS and the core's placed
        region, in Run 02 and Run 04 of the run table. Run 08, routed and
-       extracted (layout of commit ed5fc14): the region is 124.74 x 46.98
+       extracted (layout of commit 072486d): the region is 124.74 x 46.98
        um (5,860 um2) for 27,366 cells of 3,207.9 um2; ``u_match`` holds
-       the worst setup slack of the block, +60.3 ps at SS by the flow's
-       extraction (SIGNOFF_R11 by the sign-off timing).
+       the worst setup slack of the block, +32.7 ps at SS by the flow's
+       extraction (+43.0 ps by the sign-off timing, ``column_index[43]`` to
+       ``uc_output[40]``).
    * - R12
      - The cycle budget was stated as 850 ps; SDFH clock-to-output and setup
        leave 790 ps in RVT and 830 ps in LVT.
@@ -122,9 +123,9 @@ fails the run with its name.
      - Budget restated; matching core in LVT from the first synthesis.
      - Placed timing at SS, worst slack by unit, in Run 02. Run 08, routed
        and extracted, worst setup slack by unit over SS and FF:
-       ``u_match`` +60.3 ps, the windows +97.0 and more, ``u_enqueue``
-       +99.3, the groups +104.0 and more, ``u_ahb`` +104.3, ``u_grant``
-       +106.3.
+       ``u_match`` +32.7 ps, the windows +59.2 and more, ``u_grant``
+       +75.4, ``u_enqueue`` +77.3, ``u_ahb`` +103.0, the groups +119.2
+       and more.
    * - R13
      - Outputs timed from an ideal outside clock needed insertion under 300
        ps.
@@ -132,9 +133,9 @@ fails the run with its name.
      - Port budgets count from the mean clock arrival at the registers, so
        insertion cancels; port registers stay within 30 ps of the mean.
      - ``gnt_`` and ``ahb_`` output slack with propagated clocks, Run 08
-       (routed, extracted): ``gnt_`` setup +96.5 ps and hold +76.6 ps at
-       SS, +302.6 and +27.4 ps at FF; ``ahb_`` +110.3 and +110.4 ps at SS,
-       +248.3 and +49.4 ps at FF. Port registers lie -19.9 to +18.2 ps
+       (routed, extracted): ``gnt_`` setup +103.2 ps and hold +76.9 ps at
+       SS, +305.8 and +27.7 ps at FF; ``ahb_`` +73.0 and +109.2 ps at SS,
+       +237.1 and +48.7 ps at FF. Port registers lie -19.9 to +17.6 ps
        from the flop mean at SS.
    * - R14
      - Refill at LA_DEPTH 3 needed nine cycles where eight were free.

@@ -139,10 +139,10 @@ registers, not from the ``clk`` pin. Balance the chip's clock tree to that
 point. The block's own insertion delay from the ``clk`` pin is part of your
 tree; the plan sets it at no more than 350 ps, with a skew of no more than 80
 ps inside the block. On the final layout (Run 08, extracted wires) the flops
-see 221.3 to 301.9 ps at SS (mean 248.6 ps) and 142.4 to 201.2 ps at FF
-(mean 161.0 ps); the memory clock pins run 24 to 43 ps ahead of the flop
-mean at SS, and the skew over flops and memories is 96.2 ps at SS (over
-the plan's 80 ps) and 68.2 ps at FF. The port registers lie within 20 ps
+see 221.3 to 298.7 ps at SS (mean 248.3 ps) and 142.3 to 198.9 ps at FF
+(mean 160.7 ps); the memory clock pins run 22 to 43 ps ahead of the flop
+mean at SS, and the skew over flops and memories is 93.6 ps at SS (over
+the plan's 80 ps) and 66.5 ps at FF. The port registers lie within 20 ps
 of the mean at both corners. ``runs/08_clock_report.txt`` gives each group
 and macro type.
 
@@ -261,9 +261,9 @@ from a register. The ``ahb_hreadyout`` register also sees ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` through one gate.
 
 On the final layout (Run 08, propagated clocks, extracted wires by the
-flow's own timing) the ``gnt_`` outputs have +96.5 ps of setup and +76.6 ps
-of hold slack at SS (+302.6 and +27.4 ps at FF), and the ``ahb_`` outputs
-+110.3 and +110.4 ps at SS (+248.3 and +49.4 ps at FF).
+flow's own timing) the ``gnt_`` outputs have +103.2 ps of setup and +76.9 ps
+of hold slack at SS (+305.8 and +27.7 ps at FF), and the ``ahb_`` outputs
++73.0 and +109.2 ps at SS (+237.1 and +48.7 ps at FF).
 
 Power
 -----
@@ -298,7 +298,8 @@ Power
 
 Join the chip's supply to the block on M9, where the block's mesh stripes are
 its pins. The memory figures are the limits' estimates. The sign-off run of
-Run 08 gives SIGNOFF_POWER and a static drop of SIGNOFF_IR.
+Run 08 gives 148.1 mW at TT on the bench's workload (115.3 mW of it the
+memories' estimates) and a static drop of 2.82% on VDD and 2.76% on VSS.
 
 Routing layers
 --------------
@@ -366,7 +367,7 @@ Hand-off views
 --------------
 
 All are written below ``build/flow/results`` by the targets named; Run 08
-records the layout of commit ed5fc14.
+records the layout of commit 072486d.
 
 .. list-table::
    :header-rows: 1

@@ -89,12 +89,12 @@ before it.
   layout undid its only round (skew 138.9 against 140.2 by its own count,
   setup slack 10.1 against 30.7 ps).
 
-Results on the final layout (commit ed5fc14, ``08_clock_report.txt``):
-flops at SS 221.3 to 301.9 ps, mean 248.6, skew 80.6; memory pins 23.6
-to 42.8 ps before the mean; port registers -19.9 to +18.2 ps from it;
-skew over flops and memories 96.2 ps; at FF 68.2 ps. Insertion at
+Results on the final layout (commit 072486d, ``08_clock_report.txt``):
+flops at SS 221.3 to 298.7 ps, mean 248.3, skew 77.4; memory pins 21.9
+to 43.2 ps before the mean; port registers -19.9 to +17.6 ps from it;
+skew over flops and memories 93.6 ps; at FF 66.5 ps. Insertion at
 most 350 ps is met at both corners; skew at most 80 ps over flops and
-memories is met at FF and missed at SS by 16 ps. With the memories
+memories is met at FF and missed at SS by 14 ps. With the memories
 about 40 ps ahead inside an 80 ps budget, the flops would have to lie
 within 40 ps after the mean; the latest are the ``u_match`` banks.
 
@@ -157,32 +157,77 @@ the timer holds by case analysis, so that no repair had buffered it again
 held nets too, with 10% margins, and has the routed repair run on any
 broken slew or load limit as well.
 
-The whole run on the final layout of commit ed5fc14 is the one recorded:
-its verdicts and figures are in ``signoff_excerpt.txt`` and
-``signoff.csv`` beside this record.
+Fourth run (layout of commit ed5fc14), stopped after 35 minutes:
+``electrical`` still failed at SS in both modes, 36 pins at up to 332 ps:
+inverters of the ``scan_en`` and ``test_mode`` trees. With those ports
+held by case analysis the timer computes no slew on their nets, so
+neither the repair after the tuning nor the routed repair saw them, while
+sign-off checks them. Commit 072486d repairs slew and load with the two
+ports free of their case analysis (17 slew misses found and mended on
+global routes), and the routed repair checks the same and stops on any
+limit left broken. The other items that had ended passed, as in the
+third run, and ``macros``.
+
+The whole run on the final layout of commit 072486d is the one recorded
+(``signoff run signoff/bellis_xsch.toml -j 6 --record``, 59 minutes; its
+lines and figures are in ``signoff_excerpt.txt`` and ``signoff.csv``
+beside this record). It ended SIGNOFF FAIL with 26 checks passed, two
+failed and six not applicable:
+
+- Passed: ``lock``, ``size``, ``design``, ``structure``, ``placement``,
+  ``grid``, ``coverage``, ``crossings``, ``equiv``, ``bench``, ``lvs``,
+  ``electrical``, ``parasitics``, ``slack``, ``corners``, ``macros``,
+  ``routing``, ``power``, ``gatesim`` (20 of 20), ``ir``, ``exceptions``,
+  ``constrained``, ``clocks``, ``sdc``, ``mutants`` and ``goals``.
+- Slack in both modes at every corner: setup +43.0 ps at SS (``u_match``),
+  +200.8 ps at TT and +230.1 ps at FF in the functional mode, over 5.6 ns
+  in shift; hold +14.1 ps at SS, +9.0 ps at TT and +2.2 ps at FF in both
+  modes. The flow's own timing of the same layout read setup +26.4 ps at
+  SS and hold +3.3 ps at FF.
+- ``clocks``: port registers within 18.0 ps of the mean (limit 51.2 ps),
+  clock slew 46.4 ps at most (limit 60). ``ir``: 2.82% on VDD and 2.76% on
+  VSS (limit 3%). ``power``: 148.1 mW at TT on the bench's workload, 115.3
+  mW of it the memories' estimates. ``routing``: no violation, open or
+  short, 1.28 m of wire.
+- Failed ``drc``: 1,350 markers of V6 spacing (45 nm) and 125 of M7
+  width (0.64 um) in the 130 windows that the deck sampled, all at the
+  grid's stacks from the M6 straps to the M9 mesh, whose V6 cuts stand
+  0.114 um apart and whose M7 landings are as wide as the 1.6 um M9
+  straps. Not yet mended.
+- Failed ``rtl``: 72 registers of ``u_enqueue`` (``entry_mc``,
+  ``op_mc``) differ in next state from the RTL by the check's proof, and
+  14 more points are undecided and rest on its random runs. The
+  equivalence checker proves the synthesized netlist equal to the RTL,
+  ``equiv`` proves the final netlist equal to the synthesized one, and
+  ``gatesim`` passes. The cause is not found.
+- Not applicable: ``frozen``, ``rebuilt``, ``antenna`` (the kit has no
+  antenna rules), ``levels``, ``faults`` and ``record`` (the figures were
+  written, not compared).
+
+Both failures are listed in signoff/pending.
 
 Own checks
 ----------
 
-On the final layout of commit ed5fc14 (``08_own_checks.txt``):
+On the final layout of commit 072486d (``08_own_checks.txt``):
 ``make measure`` gives starting utilization 45.95% (121,868 cells of
 17,178.2 um2 and 24 memories of 10,674.0 um2 in a core of 348.030 x
-174.150 um), final utilization 53.12% (144,550 cells of 21,329.5 um2,
-6,690 taps and the memories; 186,787 decap and filler cells left out),
-SLVT 9.43% of cells (cap 28%) and hold buffers of 9,099 cells and 724.8
-um2, 3.40% of the standard-cell area (cap 10%). ``make flush``: all 16
+174.150 um), final utilization 53.07% (144,504 cells of 21,294.0 um2,
+6,690 taps and the memories; 187,952 decap and filler cells left out),
+SLVT 9.22% of cells (cap 28%) and hold buffers of 9,082 cells and 722.5
+um2, 3.39% of the standard-cell area (cap 10%). ``make flush``: all 16
 chains pass (1,840 or 1,841 flops; the chains of odd length invert).
 ``make equiv-final``: the layout netlist equals the synthesized one in the
 functional mode, in both jobs. The ``-fault`` targets of the three ran on
 the same layout and each damaged copy failed; ``08_own_checks.txt`` has
 their lines.
 
-Final timing by the flow (``08_final_timing.txt``): SS setup +60.3 ps and
-hold +11.1 ps, FF setup +248.3 ps and hold +3.6 ps; ``u_match`` holds the
-worst setup slack; ``gnt_`` outputs +96.5 ps setup at SS, ``ahb_``
-outputs +110.3 ps. Global route ended 526 tracks over the adjusted
-capacity on 526 gcell edges, each with free tracks under it (none over
-the real capacity); detailed route ended with no violation in 58 s.
+Final timing by the flow (``08_final_timing.txt``): SS setup +26.4 ps and
+hold +14.4 ps, FF setup +237.1 ps and hold +3.3 ps; ``u_match`` holds the
+worst setup slack; ``gnt_`` outputs +103.2 ps setup at SS, ``ahb_``
+outputs +73.0 ps. Global route ended 575 tracks over the adjusted
+capacity on 574 gcell edges, each with free tracks under it (none over
+the real capacity); detailed route ended with no violation in 101 s.
 
 Run times
 ---------

@@ -6,3 +6,4 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,cell_area_um2,cells,utilization_
 05_function_checks,RTL with the corrected bench,bench coverage mutants four-state,,,,,,,bench 13 of 13; coverage 100% lines and branches; mutants pass with 4 of 30 and 1 of 20 surviving; four-state reset run passes and fails on a copy with an unknown beat valid
 06_look_ahead_depth,RTL of commit 7692534 at LA_DEPTH 2 and 3,synthesis,,,,27635.4 / 29372.6,121892 / 136325,,depth 2 kept as the supported value nearest 50000 cells; depth 1 not supported by the staging schedule
 07_clock_tree,RTL placed again with the figures of Run 04,global route,31.5,0.0,453,21629.2,147054,53.7,clock tree and global route stages at SS and FF; setup and hold met at both corners after global route (SS +31.5 / +12.4 ps; FF +222.7 / +6.2 ps); overflow is 453 tracks over the adjusted capacity on 449 gcell edges; skew over flops and memories at SS 90.5 ps after the tree and 124.0 at global route with insertion up to 376.9 and 415.4 ps (targets 80 and 350 missed at SS; met at FF); memory pins 17 to 63 ps before the flop mean; port registers within 20 ps; 11261 hold buffers (4.1% of cell area); SLVT 5.9%
+08_routed_layout,RTL of commit 7692534 with the layout of commit 072486d,whole sign-off,43.0,0.0,575,21294.0,144504,53.1,detailed route with no violation (M5 kept off the register files pin strips); SLVT tree tuned on global routes (SS skew over flops and memories 93.6 ps against 80; insertion 298.7 ps); M5 straps at 5.4 um took static drop from 3.8% to 2.8%; slew repair with the held ports free; sign-off FAIL with 26 checks passed: drc (grid via stacks M6 to M9) and rtl (72 registers of u_enqueue) failed; hold +2.2 ps at FF
