@@ -206,6 +206,23 @@ failed and six not applicable:
 
 Both failures are listed in signoff/pending.
 
+Trial after the landing run, not kept: the grid with M7 straps of 0.544
+um under the M9 straps (21.6 um pitch), joined from M6 with V6 cuts at
+0.078 um pitch (46 nm spacing) and on to M8 and M9 at 0.114 um, in place
+of the direct stacks from M6 to M9 (``build/flow`` of that trial, the
+same scripts otherwise). The layout routed with no violation, and the
+flow's skew over flops and memories at SS fell to 87.9 ps (flops alone
+69.4 ps). Its whole sign-off run passed ``slack``, ``electrical``,
+``gatesim``, ``routing`` and the rest that had ended after 52 minutes,
+but failed ``ir``, at 4.01% on VDD and 3.63% on VSS at the register
+files (the M6 straps now reach the mesh only through M7 straps and their
+crossings with M8, 21.6 um apart), and ``clocks``, with 10 clock pins of
+``u_match`` at up to 73.5 ps of slew at TT (limit 60). Its ``drc`` found no V6 spacing or M7 width marker in the sampled
+windows (it failed only because the two pending rows no longer had a
+failure under them), and ``rtl`` stayed open as listed. The
+grid of the landing run was kept. Next: M7 straps and M8 straps at 10.8
+um with the same cut pitches, and a slew bound on the tuned gates.
+
 Own checks
 ----------
 
