@@ -85,7 +85,8 @@ $(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corne
 $(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/14_eco.odb))
 
 # Write the hand-off views
-# Each corner's SPEF and timing model in a session of its own, the
+# Each corner's SPEF and timing model in a session of its own, the model
+# then corrected for the top's drivers in another (flow/views_pins.tcl), the
 # abstract and the netlist with the slow corner, and each mode's
 # constraints resolved on the final netlist; files.txt lists them last.
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -94,6 +95,7 @@ VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 $(STAMP_DIR)/views.stamp: $(STAMP_DIR)/final.stamp FORCE | $(STAMP_DIR)
 	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS)" $(STAMP_DIR)/final.stamp flow/views.tcl flow/views_sdc.tcl \
+	    flow/views_pins.tcl flow/views_common.tcl flow/liberty_tables.tcl constraints/bellis_xsch_top_check.sdc \
 	    constraints/bellis_xsch_shift.sdc $(FLOW_COMMON)
 
 $(VIEWS_DIR)/files.txt: $(STAMP_DIR)/views.stamp | $(RESULTS_DIR)/final.odb $(LOG_DIR)
@@ -102,7 +104,10 @@ $(VIEWS_DIR)/files.txt: $(STAMP_DIR)/views.stamp | $(RESULTS_DIR)/final.odb $(LO
 	    echo "make: parasitics and timing view at $$corner"; \
 	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	    grep -h "^flow .* views: wrote" $(LOG_DIR)/views_$$corner.log | cut -c1-160; done
+	    grep -h "^flow .* views: wrote" $(LOG_DIR)/views_$$corner.log | cut -c1-160; \
+	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views_pins.tcl > $(LOG_DIR)/views_pins_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_pins_$$corner.log; exit 1; }; \
+	    grep -h "^flow .* views_pins: wrote" $(LOG_DIR)/views_pins_$$corner.log | cut -c1-200; done
 	@for mode in $(VIEW_MODES); do \
 	    echo "make: constraints of the $$mode mode"; \
 	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views_sdc.tcl > $(LOG_DIR)/views_sdc_$$mode.log 2>&1 \
@@ -129,7 +134,7 @@ $(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.stamp | $(RESULTS_DIR)/final.odb $(LO
 
 # Write the clock report of the final layout for the hand-off
 # The report is written whatever its items say; make clock judges them.
-$(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt: $(STAMP_DIR)/final.stamp scripts/clock_report.tcl flow/corners.tcl | $(RESULTS_DIR)/final.odb $(LOG_DIR)
+$(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt: $(STAMP_DIR)/final.stamp scripts/clock_report.tcl flow/corners.tcl flow/views_common.tcl | $(RESULTS_DIR)/final.odb $(LOG_DIR)
 	@echo "make: clock report of $(RESULTS_DIR)/final.odb at SS, TT and FF"
 	@mkdir -p $(VIEWS_DIR)
 	@$(LAYOUT_ENV) CLOCK_DB=$(RESULTS_DIR)/final.odb CLOCK_REPORT=$@.new $(RUN_LAYOUT) scripts/clock_report.tcl \
@@ -397,6 +402,98 @@ clock-fault: | $(RESULTS_DIR) $(LOG_DIR)
 	        || { echo "make: $$item does not name the damaged register $$register"; exit 1; };; esac; \
 	    echo "make: the damaged layout fails $$item, as it must"; done
 
+# ---------------------------------------------------------------- timing models
+
+# Name the figures of the model check and its tolerance
+# The Liberty model of each corner is timed inside a top whose only cell it
+# is, and the hand-off netlist with the corner's SPEF in its place, under
+# the top's constraints (constraints/bellis_xsch_top_check.sdc); the
+# tolerance is the plan's (Plan of bellis_xsch, section Timing models).
+MODEL_DIR = $(BUILD_DIR)/model_check
+MODEL_TOLERANCE = 5
+MODEL_CORNERS = ss tt ff
+MODEL_PARTS_ALL = drivers derate memory_derate uncertainty
+MODEL_DAMAGE_CORNER = ss
+.PHONY: model-check model-fault model-parts sdc-views sdc-views-fault
+
+# Time one side at one corner: side, corner, figures file, parts, extra settings
+define model_side
+	$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_OUT=$(3) MODEL_PARTS="$(4)" $(5) \
+	    $(RUN_LAYOUT) scripts/check_model.tcl > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
+endef
+
+# Compare the models with flat timing at SS, TT and FF
+model-check: | $(LOG_DIR)
+	@mkdir -p $(MODEL_DIR)
+	@for corner in $(MODEL_CORNERS); do \
+	    echo "make: port timing at $$corner, flat and by the model"; \
+	    rm -f $(MODEL_DIR)/flat_$$corner.txt $(MODEL_DIR)/model_$$corner.txt; \
+	    $(call model_side,flat,$$corner,$(MODEL_DIR)/flat_$$corner.txt,$(MODEL_PARTS_ALL),); \
+	    arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$$corner.txt); \
+	    $(call model_side,model,$$corner,$(MODEL_DIR)/model_$$corner.txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival); \
+	done
+	@tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
+	    $(foreach corner,$(MODEL_CORNERS),$(shell echo $(corner) | tr a-z A-Z) $(MODEL_DIR)/flat_$(corner).txt $(MODEL_DIR)/model_$(corner).txt) \
+	    > $(MODEL_DIR)/compare.log 2>&1; status=$$?; cat $(MODEL_DIR)/compare.log; exit $$status
+
+# Show that the comparison fails on a damaged copy of a model
+# One clock-to-output arc of the slow model is made 20 ps faster; the check
+# must fail at that port's group and name the port.
+model-fault: | $(LOG_DIR)
+	@echo "make: port timing by a damaged copy of the $(MODEL_DAMAGE_CORNER) model, which must fail"
+	@[ -f $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt ] || { echo "make: no flat figures in $(MODEL_DIR): run make model-check first"; exit 1; }
+	@tclsh scripts/damage_model.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_$(MODEL_DAMAGE_CORNER).lib 20 $(MODEL_DIR)/damaged.lib \
+	    > $(MODEL_DIR)/damage.log 2>&1 || { tail -5 $(MODEL_DIR)/damage.log; exit 1; }
+	@grep "^damage: " $(MODEL_DIR)/damage.log
+	@arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt); \
+	$(call model_side,model,$(MODEL_DAMAGE_CORNER),$(MODEL_DIR)/damaged_$(MODEL_DAMAGE_CORNER).txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival MODEL_LIB=$(MODEL_DIR)/damaged.lib)
+	@if tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
+	    $(shell echo $(MODEL_DAMAGE_CORNER) | tr a-z A-Z) $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt $(MODEL_DIR)/damaged_$(MODEL_DAMAGE_CORNER).txt \
+	    > $(MODEL_DIR)/compare_damaged.log 2>&1; then echo "make: the comparison passed a damaged model"; exit 1; fi
+	@grep "^model: FAIL" $(MODEL_DIR)/compare_damaged.log
+	@port=$$(sed -n 's/^damage: .* arc of \([^ ]*\) .*/\1/p' $(MODEL_DIR)/damage.log); \
+	grep "^model: FAIL " $(MODEL_DIR)/compare_damaged.log | grep -qF "$$port " \
+	    || { echo "make: the comparison did not name the damaged port $$port"; exit 1; }; \
+	echo "make: the damaged model fails at $$port, as it must"
+
+# Read each mode's hand-off constraints back on the hand-off netlist
+sdc-views: | $(LOG_DIR)
+	@echo "make: constraints of each mode read back on $(VIEWS_DIR)/$(DESIGN_TOP).v"
+	@$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) scripts/read_sdc_views.tcl > $(LOG_DIR)/sdc_views.log 2>&1; status=$$?; \
+	    grep "^sdc: \|passed, " $(LOG_DIR)/sdc_views.log; exit $$status
+
+# Show that the reading fails on a copy of the functional constraints
+# that lacks the budgets of one port
+SDC_DAMAGE_PORT = enq_valid[0]
+sdc-views-fault: | $(LOG_DIR)
+	@echo "make: constraints without the budgets of $(SDC_DAMAGE_PORT), which must fail"
+	@rm -rf $(MODEL_DIR)/sdc_damaged && mkdir -p $(MODEL_DIR)/sdc_damaged
+	@grep -vF "[get_ports {$(SDC_DAMAGE_PORT)}]" $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc | grep -v "^set_\(input\|output\)_delay .*$(SDC_DAMAGE_PORT)" \
+	    > $(MODEL_DIR)/sdc_damaged/$(DESIGN_TOP)_func.sdc; cp $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc $(MODEL_DIR)/sdc_damaged/
+	@if $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) SDC_VIEW_DIR=$(MODEL_DIR)/sdc_damaged $(RUN_LAYOUT) scripts/read_sdc_views.tcl \
+	    > $(LOG_DIR)/sdc_views_damaged.log 2>&1; then echo "make: the reading passed the damaged constraints"; exit 1; fi
+	@grep "^sdc: " $(LOG_DIR)/sdc_views_damaged.log
+	@grep -q "^sdc: FAIL func: .* 396 of 397 ports" $(LOG_DIR)/sdc_views_damaged.log \
+	    || { echo "make: the reading did not find the missing budgets"; exit 1; }
+	@echo "make: the damaged constraints fail the reading, as they must"
+
+# Account for a difference: each part of the top's constraints left out in turn
+model-parts: | $(LOG_DIR)
+	@mkdir -p $(MODEL_DIR)/parts
+	@for corner in $(MODEL_CORNERS); do \
+	    for left in none $(MODEL_PARTS_ALL); do \
+	        parts=$$(echo $(MODEL_PARTS_ALL) | tr ' ' '\n' | grep -vx "$$left" | tr '\n' ' '); \
+	        echo "make: port timing at $$corner without $$left"; \
+	        $(call model_side,flat,$$corner,$(MODEL_DIR)/parts/flat_$${corner}_$$left.txt,$$parts,); \
+	        arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/parts/flat_$${corner}_$$left.txt); \
+	        $(call model_side,model,$$corner,$(MODEL_DIR)/parts/model_$${corner}_$$left.txt,$$parts,MODEL_ARRIVAL=$$arrival); \
+	        tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
+	            $$(echo $$corner | tr a-z A-Z) $(MODEL_DIR)/parts/flat_$${corner}_$$left.txt $(MODEL_DIR)/parts/model_$${corner}_$$left.txt \
+	            > $(MODEL_DIR)/parts/compare_$${corner}_$$left.log 2>&1; \
+	        sed "s/^/without $$left: /" $(MODEL_DIR)/parts/compare_$${corner}_$$left.log | grep -v "passed, "; \
+	    done; \
+	done
+
 # ---------------------------------------------------------------- placed netlist equivalence
 
 # Name the last netlist of the placement flow and the working folder
@@ -444,7 +541,8 @@ signoff-bench:
 # Each check runs even if another failed; a failed build leaves the checks
 # unrun, and each is then listed as failed. Logs in build/signoff-own.
 SIGNOFF_OWN_DIR = build/signoff-own
-SIGNOFF_OWN_CHECKS = sim4 measure measure-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault
+SIGNOFF_OWN_CHECKS = sim4 measure measure-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
+    model-check model-fault sdc-views sdc-views-fault
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
 signoff:
 	@rm -rf $(SIGNOFF_OWN_DIR) && mkdir -p $(SIGNOFF_OWN_DIR)

@@ -5,6 +5,7 @@
 # loaded, a fast view can take the slow corner's clock-to-output.
 set flow_stage views
 source flow/common.tcl
+source flow/views_common.tcl
 set corner [string toupper [flow_setting VIEW_CORNER]]
 if {$corner ni {SS TT FF}} {
     error "flow: VIEW_CORNER is '$corner', not SS, TT or FF"
@@ -14,26 +15,7 @@ set views_dir [flow_setting VIEWS_DIR]
 file mkdir $views_dir
 
 # Read the libraries of the corner, the memories' typical view last
-# Each file is the SS file of the same family and date with the corner in
-# its name, as the layout stages read them.
-set nldm $platform_dir/lib/NLDM
-define_corners $lower
-foreach vt {LVT RVT SLVT} {
-    foreach family {INVBUF SIMPLE AO OA SEQ} {
-        set files [glob $nldm/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-        if {[llength $files] != 1} {
-            error "flow: expected one $family $vt SS library, found: $files"
-        }
-        set file [string map [list _SS_nldm_ _${corner}_nldm_] [lindex $files 0]]
-        if {![file isfile $file]} {
-            error "flow: no $corner library $file"
-        }
-        read_liberty -corner $lower $file
-    }
-}
-foreach memory $memory_masters {
-    read_liberty -corner $lower $nldm/$memory.lib
-}
+read_corner_libraries $corner
 
 # Read the final layout and its constraints without the input driver
 # The timing model leaves the driver out: its arcs would otherwise carry
@@ -59,9 +41,42 @@ read_spef $spef
 flow_note "wrote $spef"
 
 # Write the timing model of the corner
+# The model's check arcs carry the block's derates, since the top cannot
+# apply them to a check; its delay arcs leave them to the top, which
+# derates the model's delays as its own cells'. flow/views_pins.tcl then
+# corrects this raw model for the top's drivers and writes the hand-off
+# model; both work files stay in the folder work/ of the views.
 set lib $views_dir/${design_top}_$lower.lib
-write_timing_model -library_name ${design_top}_$lower -cell_name $design_top $lib
-flow_note "wrote $lib"
+set work_dir $views_dir/work
+file mkdir $work_dir
+write_timing_model -library_name ${design_top}_$lower -cell_name $design_top $work_dir/${design_top}_$lower.lib.raw
+flow_note "wrote $work_dir/${design_top}_$lower.lib.raw"
+
+# Measure the port margins of the flat netlist with the top's driver
+# The top times the model with each input pin a lumped capacitance, while
+# the routed net's resistance shields part of it from the driver; the
+# model's tables also read the slew at the pin, not along the net. So the
+# flat netlist is timed here as the top would drive it, with the limits'
+# port driver at every input, the clock too, with the constraints' derates
+# and without uncertainty; flow/views_pins.tcl times the model alike, under
+# the top's constraints (constraints/bellis_xsch_top_check.sdc, without
+# uncertainty), and moves each
+# arc by which the model reads the more optimistic. The margins file gives
+# for each input port the setup and hold margins of a rising and a falling
+# input (the slack less the input's own arrival, so the budget cancels),
+# and for each output port its early and late arrival of a rise and a
+# fall (flow/views_common.tcl, port_margins); 'none' where no such path
+# is timed.
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set margins $work_dir/${design_top}_${lower}_margins.txt
+set channel [open $margins w]
+puts $channel "# input PORT SETUP_RISE SETUP_FALL HOLD_RISE HOLD_FALL | output PORT EARLY_RISE LATE_RISE EARLY_FALL LATE_FALL"
+puts $channel "# flat netlist at $corner, BUFx2_ASAP7_75t_R at every input, derated, no uncertainty, ps"
+puts $channel [join [port_margins] "\n"]
+close $channel
+flow_note "wrote $margins"
 
 # Write the netlist and the abstract once, with the slow corner
 if {$corner eq "SS"} {

@@ -11,6 +11,7 @@
 set flow_stage clock
 source flow/common.tcl
 source flow/corners.tcl
+source flow/views_common.tcl
 set corners {SS TT FF}
 
 # Name the targets
@@ -35,26 +36,7 @@ if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
     }
 
     # Read the corner's libraries, the memories' typical view last
-    # Each file is the SS file of the same family and date with the corner
-    # in its name, as the layout stages read them.
-    set nldm $platform_dir/lib/NLDM
-    define_corners $lower
-    foreach vt {LVT RVT SLVT} {
-        foreach family {INVBUF SIMPLE AO OA SEQ} {
-            set files [glob $nldm/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-            if {[llength $files] != 1} {
-                error "clock: expected one $family $vt SS library, found: $files"
-            }
-            set file [string map [list _SS_nldm_ _${corner}_nldm_] [lindex $files 0]]
-            if {![file isfile $file]} {
-                error "clock: no $corner library $file"
-            }
-            read_liberty -corner $lower $file
-        }
-    }
-    foreach memory $memory_masters {
-        read_liberty -corner $lower $nldm/$memory.lib
-    }
+    read_corner_libraries $corner
 
     # Read the layout and its functional constraints, and extract the wires
     read_db $::env(CLOCK_DB)

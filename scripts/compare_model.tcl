@@ -1,0 +1,223 @@
+# Compare the port timing of the Liberty models with flat timing
+
+# usage: tclsh scripts/compare_model.tcl TOLERANCE CLOCK_REPORT CORNER FLAT MODEL ?CORNER FLAT MODEL ...?
+# FLAT and MODEL are the figures files of scripts/check_model.tcl for one
+# corner; CLOCK_REPORT is the hand-off clock report. For each corner, port
+# group and check (setup, hold) an item passes when at every port of the
+# group the model's slack is at most the flat slack (the model is never
+# the more optimistic) and at least the flat slack less TOLERANCE ps. A
+# port timed on one side and not on the other fails. One more item a
+# corner holds the mean clock arrival at the port registers of the flat
+# side to the clock report's, within TOLERANCE. Prints one line an item,
+# then 'N passed, M failed'; exits 1 if any item failed or cannot be read.
+set usage "usage: tclsh scripts/compare_model.tcl TOLERANCE CLOCK_REPORT CORNER FLAT MODEL ?CORNER FLAT MODEL ...?"
+if {[llength $argv] < 5 || ([llength $argv] - 2) % 3 != 0} {
+    puts stderr $usage
+    exit 2
+}
+set argv [lassign $argv tolerance clock_report]
+if {![string is double -strict $tolerance] || $tolerance <= 0} {
+    puts stderr "model: the tolerance '$tolerance' is not a positive number of ps"
+    exit 2
+}
+
+# The slacks are compared at 0.001 ps: the figures carry four decimals and
+# the model's tables four, so a difference below that is no difference.
+set rounding 0.001
+
+# Name the port groups
+# Each port falls in the first group whose pattern matches its name; a port
+# in no group fails.
+set groups {
+    enq_inputs     input  {enq_*}
+    egr_inputs     input  {egr_*}
+    ahb_inputs     input  {ahb_*}
+    control_inputs input  {rst_n scan_en test_mode scan_in*}
+    gnt_outputs    output {gnt_*}
+    ahb_outputs    output {ahb_*}
+    scan_outputs   output {scan_out*}
+}
+
+set passed 0
+set failed 0
+proc verdict {ok text} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "model: PASS $text"
+    } else {
+        incr failed
+        puts "model: FAIL $text"
+    }
+}
+
+# Read a figures file: {arrival A ports {NAME {DIRECTION SETUP HOLD}} clock {KIND {COUNT LEAST LARGEST MEAN}}}
+proc read_figures {file} {
+    if {![file isfile $file]} {
+        error "no figures file $file"
+    }
+    set channel [open $file r]
+    set figures [dict create ports {} clock {}]
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        if {[regexp {^arrival (\S+)$} $line -> arrival] && [string is double -strict $arrival]} {
+            dict set figures arrival $arrival
+        } elseif {[regexp {^port (\S+) (input|output) (\S+) (\S+)$} $line -> name direction setup hold]} {
+            foreach value [list $setup $hold] {
+                if {$value ne "none" && ![string is double -strict $value]} {
+                    error "$file line $line_number: slack '$value' is not a number"
+                }
+            }
+            dict set figures ports $name [list $direction $setup $hold]
+        } elseif {[regexp {^clock (\S+) (\d+) (\S+) (\S+) (\S+)$} $line -> kind count least largest mean]} {
+            dict set figures clock $kind [list $count $least $largest $mean]
+        } else {
+            error "$file line $line_number: cannot read '$line'"
+        }
+    }
+    close $channel
+    if {![dict exists $figures arrival] || ![dict size [dict get $figures ports]]} {
+        error "$file holds no arrival or no port"
+    }
+    return $figures
+}
+
+# Read the mean arrival at the port registers of each corner from the clock report
+proc read_clock_report {file} {
+    if {![file isfile $file]} {
+        error "no clock report $file"
+    }
+    set channel [open $file r]
+    set means {}
+    set corner ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^corner (\S+)$} $line -> corner]} {
+            continue
+        }
+        if {[regexp {^  port registers: \d+ clock pins, insertion \S+ to \S+, mean (\S+) } $line -> mean]} {
+            dict set means $corner $mean
+        }
+    }
+    close $channel
+    return $means
+}
+
+if {[catch {read_clock_report $clock_report} report_means]} {
+    puts "model: FAIL clock report: $report_means"
+    set report_means {}
+    incr failed
+}
+
+foreach {corner flat_file model_file} $argv {
+    if {[catch {read_figures $flat_file} flat] || [catch {read_figures $model_file} model]} {
+        verdict 0 "$corner: [expr {[info exists model] ? $model : $flat}]"
+        unset -nocomplain flat model
+        continue
+    }
+
+    # Sort the ports into their groups; both sides must hold the same ports
+    set members [dict create]
+    set stray {}
+    dict for {name entry} [dict get $flat ports] {
+        set found ""
+        foreach {group direction patterns} $groups {
+            if {$direction ne [lindex $entry 0]} {
+                continue
+            }
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set found $group
+                    break
+                }
+            }
+            if {$found ne ""} {
+                break
+            }
+        }
+        if {$found eq ""} {
+            lappend stray $name
+        } else {
+            dict lappend members $found $name
+        }
+    }
+    set flat_names [lsort [dict keys [dict get $flat ports]]]
+    set model_names [lsort [dict keys [dict get $model ports]]]
+    verdict [expr {![llength $stray] && $flat_names eq $model_names}] \
+        "ports.$corner: [llength $flat_names] ports flat, [llength $model_names] in the model[expr {[llength $stray] ? ", in no group: [join $stray { }]" : ""}]"
+
+    # Judge each group and check
+    foreach {group direction patterns} $groups {
+        if {![dict exists $members $group]} {
+            verdict 0 "$group.$corner: no port of the group"
+            continue
+        }
+        foreach check {setup hold} index {1 2} {
+            set worst_flat ""
+            set worst_model ""
+            set most_optimistic ""
+            set most_pessimistic ""
+            set bad {}
+            set timed 0
+            foreach name [dict get $members $group] {
+                set flat_slack [lindex [dict get $flat ports $name] $index]
+                if {![dict exists $model ports $name]} {
+                    lappend bad "$name not in the model"
+                    continue
+                }
+                set model_slack [lindex [dict get $model ports $name] $index]
+                if {$flat_slack eq "none" || $model_slack eq "none"} {
+                    if {$flat_slack ne $model_slack} {
+                        lappend bad "$name timed on one side only (flat $flat_slack, model $model_slack)"
+                    }
+                    continue
+                }
+                incr timed
+                set difference [expr {$model_slack - $flat_slack}]
+                if {$worst_flat eq "" || $flat_slack < $worst_flat} {
+                    set worst_flat $flat_slack
+                }
+                if {$worst_model eq "" || $model_slack < $worst_model} {
+                    set worst_model $model_slack
+                }
+                if {$most_optimistic eq "" || $difference > [lindex $most_optimistic 0]} {
+                    set most_optimistic [list $difference $name]
+                }
+                if {$most_pessimistic eq "" || $difference < [lindex $most_pessimistic 0]} {
+                    set most_pessimistic [list $difference $name]
+                }
+                if {$difference > $rounding} {
+                    lappend bad [format "%s %.1f ps optimistic" $name $difference]
+                } elseif {$difference < -$tolerance - $rounding} {
+                    lappend bad [format "%s %.1f ps pessimistic" $name [expr {-$difference}]]
+                }
+            }
+            if {!$timed} {
+                verdict [expr {![llength $bad]}] "$group.$check.$corner: no timed path at [llength [dict get $members $group]] ports[expr {[llength $bad] ? ", [join [lrange $bad 0 3] {; }]" : ""}]"
+                continue
+            }
+            set text [format "%s.%s.%s: %d ports, worst slack flat %.1f, model %.1f; model less flat from %+.1f (%s) to %+.1f (%s) ps, within 0 and -%s" \
+                $group $check $corner $timed $worst_flat $worst_model \
+                [lindex $most_pessimistic 0] [lindex $most_pessimistic 1] [lindex $most_optimistic 0] [lindex $most_optimistic 1] $tolerance]
+            if {[llength $bad]} {
+                append text "; [llength $bad] ports outside: [join [lrange $bad 0 3] {; }][expr {[llength $bad] > 4 ? "; ..." : ""}]"
+            }
+            verdict [expr {![llength $bad]}] $text
+        }
+    }
+
+    # Hold the clock at the port registers to the clock report
+    if {![dict exists $flat clock ports] || ![dict exists $report_means $corner]} {
+        verdict 0 "clock.$corner: no mean arrival at the port registers in [expr {[dict exists $flat clock ports] ? $clock_report : $flat_file}]"
+    } else {
+        lassign [dict get $flat clock ports] count least largest mean
+        set report_mean [dict get $report_means $corner]
+        verdict [expr {abs($mean - $report_mean) <= $tolerance}] [format \
+            "clock.%s: %d port registers at %.1f to %.1f ps, mean %.1f, clock report mean %.1f, within %s" \
+            $corner $count $least $largest $mean $report_mean $tolerance]
+    }
+    unset flat model
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

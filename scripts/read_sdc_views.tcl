@@ -1,0 +1,87 @@
+# Read the hand-off constraints of each mode back on the hand-off netlist
+
+# Read the inputs
+# VIEWS_DIR: the hand-off views; SDC_VIEW_DIR: the folder of the mode
+# files, VIEWS_DIR unless given; SDC_VIEW_CORNER: the corner whose
+# libraries and SPEF are read (SS unless given). Each mode's file is read
+# alone, in a session of its own (a second run of this script with
+# SDC_VIEW_MODE set), with the clock propagated after it, as a top that
+# times the block flat would read it. For each mode the script prints the
+# clocks, how many ports hold a minimum and a maximum budget, and the
+# timer's own check of the constraints; it fails if a file cannot be read,
+# if a port but clk lacks a budget, or if the timer finds an unconstrained
+# or unclocked endpoint, a loop or a port with several clocks.
+set flow_stage sdc_views
+source flow/common.tcl
+source flow/views_common.tcl
+set views_dir [flow_setting VIEWS_DIR]
+set sdc_dir [flow_setting SDC_VIEW_DIR $views_dir]
+set corner [string toupper [flow_setting SDC_VIEW_CORNER SS]]
+set lower [string tolower $corner]
+set modes {func shift}
+
+if {[info exists ::env(SDC_VIEW_MODE)] && $::env(SDC_VIEW_MODE) ne ""} {
+    set mode $::env(SDC_VIEW_MODE)
+    read_views
+    read_corner_libraries $corner
+    read_verilog $views_dir/$design_top.v
+    link_design $design_top
+    read_spef $views_dir/${design_top}_$lower.spef
+    read_sdc $sdc_dir/${design_top}_$mode.sdc
+    set_propagated_clock [all_clocks]
+    set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+    set channel [open $sdc_dir/${design_top}_$mode.sdc r]
+    set budgeted {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{clk\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} $line -> side port]} {
+            dict set budgeted $port $side 1
+        }
+    }
+    close $channel
+    set budgets 0
+    foreach port [concat $inputs [all_outputs]] {
+        if {[dict exists $budgeted [get_full_name $port] min] && [dict exists $budgeted [get_full_name $port] max]} {
+            incr budgets
+        }
+    }
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    set issues [llength [lsearch -all -regexp [split $text "\n"] {\S}]]
+    puts [format "figure %s clocks %d ports %d budgets %d issues %d" $mode \
+        [llength [all_clocks]] [llength [concat $inputs [all_outputs]]] $budgets $issues]
+    if {$issues} {
+        puts "issues $mode: [string map {\n { | }} [string trim $text]]"
+    }
+    exit 0
+}
+
+set failed 0
+foreach mode $modes {
+    set log [file join $sdc_dir work sdc_$mode.log]
+    file mkdir [file dirname $log]
+    set command [list env SDC_VIEW_MODE=$mode [info nameofexecutable] -threads $thread_count -exit [info script] > $log 2>@1]
+    if {[catch {exec {*}$command} message]} {
+        puts "sdc: FAIL $mode: the file did not read back ([lindex [split $message \n] end]), see $log"
+        incr failed
+        continue
+    }
+    set channel [open $log r]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^figure (\S+) clocks (\d+) ports (\d+) budgets (\d+) issues (\d+)$} $text -> name clocks ports budgets issues]} {
+        puts "sdc: FAIL $mode: no figures in $log"
+        incr failed
+        continue
+    }
+    set ok [expr {$clocks == 1 && $budgets == $ports && $issues == 0}]
+    puts [format "sdc: %s %s: read back alone on the hand-off netlist with the %s SPEF; %d clock, %d of %d ports with a minimum and a maximum budget, %d issues from the timer's check" \
+        [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $clocks $budgets $ports $issues]
+    if {!$ok} {
+        incr failed
+        regexp -line {^issues .*$} $text issue_line
+        if {[info exists issue_line]} {
+            puts "sdc: $issue_line"
+        }
+    }
+}
+puts "[expr {[llength $modes] - $failed}] passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
