@@ -18,6 +18,8 @@
 #   model_check_arrival: the mean clock arrival (ps) at the block's flops
 #                        from the top's clk port; when unset, it is
 #                        computed here, which only the flat netlist allows.
+#   model_check_driver:  the top's driver at every input; the limits' port
+#                        driver BUFx2_ASAP7_75t_R unless set.
 foreach name {model_check_parts} {
     if {![info exists $name]} {
         error "bellis_xsch_top_check.sdc: set $name before reading this file"
@@ -70,9 +72,12 @@ set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------- port electrical
 
-# Drive every input, the clock too, by the top's mid-size buffer
+# Drive every input, the clock too, by the top's buffer
+if {![info exists model_check_driver]} {
+    set model_check_driver BUFx2_ASAP7_75t_R
+}
 if {"drivers" in $model_check_parts} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell $model_check_driver -pin Y [all_inputs]
 }
 
 # Load every output with 4 fF

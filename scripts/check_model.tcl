@@ -7,7 +7,8 @@
 # VIEWS_DIR: the hand-off views. MODEL_PARTS: which parts of the top's
 # constraints apply (constraints/bellis_xsch_top_check.sdc). MODEL_ARRIVAL:
 # the mean clock arrival that the flat side found, which the model side
-# needs. MODEL_OUT: the file of figures to write.
+# needs. MODEL_DRIVER: the top's driver at every input, the limits' port
+# driver unless given. MODEL_OUT: the file of figures to write.
 # Each side and corner runs in a session of its own. The figures file holds
 # 'arrival PS', 'port NAME DIRECTION SETUP HOLD' (worst slack in ps, four
 # decimals, of the
@@ -63,8 +64,9 @@ if {$side eq "flat"} {
 
 # Read the top's constraints
 set model_check_parts $parts
+set model_check_driver [flow_setting MODEL_DRIVER BUFx2_ASAP7_75t_R]
 source constraints/bellis_xsch_top_check.sdc
-flow_note "top constraints with [join $parts {, }], mean clock arrival [format %.2f $model_check_arrival] ps"
+flow_note "top constraints with [join $parts {, }], driver $model_check_driver, mean clock arrival [format %.2f $model_check_arrival] ps"
 
 # ---------------------------------------------------------------- figures
 
