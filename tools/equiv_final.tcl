@@ -4,11 +4,12 @@
 # usage: tclsh tools/equiv_final.tcl DESIGN_JSON SYNTH_NETLIST LAYOUT_NETLIST WORK_DIR THREADS equal
 #        tclsh tools/equiv_final.tcl DESIGN_JSON SYNTH_NETLIST LAYOUT_NETLIST WORK_DIR THREADS different REGISTERS
 # With 'equal' the script passes only when every job proves the netlists
-# equal; with 'different' only when every job finds a difference, as it
-# must for a damaged layout netlist, and the paired job names each register
-# listed in REGISTERS. The checker refuses paths through a link and inputs
-# in its working folder: it runs in the real path of WORK_DIR, with its
-# inputs in in/.
+# equal; with 'different' only when every job ends with a decided
+# difference (exit 1, NOT-EQUIVALENT) that names each register listed in
+# REGISTERS, as it must for a damaged layout netlist. Any other end of any
+# job fails. The checker refuses paths through a link and inputs in its
+# working folder: it runs in the real path of WORK_DIR, with its inputs in
+# in/.
 set usage "usage: tclsh tools/equiv_final.tcl DESIGN_JSON SYNTH_NETLIST LAYOUT_NETLIST WORK_DIR THREADS equal|different ?REGISTERS?"
 lassign $argv design_json synth_netlist layout_netlist work_dir threads expect registers_file
 if {!(([llength $argv] == 6 && $expect eq "equal") || ([llength $argv] == 7 && $expect eq "different"))} {
@@ -52,12 +53,15 @@ puts "equiv-final: $design_top, clocks $clocks, in $work_dir on $threads threads
 puts "equiv-final: golden $synth_netlist"
 puts "equiv-final: candidate $layout_netlist"
 
-# Name the scan ports
+# Name the scan ports and pins
 # The functional mode holds scan_en and test_mode at 0. The scan outputs
 # differ by design (tied low in the RTL, chain ends in the layout) and go
-# from both sides; the scan inputs stay and are read only under scan_en.
+# from both sides. SE and SI are the scan enable and scan input pins of the
+# kit's scan flops: under SE at 0 the flop stores D and reads nothing on SI.
 set scan_outputs {scan_out}
 set mode_constants {scan_en 0 test_mode 0}
+set scan_enable_pin SE
+set scan_input_pin SI
 
 # List the libraries at SS, the memories last
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -71,52 +75,145 @@ foreach memory {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64} {
     lappend libraries $nldm/$memory.lib
 }
 
-# Copy a netlist without some of its outputs
+# Find the scan flops of the libraries
+# A scan flop is a cell whose flip-flop takes its next state from both the
+# scan enable and the scan input pin.
+proc read_library {file} {
+    set channel [open $file rb]
+    set data [read $channel]
+    close $channel
+    if {[string match *.gz $file]} {
+        set data [zlib gunzip $data]
+    }
+    return $data
+}
+proc find_scan_cells {libraries enable_pin input_pin} {
+    set cells {}
+    foreach library $libraries {
+        set text [read_library $library]
+        set starts [regexp -all -indices -inline {\ncell\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)|\n\s+cell\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)} $text]
+        lappend starts [list [string length $text] [string length $text]]
+        for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+            set first [lindex $starts $index 0]
+            set last [expr {[lindex $starts [expr {$index + 1}] 0] - 1}]
+            set body [string range $text $first $last]
+            if {![regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $body -> cell]} {
+                continue
+            }
+            if {![regexp {\mff\s*\([^)]*\)\s*\{[^\}]*next_state\s*:\s*"([^"]*)"} $body -> next_state]} {
+                continue
+            }
+            if {[regexp "\\m$enable_pin\\M" $next_state] && [regexp "\\m$input_pin\\M" $next_state]} {
+                lappend cells $cell
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+set scan_cells [find_scan_cells $libraries $scan_enable_pin $scan_input_pin]
+if {![llength $scan_cells]} {
+    puts stderr "equiv-final: FAIL, the libraries have no scan flop with pins $scan_enable_pin and $scan_input_pin"
+    exit 1
+}
+puts "equiv-final: [llength $scan_cells] scan flops in the libraries ([join [lrange $scan_cells 0 3] {, }] ...)"
+
+# Read a netlist without some of its outputs
 # Each output leaves the port list and becomes a wire of the same width, so
 # its drivers stay and nothing outside reads them.
-proc copy_without_outputs {source target top ports} {
+proc read_without_outputs {source top ports} {
     set channel [open $source r]
     set text [read $channel]
     close $channel
     if {![regexp -indices "module\\s+$top\\s*\\((\[^;\]*)\\)\\s*;" $text -> header]} {
-        error "equiv-final: $source has no module $top"
+        error "$source has no module $top"
     }
     lassign $header first last
     set names [lmap name [split [string range $text $first $last] ","] { string trim $name }]
     foreach port $ports {
         if {$port ni $names} {
-            error "equiv-final: $source lists no port $port"
+            error "$source lists no port $port"
         }
         set names [lsearch -all -inline -exact -not $names $port]
         set pattern "(\\n\\s*)output(\\s+\\\[\[0-9\]+:\[0-9\]+\\\])?\\s+$port\\s*;"
         if {[regsub -all -- $pattern $text "\\1wire\\2 $port;" text] != 1} {
-            error "equiv-final: $source declares output $port other than once"
+            error "$source declares output $port other than once"
         }
     }
-    set text [string replace $text $first $last [join $names ", "]]
-    set channel [open $target w]
+    return [string replace $text $first $last [join $names ", "]]
+}
+
+# Tie the scan input of every scan flop low
+# The instances are found by their master; each must have the scan input
+# pin once. Returns the text and the number of flops tied.
+proc tie_scan_inputs {text scan_cells pin} {
+    set pieces {}
+    set tied 0
+    set position 0
+    set pattern {\n\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(}
+    foreach {match master_range name_range} [regexp -all -indices -inline $pattern $text] {
+        set master [string range $text {*}$master_range]
+        if {$master ni $scan_cells} {
+            continue
+        }
+        set close [string first ";" $text [lindex $match 1]]
+        if {$close < 0} {
+            error "the statement of [string range $text {*}$name_range] has no end"
+        }
+        set statement [string range $text [lindex $match 0] $close]
+        if {[regsub -all -- "\\.${pin}\\(\[^()\]*\\)" $statement ".${pin}(1'b0)" statement] != 1} {
+            error "[string range $text {*}$name_range] ($master) has pin $pin other than once"
+        }
+        lappend pieces [string range $text $position [expr {[lindex $match 0] - 1}]] $statement
+        set position [expr {$close + 1}]
+        incr tied
+    }
+    lappend pieces [string range $text $position end]
+    return [list [join $pieces ""] $tied]
+}
+
+# Write a file
+proc write_text {file text} {
+    set channel [open $file w]
     puts -nonewline $channel $text
     close $channel
 }
 
-# Copy both netlists below the working folder
+# Copy the netlists below the working folder
+# golden.v and candidate.v lose the scan outputs; candidate_tied.v is
+# candidate.v with the scan input of every scan flop tied low, for the job
+# under the control rule.
 file delete -force $work_dir
 file mkdir $input_dir
 foreach {source target} [list $synth_netlist golden.v $layout_netlist candidate.v] {
-    if {[catch {copy_without_outputs $source $input_dir/$target $design_top $scan_outputs} message]} {
-        puts stderr "equiv-final: FAIL, $message"
+    if {[catch {read_without_outputs $source $design_top $scan_outputs} text]} {
+        puts stderr "equiv-final: FAIL, $text"
         exit 1
     }
+    write_text $input_dir/$target $text
     puts "equiv-final: $target copied without $scan_outputs"
 }
+# The text read last is the candidate's
+if {[catch {tie_scan_inputs $text $scan_cells $scan_input_pin} result]} {
+    puts stderr "equiv-final: FAIL, $result"
+    exit 1
+}
+lassign $result text tied
+unset result
+if {$tied == 0} {
+    puts stderr "equiv-final: FAIL, $layout_netlist has no scan flop"
+    exit 1
+}
+write_text $input_dir/candidate_tied.v $text
+unset text
+puts "equiv-final: candidate_tied.v: pin $scan_input_pin of $tied scan flops tied low"
 
 # Write one job
 # Both netlists are cells of the libraries, so the golden is read as
 # cells, not as word-level logic.
-proc write_job {file name settings} {
+proc write_job {file name candidate settings} {
     global design_top libraries clocks mode_constants threads
     set channel [open $file w]
-    puts $channel "input_paths: \['in/golden.v', 'in/candidate.v'\]"
+    puts $channel "input_paths: \['in/golden.v', 'in/$candidate'\]"
     puts $channel "verilog_design1_top: '$design_top'"
     puts $channel "verilog_design2_top: '$design_top'"
     puts $channel "liberty_files: \[[join [lmap library $libraries { format "'%s'" $library }] ", "]\]"
@@ -134,24 +231,33 @@ proc write_job {file name settings} {
 }
 
 # Write the two jobs
-# paired: every register and clock gate pairs with the one of the same
-# name, from the first clock edge. The checker's control rule takes the
-# scan inputs, which read other flops' outputs, for readers that the golden
-# lacks, so this job sets the rule off. replace: registers are matched by
-# the search, under the control rule, a best-effort guard against glitches
-# on clocks that the golden lacks. Together they give the pairing and the
-# guard.
+# Both give the checker the pairing: every register and clock gate pairs
+# with the one of the same name (registers: paired), holding the same value
+# (polarity: same), from the first clock edge. The layout swaps each
+# DFFHQN flop for the SDFH flop of the same size under the same name; both
+# drive QN, the complement of what they store, and with SE at 0 the SDFH
+# stores D as the DFFHQN does, so no register holds the complement of its
+# namesake. Under this pairing a difference at a register's data pin is a
+# decided difference.
+# paired: the layout netlist as it is, with the control rule off. Under the
+# rule the checker takes each scan input, which reads another flop's
+# output, for a reader that the golden lacks and gives no answer.
+# guarded: the same pairing under the control rule, a best-effort guard
+# against glitches on clocks, clears and crossings that the golden lacks,
+# on the copy with the scan inputs tied low, which nothing reads while
+# scan_en is held at 0.
 set jobs {
-    paired {registers paired control_rule off}
-    replace {mode replace}
+    paired {candidate candidate.v settings {registers paired polarity same control_rule off}}
+    guarded {candidate candidate_tied.v settings {registers paired polarity same control_rule on}}
 }
-dict for {name settings} $jobs {
-    write_job $work_dir/$name.yaml $name $settings
+dict for {name job} $jobs {
+    write_job $work_dir/$name.yaml $name [dict get $job candidate] [dict get $job settings]
 }
 
 # Read a report of the checker
-# Returns verdict, claim, differences, stores, wall seconds and peak
-# memory in MB; a missing or unreadable report gives nothing.
+# Returns verdict, claim, differences found, stores, wall seconds, peak
+# memory in MB, the list of differences, the reason codes and the kind of
+# difference; a missing or unreadable report gives nothing.
 proc read_report {file} {
     if {![file isfile $file]} {
         return {}
@@ -175,11 +281,12 @@ proc read_report {file} {
             }
         }
     }
+    set kind [expr {[dict exists $report comparison difference_kind] ? [dict get $report comparison difference_kind] : ""}]
     return [list [dict get $report verdict] [dict get $report claim] \
         [dict get $report comparison differences_found] [dict get $report counted stores] \
         [dict get $report resources wall_s] [dict get $report resources peak_rss_mb] \
         [expr {[dict exists $report comparison differences] ? [dict get $report comparison differences] : {}}] \
-        $reasons]
+        $reasons $kind]
 }
 
 # Run each job in the working folder
@@ -187,8 +294,8 @@ proc read_report {file} {
 # the outer limit (the checker's budget and five minutes) is no answer.
 cd $work_dir
 set results [dict create]
-dict for {name settings} $jobs {
-    puts "equiv-final: running job $name"
+dict for {name job} $jobs {
+    puts "equiv-final: running job $name on [dict get $job candidate]"
     set command [list timeout --kill-after=60 1500 eqcheck --config $name.yaml]
     set status [catch {exec {*}$command >@ stdout 2>@ stderr} message options]
     set code 0
@@ -202,11 +309,11 @@ dict for {name settings} $jobs {
     set report [read_report $work_dir/$name.json]
     if {![llength $report]} {
         puts "equiv-final: job $name: exit $code, no readable report"
-        dict set results $name [list $code {}]
+        dict set results $name [list $code {} {} {} {} 0]
         continue
     }
-    lassign $report verdict claim differences stores wall memory difference_list reasons
-    puts "equiv-final: job $name: exit $code, $verdict, $differences differences, stores $stores, [format %.0f $wall] s, [format %.0f $memory] MB"
+    lassign $report verdict claim differences stores wall memory difference_list reasons kind
+    puts "equiv-final: job $name: exit $code, $verdict, $differences differences[expr {$kind ne {} ? " ($kind)" : {}}], stores $stores, [format %.0f $wall] s, [format %.0f $memory] MB"
     if {[llength $reasons]} {
         puts "equiv-final: job $name reasons: [join $reasons {, }]"
     }
@@ -219,49 +326,45 @@ dict for {name settings} $jobs {
         puts "equiv-final: job $name difference: golden $golden_point, candidate $candidate_point, after $frames frames"
         lappend points $golden_point $candidate_point
     }
-    dict set results $name [list $code $verdict $points $reasons]
+    dict set results $name [list $code $verdict $points $reasons $kind $differences]
 }
 set elapsed [expr {[clock seconds] - $start}]
 
 # Judge the jobs against what was expected
+# An undamaged netlist must give every job a proof (exit 0, EQUIVALENT).
+# A damaged netlist must give every job a decided difference: exit 1, the
+# verdict NOT-EQUIVALENT and at least one difference. Any other end, an
+# inconclusive one of whatever reason above all, fails the damaged run.
 set passed 1
-# A damaged netlist must give the paired job a difference (exit 1). The
-# replace job matches registers by its own search; on a damage before a
-# register it may see the difference only under a pairing it guessed, and
-# then ends without a verdict (exit 2, reason
-# difference-under-a-guessed-pairing): that counts as finding it, since
-# the check of an undamaged netlist would fail on it too. Any other end of
-# a job, and a proof of equality above all, fails the damaged run.
 dict for {name result} $results {
-    lassign $result code verdict points reasons
+    lassign $result code verdict points reasons kind differences
     if {$expect eq "equal" && !($code eq "0" && $verdict eq "EQUIVALENT")} {
         puts "equiv-final: job $name proved nothing (exit $code, verdict '$verdict')"
         set passed 0
     }
     if {$expect eq "different"} {
-        set found [expr {$code eq "1" && $verdict ne "EQUIVALENT" && $verdict ne ""}]
-        set seen [expr {$name ne "paired" && $code eq "2" && $verdict eq "INCONCLUSIVE" \
-            && "difference-under-a-guessed-pairing" in $reasons}]
-        if {$seen} {
-            puts "equiv-final: job $name saw the difference under a pairing it guessed (exit 2, verdict '$verdict')"
-        } elseif {!$found} {
-            puts "equiv-final: job $name found no difference (exit $code, verdict '$verdict')"
+        if {$code eq "1" && $verdict eq "NOT-EQUIVALENT" && $differences > 0} {
+            puts "equiv-final: job $name decided a difference (exit $code, verdict '$verdict', kind '$kind')"
+        } else {
+            puts "equiv-final: job $name decided no difference (exit $code, verdict '$verdict'[expr {[llength $reasons] ? ", [join $reasons {, }]" : {}}])"
             set passed 0
         }
     }
 }
 
-# Find each damaged register among the paired job's differences
-# The paired job compares each register's data pin with that of its
-# namesake, so a fault before a register shows there by name.
+# Find each damaged register among each job's differences
+# Each job compares each register's data pin with that of its namesake, so
+# a fault before a register shows there by name.
 if {$expect eq "different"} {
-    set points [lindex [dict get $results paired] 2]
-    foreach register $registers {
-        if {"$register:data" in $points} {
-            puts "equiv-final: job paired names the damaged register $register"
-        } else {
-            puts "equiv-final: job paired does not name the damaged register $register"
-            set passed 0
+    dict for {name result} $results {
+        set points [lindex $result 2]
+        foreach register $registers {
+            if {"$register:data" in $points} {
+                puts "equiv-final: job $name names the damaged register $register"
+            } else {
+                puts "equiv-final: job $name does not name the damaged register $register"
+                set passed 0
+            }
         }
     }
 }
@@ -272,5 +375,5 @@ if {!$passed} {
 if {$expect eq "equal"} {
     puts "equiv-final: PASS after $elapsed s, the layout netlist equals the synthesized netlist in the functional mode"
 } else {
-    puts "equiv-final: PASS after $elapsed s, every job finds the damaged netlist different"
+    puts "equiv-final: PASS after $elapsed s, every job decides that the damaged netlist differs and names the damaged registers"
 }
