@@ -270,13 +270,13 @@ equiv-final:
 	@echo "make: equivalence of $(EQUIV_FINAL_NETLIST) with $(NETLIST)"
 	@$(RUN_EQUIVALENCE_FINAL) $(DESIGN_JSON) $(NETLIST) $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/proof \
 	    $(EQUIV_FINAL_THREADS) equal > $(EQUIV_FINAL_DIR)/proof.log 2>&1; status=$$?; \
-	    grep "^equiv-final: \(job .*: exit\|PASS\|FAIL\|job .* proved\)" $(EQUIV_FINAL_DIR)/proof.log; \
+	    grep "^equiv-final: \(candidate_tied.v\|job .*: exit\|PASS\|FAIL\|job .* proved\)" $(EQUIV_FINAL_DIR)/proof.log; \
 	    [ $$status -eq 0 ] || { echo "make: no proof, see $(EQUIV_FINAL_DIR)/proof.log"; exit 1; }
 
 # Show that the check fails on damaged copies of the layout netlist
 # gate: two inputs of one gate before a flop swapped; flops: the D nets of
-# two flops swapped. Each job must find a difference, and the paired job
-# must name the damaged flops.
+# two flops swapped. Each job must end with a decided difference that names
+# the damaged flops; an undecided end fails.
 equiv-final-fault:
 	@mkdir -p $(EQUIV_FINAL_DIR)
 	@for kind in $(EQUIV_FINAL_FAULTS); do \
@@ -288,7 +288,7 @@ equiv-final-fault:
 	    $(RUN_EQUIVALENCE_FINAL) $(DESIGN_JSON) $(NETLIST) $(EQUIV_FINAL_DIR)/damaged_$$kind.v $(EQUIV_FINAL_DIR)/fault_$$kind \
 	        $(EQUIV_FINAL_THREADS) different $(EQUIV_FINAL_DIR)/damaged_$$kind.txt > $(EQUIV_FINAL_DIR)/fault_$$kind.log 2>&1; \
 	        status=$$?; \
-	    grep "^equiv-final: \(job .*: exit\|job .* reasons\|job .* saw\|job paired .*name\|job .* found no\|PASS\|FAIL\)" $(EQUIV_FINAL_DIR)/fault_$$kind.log; \
+	    grep "^equiv-final: \(job .*: exit\|job .* reasons\|job .* decided\|job .* names the\|job .* does not name\|PASS\|FAIL\)" $(EQUIV_FINAL_DIR)/fault_$$kind.log; \
 	    [ $$status -eq 0 ] || { echo "make: the check missed the $$kind fault, see $(EQUIV_FINAL_DIR)/fault_$$kind.log"; exit 1; }; \
 	    echo "make: the copy with a $$kind fault fails the check, as it must"; \
 	done
