@@ -776,10 +776,11 @@ written. The release layout's views are those of Run 09 (layout of commit
        and passed on the release layout (Run 09)
    * - Liberty timing models ``bellis_xsch_ss.lib``, ``_tt.lib``,
        ``_ff.lib``
-     - ``make views``
-     - Built (Run 09), each corner in a session of its own, on the
-       corner's SPEF below, from the constraints without the input
-       driving cell, so that the top adds its own
+     - ``make views``; judged by ``make model-check``
+     - Built (Run 10 of the release layout), each corner in a session of
+       its own, on the corner's SPEF below, from the constraints without
+       the input driving cell, so that the top adds its own, and corrected
+       at the pins for the limits' port driver (section Timing models)
    * - SPEF ``bellis_xsch_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - ``make views``
      - Built (Run 09), of the routed wires with coupling. The three files
@@ -812,12 +813,139 @@ written. The release layout's views are those of Run 09 (layout of commit
      - Release layout: SIGNOFF PASS with the release bars (Run 09; runs/09_closure.rst and
        ``runs/signoff_excerpt.txt``)
 
-Reading the Liberty models: on Run 08's layout the models read up to about
-58 ps optimistic at the ports against timing of the flat netlist with its
-SPEF (``clk`` to ``gnt_input[5]``: 562.3 ps in the model against 599.4 ps
-flat). Whether the model leaves out the derate of the constraints was not
-established. Where a port margin is small, time the block flat, with
-``bellis_xsch.v`` and the SPEF of the corner, not with the Liberty model.
+Timing models
+-------------
+
+The Liberty models ``bellis_xsch_ss.lib``, ``_tt.lib`` and ``_ff.lib`` hold
+the block's ports, their capacitance, setup and hold checks of every input
+against the rising edge of ``clk``, and early and late clock-to-output arcs
+of every output, each over the slew at ``clk`` and the load. The models are
+of the functional mode (``scan_en`` and ``test_mode`` at 0).
+
+What the model carries: the block's cells and wires, its clock tree from
+the ``clk`` pin (no latency has to be added for it), the derates of the
+block's constraints in its setup and hold checks (5% on cells and wires,
+10% on the memories), and a correction at the pins for the top's driver
+(below). What the top applies itself, as constraints/bellis_xsch_top_check.sdc
+does:
+
+* its derate of 5%, early 0.95 and late 1.05, on cell and wire delays,
+  which reaches the model's clock-to-output arcs as any cell's
+  (``set_timing_derate -cell_delay``); no ``-cell_check`` derate on the
+  model, whose checks already hold the block's;
+* its clock uncertainty (the block's constraints use 30 ps for setup and
+  8 ps for hold);
+* a ``BUFx2_ASAP7_75t_R`` or its equal at every input and at ``clk``, and
+  at most 4 fF on each output, as the limits' port driver and load;
+* the budgets of section Port budgets, counted from the clock edge at the
+  block's ``clk`` pin plus the block's mean clock arrival at its flops
+  (the clock report: 256.0, 198.8 and 168.4 ps at SS, TT and FF).
+
+The top's timer sees each input pin as a lumped capacitance, while inside
+the block the wire's resistance shields part of it from the driver; with a
+``BUFx2_ASAP7_75t_R`` that made the model read up to 3.6 ps better hold at
+the longest input net than flat timing. The views step measures this with
+that driver at every port and moves the model's arcs where the model read
+the more optimistic (Plan of bellis_xsch, section Timing models). Under the
+conditions above, on the release layout's views (Run 10, ``make
+model-check``), the models agree with flat timing of ``bellis_xsch.v`` with
+the corner's SPEF at every port group and corner, never more optimistic
+(at most 0.0006 ps, below the 0.001 ps of the comparison) and at most
+3.2 ps more pessimistic (the setup check of ``ahb_hwdata[2]``), against the
+plan's tolerance of 5 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Worst slack, flat / model (ps)
+     - Setup, SS
+     - Hold, SS
+     - Setup, TT
+     - Hold, TT
+     - Setup, FF
+     - Hold, FF
+   * - ``enq_`` inputs
+     - 202.6 / 202.5
+     - 75.3 / 75.3
+     - 300.2 / 300.2
+     - 47.1 / 47.1
+     - 354.0 / 354.0
+     - 31.6 / 31.5
+   * - ``egr_`` inputs
+     - 368.7 / 368.7
+     - 77.2 / 77.2
+     - 442.8 / 442.7
+     - 46.2 / 46.1
+     - 478.6 / 478.6
+     - 29.9 / 29.9
+   * - ``ahb_`` inputs
+     - 188.7 / 186.6
+     - 68.3 / 68.3
+     - 264.9 / 263.5
+     - 48.0 / 48.0
+     - 306.0 / 304.8
+     - 30.3 / 30.3
+   * - ``rst_n``, ``scan_in``
+     - 194.0 / 193.9
+     - 64.0 / 64.0
+     - 274.4 / 274.4
+     - 45.6 / 45.6
+     - 318.2 / 318.2
+     - 30.5 / 30.5
+   * - ``gnt_`` outputs
+     - 123.5 / 123.0
+     - 97.0 / 97.0
+     - 245.0 / 244.5
+     - 59.7 / 59.7
+     - 315.0 / 314.7
+     - 37.1 / 37.1
+   * - ``ahb_`` outputs
+     - 105.1 / 104.5
+     - 117.9 / 117.9
+     - 204.7 / 204.1
+     - 75.8 / 75.7
+     - 259.3 / 258.8
+     - 51.2 / 51.2
+   * - ``scan_out``
+     - 138.7 / 138.4
+     - 86.3 / 86.2
+     - 231.0 / 230.7
+     - 55.5 / 55.5
+     - 283.0 / 282.9
+     - 37.9 / 37.9
+
+These slacks are under the top's constraints above, whose budgets count
+from the mean arrival at the flops; sign-off's own port timing counts them
+from a register at that mean and reads a little differently. The mean clock
+arrival at the 392 port registers, from the top's ``clk`` port through its
+driver, is 256.9, 199.0 and 168.0 ps, as the clock report gives.
+
+With a stronger driver the correction is not exact: with a
+``BUFx4f_ASAP7_75t_R`` at every input the models read up to 0.6 ps better
+hold and 0.1 ps better setup than flat timing (Run 10). Where a top drives
+the block's inputs otherwise, add 1 ps to its hold uncertainty at the
+block's inputs, or time the block flat with ``bellis_xsch.v`` and the SPEF.
+
+The 1.0 release notes said that the models read up to 58 ps optimistic
+(``clk`` to ``gnt_input[5]``: 562.3 ps in the model against 599.4 ps flat,
+on Run 08's views). That reading set a model arc, which holds no derate,
+beside a flat path that held the 5% derate and the clock pin's driver.
+Timed as above, the 1.0 models of the release layout read ``clk`` to
+``gnt_input[5]`` at 543.2 ps late against 542.7 ps flat at SS, and agreed
+within -3.2 and +3.6 ps at every port group.
+
+The constraints of each mode, ``bellis_xsch_func.sdc`` and
+``bellis_xsch_shift.sdc``, are the block's own as the timer holds them: the
+block's clock, uncertainty, derates, driver and loads, and every port
+budget as a number against ``clk``. They serve to time the block flat; they
+are not the top's constraints for the model. ``make sdc-views`` read each
+of them back alone on ``bellis_xsch.v`` with the SS SPEF (Run 10): one
+clock, all 397 ports but ``clk`` with a minimum and a maximum budget
+(``enq_`` 460 ps, ``egr_`` 410 ps, ``gnt_`` 512 ps, ``ahb_``, control and
+scan ports 560 ps in func; 4,000 ps on every port in shift; 0 ps minimum),
+and no unconstrained or unclocked endpoint; a copy without the budgets of
+``enq_valid[0]`` fails that reading (``make sdc-views-fault``).
 
 Not built yet
 -------------
@@ -828,9 +956,9 @@ Not built yet
   only shifted in simulation.
 
 The synthesized count of 122,242 standard cells (Run 09's synthesis, with the
-clock gating of banks of 8 bits or more; 121,868 in Runs 04 to 08) is above
-the planned 100,000 cells of the sign-off limits, and far above the
-specification's estimate of about 50,000; the release layout holds 146,518
-logic cells (Run 09). The size check itself
-allows 150,000. The Plan of bellis_xsch, section Sizes and margins, gives the
-count by unit and why it differs from the estimate.
+clock gating of banks of 8 bits or more; 121,868 in Runs 04 to 08) is the
+planned size: the Plan of bellis_xsch, section Sizes and margins, gives the
+count by unit and why it is far above the specification's estimate of about
+50,000. The sign-off limits' setting of 100,000 cells is not a plan but a
+figure at twice that estimate, and the size check allows 150,000 against it;
+the release layout holds 146,518 logic cells (Run 09).

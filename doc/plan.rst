@@ -1450,6 +1450,71 @@ LVT and RVT at SS with SLVT barred. The layout swaps every RVT cell of
 ``u_match`` to its LVT twin after the floorplan, and only timing repair may
 use SLVT.
 
+Timing models
+-------------
+
+The hand-off holds a Liberty model of the block at SS, TT and FF, written
+from the final layout with the corner's SPEF, each corner in a session of
+its own (``make views``). The top times the block by it, so the model must
+carry what belongs to the block and leave out only what the top applies
+itself:
+
+* The block's part: its cells and wires, its clock tree from the ``clk``
+  pin (the clock-to-output arcs and the setup and hold checks count from
+  that pin), the capacitance of each pin, and the derates of its own
+  constraints on its setup and hold checks (5% on cells and wires, 10% on
+  the memories), which the top cannot apply to a check. The model writer
+  puts these derates into the checks and none into the delay arcs.
+* The top's part: its driver at each input and the clock pin, its loads,
+  its 5% derate of cell and wire delays, which it applies to the model's
+  clock-to-output arcs as to its own cells, and its clock uncertainty.
+  constraints/bellis_xsch_top_check.sdc states this part for the check
+  below; Integration of bellis_xsch, section Timing models, tells the top.
+
+Measured on the release layout's views (Run 10, ``make model-parts``): with
+the top's derate and driver applied, the models as the writer leaves them
+agreed with flat timing of the hand-off netlist with its SPEF within -3.2
+and +3.6 ps at every port group and corner; leaving the derate out of both
+sides made the model 15 to 26 ps pessimistic at the inputs (its checks keep
+the block's derate) and left the outputs unchanged; leaving the drivers out
+made them agree within 0.05 ps at the inputs. The remaining
+difference is the top's driver: the top sees each input pin as one lumped
+capacitance, while in the routed net the wire's resistance shields part of
+it from the driver, and the model's tables read the slew at the pin, not
+along the net. At the longest input net (``ahb_hwdata[2]``, 10.8 fF) a
+``BUFx2_ASAP7_75t_R`` reads 18.7 ps into the lumped pin against 14.2 ps into
+the routed net at TT (a falling input, early, derated), so the model read up to 3.6 ps better hold there, and
+a tenth of a picosecond better output hold through the clock pin.
+
+The views step therefore times the flat netlist at each corner with the
+limits' port driver at every input, derated, without uncertainty, and the
+written model alike inside a top of its own, and moves each arc by which the
+model reads the more optimistic: the hold checks of an input up by its
+difference (at most 3.0, 3.6 and 3.4 ps at SS, TT and FF, at
+``ahb_hwdata[2]``), a clock-to-output arc's early tables down (at most
+0.09 ps). An arc where the model reads the more pessimistic stays as it is
+(flow/views.tcl, flow/views_pins.tcl). The model is thus exact for the
+limits' driver in hold and pessimistic in setup, at most by the shielding
+at the longest input net.
+
+Tolerance: 5 ps. Under the top's constraints with the limits' driver the
+model may be at most as optimistic as flat timing (compared at 0.001 ps,
+the resolution of the figures and tables) and at most 5 ps more
+pessimistic. The largest pessimism is the setup check of ``ahb_hwdata[2]``
+(2.8, 3.1 and 3.2 ps at SS, TT and FF), which is the driver's delay into the
+lumped pin; 5 ps leaves that margin and about 2 ps more for a pin whose net
+grows, and stays small against the port margins (the least is 29.9 ps, input
+hold at FF). ``make model-check`` compares the models with flat timing by
+port group at each corner against this tolerance, and also holds the mean
+clock arrival at the port registers to the clock report; ``make
+model-fault`` shows it failing on a model with one clock-to-output arc 20 ps
+faster. Both run in ``make signoff``.
+
+With another driver the correction does not hold exactly: with
+``BUFx4f_ASAP7_75t_R`` at every input the model read up to 0.6 ps better
+hold and 0.1 ps better setup than flat timing (Run 10), and the port
+registers' mean clock arrival moves with the driver of the clock pin.
+
 Results
 -------
 

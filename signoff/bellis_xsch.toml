@@ -46,7 +46,7 @@ reason = "the layout flow swaps every flop for its scan twin and stitches 16 cha
 hold = { test_mode = 0 }
 ports = []
 stage = "synthesis"
-reason = "synthesis gates register banks of 4 to 64 bits with ICG cells whose test enable it joins to test_mode; the RTL's enable multiplexers hold those registers in functional mode only"
+reason = "synthesis gates register banks of 8 bits and more, at most 64 bits a gate, with ICG cells whose test enable it joins to test_mode; the RTL's enable multiplexers hold those registers in functional mode only"
 
 # The bus unit reads only the upper bit of ahb_htrans: IDLE and BUSY
 # (0x) start no transfer, NONSEQ and SEQ (1x) start one, and the block
