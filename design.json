@@ -39,7 +39,8 @@
       "+test=enable_toggle +seed=7",
       "+test=drops +seed=8",
       "+test=ahb +seed=9",
-      "+test=reset +seed=10"
+      "+test=reset +seed=10",
+      "+test=forwarding +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
