@@ -240,11 +240,37 @@ complete. Faults found and their fixes:
        twice.
      - high
      - Forward from every op issued at I-6 to I-1 on the same VOQ.
-     - Bench runs with back-to-back cells into one VOQ around its dequeue
-       (``test=reset`` R2, ``test=uc_saturation``); the regfile model gives
-       unknown data for a colliding read.
-     - Pass, bench of commit 5007c54. No check is named for F1, and no run is
-       shown to reach the colliding read.
+     - Check F1 in ``test=forwarding``: 96 ops issued six cycles after an
+       op of the same VOQ, in every group and from every local input: 32
+       enqueues after a dequeue that leaves one cell, 32 after a dequeue
+       that empties the VOQ, 16 enqueues after an enqueue into an empty
+       VOQ and 16 dequeues after an enqueue. Each cell must be granted in
+       the slot worked out for it, in VOQ order and once, and nothing else
+       in those slots; the model comparison and the scoreboard run
+       throughout. The register file model counts from its own pins each
+       read address presented at the edge that writes the same word, by an
+       op whose own write follows six cycles later; a round whose count
+       falls short of the cases it drove fails the run. The pins and the
+       model are the same in the RTL and in both netlists.
+     - Pass on the RTL of release 1.0, bench of commit [commit of this
+       change]: reached 96 times, driven 96 times (bench run
+       ``test=forwarding,seed=11`` in Verilator). Planted in a scratch copy
+       of the RTL and run in Verilator as the bench check builds it: the
+       forwarding from the op issued at I-6 removed, and the same
+       forwarding one stage late (from the op issued at I-7). Each fails
+       the forwarding run in check F1, first on the group's assertion that
+       a dequeue finds its VOQ holding cells; built without assertions, as
+       at gate level, on the check: "MODEL mismatch at 902000, edge 874
+       (slot 54 phase 9), beat 0 lane 0 (output 0): gnt_ptr expected
+       0x4568 got 0xd2ba [test forwarding, during check F1, ...]". Both
+       faults also fail the workload, uc_saturation, ready_mask, drops and
+       reset runs. A copy of the bench that sends each enqueue of the
+       first round one edge early fails on the reach count: "F1 reached 0
+       times at the register file pins, driven 8 times: dequeue round 0
+       (two cells before)". Gate level (sign-off ``gatesim`` alone, 22 of
+       22, on a synthesized netlist and final layout built from the
+       release RTL and flow): reached 96 times, driven 96 times, on both
+       netlists from each of the four starts.
    * - F2
      - Two cells popped at +3 and +4 into one empty VOQ: the second took
        head and head_ptr from an unwritten word and overwrote the first's
@@ -252,8 +278,32 @@ complete. Faults found and their fixes:
      - high
      - Forward the whole newest word of the VOQ; merge a dequeue's head and
        head_ptr at I+6.
-     - As F1.
-     - As F1.
+     - Check F2 in ``test=forwarding``, before check F1: 56 pairs of cells
+       for one empty VOQ popped in consecutive cycles, seven pairs a round
+       at +3 and +4 up to +9 and +10, in every group and from every local
+       input. The older cell must be granted in the first slot that counts
+       it and the younger in the slot after, each once, and nothing else
+       in those slots. The register file model counts from its own pins two
+       state words of one VOQ written in consecutive cycles, the older
+       leaving one cell where the VOQ's latest word had none, the younger
+       two; a round whose count falls short of the pairs it drove fails the
+       run.
+     - Pass on the RTL of release 1.0, bench of commit [commit of this
+       change]: reached 56 times, driven 56 times (bench run
+       ``test=forwarding,seed=11`` in Verilator). Planted in a scratch copy
+       of the RTL, run in Verilator as the bench check builds it: head and
+       head_ptr no longer taken from an older enqueue in stages 2 to 5
+       (count and tail still are), and the same forwarding one stage late
+       (from the op issued at I-2 on). Each fails the forwarding run in
+       check F2: "MODEL mismatch at 66000, edge 58 (slot 3 phase 9), beat 0
+       lane 0 (output 0): gnt_ptr expected 0x44f7 got 0x0000 [test
+       forwarding, during check F2, ...]". The first fault also fails the
+       workload, ready_mask, enable_toggle, drops and reset runs, the second
+       only workload and drops. A copy of the bench that sends each younger cell one
+       edge later fails on the reach count: "F2 reached 0 times at the
+       register file pins, driven 7 times: pair round 0". Gate level (as
+       F1): reached 56 times, driven 56 times, on both netlists from each
+       of the four starts.
    * - F3
      - The kit's macro models OR writes into the old word, and the regfile's
        has single-port pins.
@@ -322,9 +372,24 @@ complete. Faults found and their fixes:
        nothing.
      - low
      - Frame starts happen at every snapshot, running or not.
-     - No named check. The model comparison in ``test=budget`` covers it,
-       since the R5 case passes a frame start with the enable off.
-     - Pass, bench of commit 5007c54. No check is named for A1.
+     - Check A1 in ``test=budget``, first after reset, with ENABLE 0 up to
+       slot 28 and FRAME_LEN 3 and MODE 1 written in slot 0. STATUS must
+       read MODE 0 in slot 15 and 1 in slot 16, whose frame start brings
+       MODE and FRAME_LEN into force; MODE 0, written in slot 16, must read
+       1 in slot 18 and 0 in slot 19, the frame start that FRAME_LEN 3
+       placed. At slot 28, the first that runs, the lead pointer must be 5,
+       one step for each earlier frame start: input 1 with {5} and input 2
+       with {4, 5} must get output 5 and output 4 in slot 28 and input 2
+       output 5 in slot 29, and nothing else.
+     - Pass, bench of commit [commit of this change] (9 items checked).
+       Planted in a scratch copy of the RTL, run in Verilator as the bench
+       check builds it: the budget unit skips the frame start, the frame
+       counter and the budget reload at a snapshot whose slot does not
+       run. It fails the budget run in check A1: "MODEL mismatch at
+       282000, edge 262 (slot 16 phase 5): ahb_hrdata expected 0x00000002
+       got 0x00000000 [test budget, during check A1, ...]". It also fails
+       the workload, mc_split, ready_mask, enable_toggle, ahb and reset
+       runs.
    * - A2
      - The read value's edge was stated one edge late.
      - low

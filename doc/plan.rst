@@ -368,7 +368,14 @@ project keeps its own models with the pins of the LEF and Liberty views and
 plain writes. The register file model returns unknown data for a read of the
 address written at the same edge, so that a use of such data shows in
 four-state simulation. The group never makes such a read (see Group
-pipeline).
+pipeline). For the bench, the register file model also counts from its own
+pins, without changing any pin, two cases of the group pipeline: a read
+address presented at the edge that writes the same word, by an op whose own
+write follows six cycles later, and two enqueues issued in consecutive
+cycles into one empty VOQ. The bench reads the counts through a package and
+holds checks F1 and F2 to them (Design review, section Review of the
+refined specification). The pins and the model are the same in the RTL and
+in both netlists, so the counts hold in gate-level simulation too.
 
 Timing notation
 ---------------
