@@ -12,7 +12,18 @@ run with its name. Bench results are those of the sign-off bench, coverage and
 mutants checks and of the four-state reset run (``make sim4``) on the RTL and
 bench of commit 5007c54: all ten runs pass, 100% of lines and branches are
 covered, 30 of 30 mutants and 20 of 20 in control logic are caught, and the
-four-state run passes. Layout results are those of Run 09, the release
+four-state run passes. Rows F1, F2 and A1 give the bench of commit [commit
+of this change], which adds the forwarding run and checks F1, F2 and A1, on
+the RTL of release 1.0: in sign-off's lock, design, bench, coverage and
+mutants checks all eleven runs pass (3.6 s together in Verilator, the
+forwarding run 0.26 s, the budget run 0.45 s), 100% of lines (784) and
+branches (238) are covered, and 30 of 30 mutants and 20 of 20 in control
+logic are caught; the four-state simulator passes the reset, forwarding and
+budget runs; sign-off's ``gatesim`` alone passes all eleven runs on a
+synthesized netlist and a final layout built from the release RTL and flow,
+from three random starts and from all ones (22 of 22, 15 s a start on the
+synthesized netlist and 77 s on the final one for all runs together).
+Layout results are those of Run 09, the release
 layout (RTL of commit 7692534 with the one change after the freeze of finding
 L1, layout of commit 19fcbda), by the flow's own timing on extracted wires;
 sign-off figures are those of the whole sign-off run of that layout (Run 09,
