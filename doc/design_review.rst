@@ -12,8 +12,8 @@ run with its name. Bench results are those of the sign-off bench, coverage and
 mutants checks and of the four-state reset run (``make sim4``) on the RTL and
 bench of commit 5007c54: all ten runs pass, 100% of lines and branches are
 covered, 30 of 30 mutants and 20 of 20 in control logic are caught, and the
-four-state run passes. Rows F1, F2 and A1 give the bench of commit [commit
-of this change], which adds the forwarding run and checks F1, F2 and A1, on
+four-state run passes. Rows F1, F2 and A1 give the bench of commit
+4eae171, which adds the forwarding run and checks F1, F2 and A1, on
 the RTL of release 1.0: in sign-off's lock, design, bench, coverage and
 mutants checks all eleven runs pass (3.6 s together in Verilator, the
 forwarding run 0.26 s, the budget run 0.45 s), 100% of lines (784) and
@@ -263,8 +263,7 @@ complete. Faults found and their fixes:
        op whose own write follows six cycles later; a round whose count
        falls short of the cases it drove fails the run. The pins and the
        model are the same in the RTL and in both netlists.
-     - Pass on the RTL of release 1.0, bench of commit [commit of this
-       change]: reached 96 times, driven 96 times (bench run
+     - Pass on the RTL of release 1.0, bench of commit 4eae171: reached 96 times, driven 96 times (bench run
        ``test=forwarding,seed=11`` in Verilator). Planted in a scratch copy
        of the RTL and run in Verilator as the bench check builds it: the
        forwarding from the op issued at I-6 removed, and the same
@@ -299,8 +298,7 @@ complete. Faults found and their fixes:
        leaving one cell where the VOQ's latest word had none, the younger
        two; a round whose count falls short of the pairs it drove fails the
        run.
-     - Pass on the RTL of release 1.0, bench of commit [commit of this
-       change]: reached 56 times, driven 56 times (bench run
+     - Pass on the RTL of release 1.0, bench of commit 4eae171: reached 56 times, driven 56 times (bench run
        ``test=forwarding,seed=11`` in Verilator). Planted in a scratch copy
        of the RTL, run in Verilator as the bench check builds it: head and
        head_ptr no longer taken from an older enqueue in stages 2 to 5
@@ -392,7 +390,7 @@ complete. Faults found and their fixes:
        one step for each earlier frame start: input 1 with {5} and input 2
        with {4, 5} must get output 5 and output 4 in slot 28 and input 2
        output 5 in slot 29, and nothing else.
-     - Pass, bench of commit [commit of this change] (9 items checked).
+     - Pass, bench of commit 4eae171 (9 items checked).
        Planted in a scratch copy of the RTL, run in Verilator as the bench
        check builds it: the budget unit skips the frame start, the frame
        counter and the budget reload at a snapshot whose slot does not

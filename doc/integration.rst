@@ -805,13 +805,15 @@ written. The release layout's views are those of Run 09 (layout of commit
      - EQUIVALENT (Run 04), with the 24 memories compared at their pins
    * - Equivalence of the final netlist with the synthesized one
      - ``make equiv-final``
-     - In the functional mode; proved on the release layout (Run 09, in
-       ``make signoff``), and failing, as it must, on its damaged copies;
-       sign-off's own ``equiv`` passes too
+     - In the functional mode, every register paired by name; proved on
+       the release layout (Run 10, in ``make signoff``), and failing, as it
+       must, with a decided difference that names the damaged registers on
+       each of its damaged copies; sign-off's own ``equiv`` passes too
    * - Full sign-off
      - ``make signoff``
-     - Release layout: SIGNOFF PASS with the release bars (Run 09; runs/09_closure.rst and
-       ``runs/signoff_excerpt.txt``)
+     - Release layout: SIGNOFF PASS in the recorded run of ``make
+       signoff`` and with the release bars (Run 10;
+       runs/10_release_1_0_1.rst and ``runs/signoff_excerpt.txt``)
 
 Timing models
 -------------
