@@ -1517,7 +1517,11 @@ clock arrival at the port registers to the clock report; ``make
 model-fault`` shows it failing on a model with one clock-to-output arc 20 ps
 faster. Both run in ``make signoff``.
 
-With another driver the correction does not hold exactly: with
+The correction is measured under the same top constraints that the check
+applies (without the uncertainty, which falls alike on both sides), so for
+the limits' driver the check's agreement follows from it; the check shows
+that the handed-off models and netlist are the ones corrected, and fails
+when an arc changes. With another driver the correction does not hold exactly: with
 ``BUFx4f_ASAP7_75t_R`` at every input the model read up to 0.6 ps better
 hold and 0.1 ps better setup than flat timing (Run 10), and the port
 registers' mean clock arrival moves with the driver of the clock pin.
