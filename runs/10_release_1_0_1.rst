@@ -207,4 +207,11 @@ Figures of that run (report.json), all equal to Run 09's:
 - Die 62,934.4 um2, core 60,654.1 um2, 122,242 synthesized cells, 146,518
   placed, utilization 53.34%; slot 16 cycles.
 
-Release run: see runs/signoff_excerpt.txt.
+Release run: ``signoff run signoff/bellis_xsch.toml -j 8 --release`` on
+this machine, 21 December, 13:55 to 15:19, on the layout rebuilt by ``make
+handoff THREADS=8`` from the files of commit a80e782 (the layout, views and
+checks of commit 9dc3cc2; later commits change documents only). The final
+DEF had release 1.0's SHA-256 once more. It ended ``SIGNOFF PASS
+bellis_xsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, with the figures above; its verdict lines and slack, clock and
+drop items are in runs/signoff_excerpt.txt.
