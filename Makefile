@@ -36,10 +36,12 @@ $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
 # ---------------------------------------------------------------- synthesis
 
 # List the design's files from design.json
+# Each call writes its own temporary list, so that make calls side by side
+# (as in CI) do not share one.
 $(SYNTH_DIR)/design.tcl: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@tclsh scripts/design_list.tcl $(DESIGN_JSON) $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; tclsh scripts/design_list.tcl $(DESIGN_JSON) $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMP_DIR)/synth.stamp: $(SYNTH_DIR)/design.tcl FORCE | $(STAMP_DIR)
 	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS)" -list $(SYNTH_DIR)/design.tcl \
@@ -76,7 +78,8 @@ $(eval $(call layout_stage,grid,5_grid,$(STAMP_DIR)/taps.stamp,,$(RESULTS_DIR)/4
 $(eval $(call layout_stage,scan_swap,6_scan_swap,$(STAMP_DIR)/grid.stamp,,$(RESULTS_DIR)/5_grid.odb))
 $(eval $(call layout_stage,global_place,7_global,$(STAMP_DIR)/scan_swap.stamp,,$(RESULTS_DIR)/6_scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,8_scan_stitch,$(STAMP_DIR)/global_place.stamp,,$(RESULTS_DIR)/7_global.odb))
-$(eval $(call layout_stage,place_repair,9_place_repair,$(STAMP_DIR)/scan_stitch.stamp,,$(RESULTS_DIR)/8_scan_stitch.odb))
+$(eval $(call layout_stage,spares,8_spares,$(STAMP_DIR)/scan_stitch.stamp,,$(RESULTS_DIR)/8_scan_stitch.odb))
+$(eval $(call layout_stage,place_repair,9_place_repair,$(STAMP_DIR)/spares.stamp,,$(RESULTS_DIR)/8_spares.odb))
 $(eval $(call layout_stage,detail_place,10_placed,$(STAMP_DIR)/place_repair.stamp,,$(RESULTS_DIR)/9_place_repair.odb))
 $(eval $(call layout_stage,cts,11_cts,$(STAMP_DIR)/detail_place.stamp,flow/corners.tcl flow/clock_tune.tcl,$(RESULTS_DIR)/10_placed.odb))
 $(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/corners.tcl flow/clock_tune.tcl,$(RESULTS_DIR)/11_cts.odb))
@@ -162,9 +165,12 @@ gds: $(RESULTS_DIR)/final.gds
 # ---------------------------------------------------------------- checks
 
 # Judge the placed layout's constraints and taps
+# EARLY_JOBS sets the sign-off's parallel jobs, so that CI can run it beside
+# other steps without changing THREADS, which the layout stamps hold.
+EARLY_JOBS ?= $(THREADS)
 early: $(PLACED).odb
 	@echo "make: early sign-off of $(PLACED).def"
-	signoff run $(CONFIG) --early $(PLACED).def --out $(EARLY_DIR) -j $(THREADS)
+	signoff run $(CONFIG) --early $(PLACED).def --out $(EARLY_DIR) -j $(EARLY_JOBS)
 
 # Prove the synthesized netlist equal to the RTL
 $(STAMP_DIR)/equiv.stamp: $(STAMP_DIR)/synth.stamp FORCE | $(STAMP_DIR)
@@ -210,7 +216,8 @@ measure: | $(REPORTS_DIR) $(LOG_DIR)
 	@echo "make: layout figures of $(MEASURE_DB) and $(MEASURE_START_DB)"
 	@$(LAYOUT_ENV) MEASURE_DB=$(MEASURE_DB) MEASURE_START_DB=$(MEASURE_START_DB) MEASURE_REPORT=$(REPORTS_DIR)/measure.rpt \
 	    $(RUN_LAYOUT) scripts/measure_layout.tcl > $(LOG_DIR)/measure.log 2>&1; status=$$?; \
-	    grep "^measure: \(PASS\|FAIL\|INFO\) \|passed, " $(LOG_DIR)/measure.log; exit $$status
+	    grep "^measure: \(PASS\|FAIL\|INFO\) \|passed, " $(LOG_DIR)/measure.log; \
+	    echo "make: spare cells of $(MEASURE_DB) against the plan"; $(SPARES_CHECK) || status=1; exit $$status
 
 # Show that the measurements fail on damaged copies and before hold repair
 # The placed layout has had no hold repair, so the hold rule must match
@@ -235,6 +242,38 @@ measure-fault: | $(RESULTS_DIR) $(LOG_DIR)
 	    || { echo "make: the hold rule did not fail on $(PLACED).odb, which had no hold repair"; exit 1; }
 	@echo "make: $(PLACED).odb, before hold repair, fails hold_buffers, as it must"
 
+# Hold the spare cells of MEASURE_DB to the plan
+# make measure runs the check too. The report and log are named apart
+# from the spare stage's (reports/spares.rpt, logs/spares.log).
+SPARES_CHECK = $(LAYOUT_ENV) MEASURE_DB=$(MEASURE_DB) SPARES_REPORT=$(REPORTS_DIR)/spares_check.rpt $(RUN_LAYOUT) scripts/check_spares.tcl \
+    > $(LOG_DIR)/spares_check.log 2>&1; spares_status=$$?; grep "^spares: \(PASS\|FAIL\|INFO\) \|passed, " $(LOG_DIR)/spares_check.log; \
+    [ $$spares_status -eq 0 ]
+SPARES_FAULTS = groups ties outputs
+.PHONY: spares spares-fault
+
+spares: | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "make: spare cells of $(MEASURE_DB) against the plan"
+	@$(SPARES_CHECK)
+
+# Show that the spare check fails on damaged copies, each under its item
+# groups: one group removed; ties: one spare input cut from its tie net;
+# outputs: a buffer of the logic renamed with the prefix. The item's line
+# must name the damage: the group, the pin or the renamed cell.
+spares-fault: | $(RESULTS_DIR) $(LOG_DIR)
+	@echo "make: spare cells of damaged copies of $(MEASURE_DB), each of which must fail"
+	@for kind in $(SPARES_FAULTS); do \
+	    $(LAYOUT_ENV) DAMAGE_DB=$(MEASURE_DB) DAMAGE_OUT=$(RESULTS_DIR)/spares_damaged_$$kind.odb DAMAGE_KIND=$$kind \
+	        $(RUN_LAYOUT) scripts/damage_spares.tcl > $(LOG_DIR)/spares_damage_$$kind.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/spares_damage_$$kind.log; exit 1; }; \
+	    grep "^damage: $$kind: " $(LOG_DIR)/spares_damage_$$kind.log; \
+	    if $(LAYOUT_ENV) MEASURE_DB=$(RESULTS_DIR)/spares_damaged_$$kind.odb $(RUN_LAYOUT) scripts/check_spares.tcl \
+	        > $(LOG_DIR)/spares_damaged_$$kind.log 2>&1; then echo "make: the spare check passed the copy damaged under $$kind"; exit 1; fi; \
+	    grep "^spares: FAIL " $(LOG_DIR)/spares_damaged_$$kind.log; \
+	    named=$$(sed -n 's/^damage: the check must name //p' $(LOG_DIR)/spares_damage_$$kind.log); \
+	    grep "^spares: FAIL spares.$$kind: " $(LOG_DIR)/spares_damaged_$$kind.log | grep -qF "$$named" \
+	        || { echo "make: the spare check missed the damage under spares.$$kind, or did not name $$named"; exit 1; }; \
+	    echo "make: the copy damaged under $$kind fails spares.$$kind, naming $$named, as it must"; done
+
 # Draw the placed layout
 picture: $(PLACED).odb | $(REPORTS_DIR)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_FILE=$(REPORTS_DIR)/placed.png \
@@ -243,13 +282,17 @@ picture: $(PLACED).odb | $(REPORTS_DIR)
 	@convert $(REPORTS_DIR)/placed.png -resize 1200x -colors 64 runs/placed.png
 	@echo "make: picture in $(REPORTS_DIR)/placed.png, reduced copy in runs/placed.png"
 
-# Draw the routed layout
+# Draw the routed layout, with the spare groups outlined in white
 picture-final: $(RESULTS_DIR)/final.odb | $(REPORTS_DIR)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_FILE=$(REPORTS_DIR)/routed.png \
+	    PICTURE_MARKS=$(REPORTS_DIR)/routed_spares.txt \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }
-	@convert $(REPORTS_DIR)/routed.png -resize 1600x -colors 128 runs/routed.png
-	@echo "make: picture in $(REPORTS_DIR)/routed.png, reduced copy in runs/routed.png"
+	@grep "spare groups outlined" $(LOG_DIR)/picture_final.log
+	@convert $(REPORTS_DIR)/routed.png -fill none -stroke white -strokewidth 3 -draw "$$(cat $(REPORTS_DIR)/routed_spares.txt)" \
+	    $(REPORTS_DIR)/routed_spares.png
+	@convert $(REPORTS_DIR)/routed_spares.png -resize 1600x -colors 128 runs/routed.png
+	@echo "make: picture in $(REPORTS_DIR)/routed_spares.png, reduced copy in runs/routed.png"
 
 # Run the reset test four-state: no output may be unknown once reset acts
 sim4:
@@ -541,7 +584,7 @@ signoff-bench:
 # Each check runs even if another failed; a failed build leaves the checks
 # unrun, and each is then listed as failed. Logs in build/signoff-own.
 SIGNOFF_OWN_DIR = build/signoff-own
-SIGNOFF_OWN_CHECKS = sim4 measure measure-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
+SIGNOFF_OWN_CHECKS = sim4 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
     model-check model-fault sdc-views sdc-views-fault
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
 signoff:

@@ -97,3 +97,32 @@ dict set flow_config SETUP_SLACK_MARGIN 0
 
 # Stitch the scan chains
 dict set flow_config SCAN_CHAINS 16
+
+# Place the spare cells
+# Groups of spare cells for metal-only changes, created after the scan
+# stitch and fixed before repair and detailed placement (Plan of
+# bellis_xsch, section Spare cells). Each group holds, in RVT: the
+# design's scan flop, the inverters, NAND2, NOR2, AND2, AND-OR and OR-AND
+# types that the synthesized netlist uses most, buffers for hold and slew
+# repair by metal, and its own tie-high and tie-low cells. The groups
+# stand on a grid of SPARE_PITCH over the standard-cell rows, with a
+# second grid offset by half a pitch in x and y where the logic is
+# densest: the matching core's region and the box of the request
+# builder's cells; one more group stands beside the bus unit's registers
+# and one beside the south port registers.
+dict set flow_config SPARE_PREFIX spare_
+dict set flow_config SPARE_GROUP {
+    flop SDFHx1 2
+    inv INVx1 2
+    inv INVx2 1
+    nand2 NAND2x1 2
+    nor2 NOR2x1 2
+    and2 AND2x2 1
+    ao21 AO21x1 1
+    ao32 AO32x1 1
+    oa211 OA211x2 1
+    buf BUFx2 2
+    buf BUFx4 1
+}
+dict set flow_config SPARE_PITCH 19.44
+dict set flow_config SPARE_DENSE_UNITS u_request

@@ -147,12 +147,16 @@ proc port_register_clock_pins {} {
 
 # Write the clock report: flops, memories by group and type, port registers
 # Insertion is the arrival at the clock pin from the clk port, midway
-# between early and late; skew is the spread of those arrivals.
+# between early and late; skew is the spread of those arrivals. Every flop
+# but the spares must be clocked: spare flops carry the spare prefix and
+# have their clock tied low.
 proc write_clock_report {file label} {
     set flop_pins [flop_clock_pins]
     set register_count 0
+    set spare_prefix [flow_setting SPARE_PREFIX]
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] ref_name] ni $::memory_masters} {
+        set inst [$pin instance]
+        if {[get_property $inst ref_name] ni $::memory_masters && ![string match $spare_prefix* [get_full_name $inst]]} {
             incr register_count
         }
     }

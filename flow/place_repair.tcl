@@ -2,7 +2,7 @@
 
 set flow_stage place_repair
 source flow/common.tcl
-open_stage 8_scan_stitch
+open_stage 8_spares
 
 # Estimate the wires from the placement
 estimate_parasitics -placement

@@ -9,9 +9,11 @@ set chain_count [flow_setting SCAN_CHAINS]
 # Collect the scan flops with their centres
 # Each chain takes one strip of the die, west to east, with an equal share
 # of the flops; chain c starts at scan_in[c] and ends at scan_out[c].
+# Spare flops, which carry the spare prefix, join no chain.
 set flops {}
+set spare_prefix [flow_setting SPARE_PREFIX]
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         set box [$inst getBBox]
         lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }

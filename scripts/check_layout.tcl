@@ -53,6 +53,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set memory_masters {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64}
 
+# Name the prefix of the spare cells
+# Spare flops are scan flops on no chain, with SE, SI and CLK tied low; the
+# scan and threshold items leave out every cell with the prefix. The spare
+# check, scripts/check_spares.tcl, proves that every prefixed cell has tied
+# inputs and open outputs.
+set spare_prefix spare_
+
 # ---------------------------------------------------------------- outline
 
 # Sum the synthesized netlist's cells from its text
@@ -385,7 +392,14 @@ set flops {}
 set plain_flops {}
 set enable_wrong 0
 array set next_of {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr spare_flops
+        }
+        continue
+    }
     set master [$inst getMaster]
     set name [$master getName]
     if {[string match SDFH* $name]} {
@@ -408,7 +422,7 @@ foreach inst [$block getInsts] {
     }
 }
 judge scan.flops [expr {[llength $flops] > 0 && [llength $plain_flops] == 0}] \
-    "[llength $flops] SDFH flops, [llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
+    "[llength $flops] SDFH flops, [llength $plain_flops] flops without scan [lrange $plain_flops 0 4]; $spare_flops spare flops (prefix $spare_prefix) left out"
 judge scan.enable [expr {$enable_wrong == 0}] "$enable_wrong scan flops whose SE is not scan_en through buffers and inverter pairs"
 
 # Walk each chain from scan_in[c] to scan_out[c]
@@ -546,12 +560,12 @@ judge layers.routing [expr {[llength $layer_wrong] == 0}] \
 
 # ---------------------------------------------------------------- thresholds
 
-# Check the SLVT share of the cells
+# Check the SLVT share of the cells, spare cells left out
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP} || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     incr cells

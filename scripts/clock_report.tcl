@@ -23,6 +23,13 @@ set skew_limit 80.0
 set insertion_limit 350.0
 set port_limit 30.0
 
+# Name the prefix of the spare cells
+# Spare flops have their clock pin tied low, so no clock reaches them, and
+# the count of registers leaves them out. The spare check,
+# scripts/check_spares.tcl, proves that every prefixed cell has tied
+# inputs and open outputs.
+set spare_prefix spare_
+
 # ---------------------------------------------------------------- one corner
 
 # Time one corner and print its figures
@@ -62,10 +69,10 @@ if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
         puts [format "figure %s %s %s %d %.2f %.2f %.2f" $corner $kind $name {*}[arrival_figures $times]]
     }
 
-    # Flops: every rising-edge register but the memories
+    # Flops: every rising-edge register but the memories and the spares
     set register_count 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] ref_name] ni $memory_masters} {
+        if {[get_property [$pin instance] ref_name] ni $memory_masters && ![string match $spare_prefix* [get_full_name [$pin instance]]]} {
             incr register_count
         }
     }

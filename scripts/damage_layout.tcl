@@ -11,6 +11,11 @@ foreach name {DAMAGE_DB DAMAGE_OUT} {
 read_db $::env(DAMAGE_DB)
 set block [ord::get_db_block]
 
+# Name the prefix of the spare cells, which no fault picks
+# Spare flops lie on no chain; the spare check, scripts/check_spares.tcl,
+# proves that every prefixed cell has tied inputs and open outputs.
+set spare_prefix spare_
+
 # Turn one unicast store to face west (memories.tiles)
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x32" && [regexp {g_group\\?\[5\\?\]\.u_group\.} [$inst getName]]} {
@@ -44,7 +49,7 @@ set core [$block getCoreArea]
 set north_line [expr {[$core yMax] - [$core dy] / 3}]
 set flop ""
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst getBBox] yMin] > $north_line} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]] && [[$inst getBBox] yMin] > $north_line} {
         if {$flop eq "" || [[$inst getBBox] xMin] < [[$flop getBBox] xMin]} {
             set flop $inst
         }
@@ -56,7 +61,7 @@ puts "damage: [$flop getName] moved to the south edge"
 # Cut one chain (scan.chains, scan.coverage)
 set count 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         incr count
         if {$count == 100} {
             [$inst findITerm SI] disconnect

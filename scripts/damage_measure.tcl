@@ -13,14 +13,21 @@ read_db $::env(DAMAGE_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Name the prefix of the spare cells
+# The measurements leave the spares out of the SLVT and hold-buffer shares,
+# and so do the faults; the spare check, scripts/check_spares.tcl, proves
+# that every prefixed cell has tied inputs and open outputs.
+set spare_prefix spare_
+
 # Give a cell's area in um2
 proc master_area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
-# Tell logic cells from macros and physical cells
-proc is_logic {master} {
-    expr {![$master isBlock] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}
+# Tell logic cells from macros, physical cells and spares
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && ![string match $::spare_prefix* [$inst getName]]}
 }
 
 # Shrink the core to 90 percent of its width and height (utilization.start)
@@ -37,7 +44,7 @@ set hold_area 0.0
 set last_number 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_logic $master]} {
+    if {![is_logic $inst]} {
         continue
     }
     set logic_area [expr {$logic_area + [master_area $master]}]
@@ -68,7 +75,7 @@ set logic_cells {}
 set slvt_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_logic $master]} {
+    if {![is_logic $inst]} {
         continue
     }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {

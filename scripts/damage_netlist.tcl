@@ -3,9 +3,10 @@
 # Read the arguments
 # KIND gate swaps two inputs of the AND-OR or OR-AND cell that drives the D
 # pin of the first scan flop with such a driver; KIND flops swaps the D nets
-# of the first two scan flops with unlike D nets. Either changes what the
-# registers hold, so the equivalence check of the copy must fail. REGISTERS
-# gets the names of the flops whose D pin sees the fault, one a line.
+# of the first two scan flops with unlike D nets; spare cells are never
+# picked. Either changes what the registers hold, so the equivalence check
+# of the copy must fail. REGISTERS gets the names of the flops whose D pin
+# sees the fault, one a line.
 if {[llength $argv] != 4 || [lindex $argv 1] ni {gate flops}} {
     puts stderr "usage: tclsh scripts/damage_netlist.tcl NETLIST gate|flops DAMAGED REGISTERS"
     exit 2
@@ -59,14 +60,22 @@ proc set_pin_net {statement pin net} {
 }
 
 # Index the scan flops and the drivers of AND-OR and OR-AND cells
+# Spare cells are left out by their prefix: the plan's, which
+# scripts/check_spares.tcl proves to name cells whose inputs are tied and
+# whose outputs are open. The equivalence check drops such cells from its
+# copy, so a fault in one would change nothing that it compares.
+set spare_prefix spare_
 set flops {}
 set drivers [dict create]
+set spares 0
 set index 0
 foreach statement $statements {
     set cell [read_cell $statement]
     if {[llength $cell]} {
         lassign $cell master name pins
-        if {[string match SDFH* $master] && [dict exists $pins D]} {
+        if {[string match $spare_prefix* [string trimleft $name \\]]} {
+            incr spares
+        } elseif {[string match SDFH* $master] && [dict exists $pins D]} {
             lappend flops [list $index $name [dict get $pins D]]
         } elseif {[regexp {^(AO21|OA21)x} $master] && [dict exists $pins Y]} {
             dict set drivers [dict get $pins Y] [list $index $name $master $pins]
@@ -74,7 +83,7 @@ foreach statement $statements {
     }
     incr index
 }
-puts "damage: [llength $flops] scan flops, [dict size $drivers] nets driven by AO21 or OA21 cells"
+puts "damage: [llength $flops] scan flops, [dict size $drivers] nets driven by AO21 or OA21 cells, $spares cells with the prefix $spare_prefix left out"
 if {![llength $flops]} {
     puts stderr "damage: $netlist has no scan flops"
     exit 1

@@ -61,10 +61,18 @@ foreach line $lines {
 puts "flush_fault: [dict size $instances] instances read from $netlist_file"
 
 # Index the scan inputs and buffer inputs by net
+# Spare cells (the spare prefix) are left out by their prefix:
+# scripts/check_spares.tcl proves on the final layout that their inputs sit
+# on their group's tie nets and their outputs are open, so none of them is
+# on a chain.
+set spare_prefix spare_
 set readers [dict create]
 dict for {name instance} $instances {
     set master [dict get $instance master]
     set pins [dict get $instance pins]
+    if {[string match $spare_prefix* $name]} {
+        continue
+    }
     if {[string match SDFH* $master] && [dict exists $pins SI]} {
         dict lappend readers [dict get $pins SI] [list $name SI]
     } elseif {[regexp {^(BUF|HB)} $master] && [dict exists $pins A]} {

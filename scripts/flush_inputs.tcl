@@ -26,10 +26,18 @@ proc plain_name {name} {
 }
 
 # List the netlist's instances by master
+# Spare flops (SDFH cells named with the spare prefix, spare_gNNN_flop_N)
+# stand on no chain and are left out of the scan flops by their prefix
+# alone: scripts/check_spares.tcl proves on the final layout that every
+# instance with the prefix has its inputs on its group's tie nets and its
+# outputs open, and that no spare flop's pin is on a scan chain. Every
+# other SDFH cell is a scan flop and must lie on a chain of the report.
+set spare_prefix spare_
 puts "flush_inputs: reading $netlist_file"
 set channel [open $netlist_file r]
 set instance_count [dict create]
 set flops [dict create]
+set spare_flops 0
 set modules {}
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*module\s+(\S+)} $line -> name]} {
@@ -44,7 +52,11 @@ while {[gets $channel line] >= 0} {
     }
     dict incr instance_count $master
     if {[string match SDFH* $master]} {
-        dict set flops [plain_name $name] $master
+        if {[string match $spare_prefix* [plain_name $name]]} {
+            incr spare_flops
+        } else {
+            dict set flops [plain_name $name] $master
+        }
     }
 }
 close $channel
@@ -52,7 +64,7 @@ if {$modules ne {bellis_xsch}} {
     puts stderr "flush_inputs: $netlist_file holds modules {$modules}, not bellis_xsch alone"
     exit 1
 }
-puts "flush_inputs: [dict size $instance_count] masters, [dict size $flops] scan flops"
+puts "flush_inputs: [dict size $instance_count] masters, [dict size $flops] scan flops, $spare_flops spare flops (prefix $spare_prefix) left out"
 
 # Collect the modules of the cell models and the memory models
 set models [dict create]
@@ -172,8 +184,10 @@ if {[llength $lengths] != $chain_count} {
 }
 
 # Match the chains to the netlist's flops
+# The flush then shifts each chain's length through it, so every scan flop
+# but the spares must lie on a chain.
 if {$chain_total != [dict size $flops]} {
-    puts stderr "flush_inputs: the chains hold $chain_total flops, the netlist [dict size $flops]"
+    puts stderr "flush_inputs: the chains hold $chain_total flops, the netlist [dict size $flops] scan flops without the spares"
     exit 1
 }
 puts "flush_inputs: $chain_count chains of $chain_total flops, lengths [join $lengths { }]"

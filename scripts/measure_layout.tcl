@@ -33,6 +33,14 @@ set hold_cap 10.0
 # The rule must match no cell of the starting database.
 set hold_rule {^hold[0-9]+$}
 
+# Name the prefix of the spare cells
+# The SLVT and hold-buffer shares leave out every cell with the prefix:
+# the spares are RVT cells of no function, which would move both shares.
+# The utilization counts them, since they fill the core. The spare check,
+# scripts/check_spares.tcl, proves that every prefixed cell has tied inputs
+# and open outputs.
+set spare_prefix spare_
+
 # Print a line and keep it for the report
 proc note {text} {
     global report_lines
@@ -242,7 +250,7 @@ if {[catch {open_database $::env(MEASURE_DB) measured} message]} {
 }
 set block [ord::get_db_block]
 
-# Report the utilization
+# Report the utilization, spare cells included
 set figures [outline_figures]
 set final [utilization $figures]
 if {$final eq ""} {
@@ -251,13 +259,20 @@ if {$final eq ""} {
     note [format "INFO utilization.final: %.2f%% of the core in %s: %s" $final $::env(MEASURE_DB) [outline_text $figures]]
 }
 
-# Count the SLVT cells among the logic cells
+# Count the SLVT cells among the logic cells, spare cells left out
 set logic_count 0
 set logic_area 0.0
 set slvt_count 0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[cell_kind $master] ne "logic"} {
+        continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + [master_area $block $master]}]
         continue
     }
     incr logic_count
@@ -271,7 +286,8 @@ if {$logic_count == 0} {
 } else {
     set slvt_share [expr {100.0 * $slvt_count / $logic_count}]
     judge slvt [expr {$slvt_share <= $slvt_cap}] \
-        [format "%d SLVT cells of %d logic cells, %.2f%%, at most %.0f%%" $slvt_count $logic_count $slvt_share $slvt_cap]
+        [format "%d SLVT cells of %d logic cells, %.2f%%, at most %.0f%% (%d spare cells left out; the utilization counts their %.1f um2)" \
+            $slvt_count $logic_count $slvt_share $slvt_cap $spare_count $spare_area]
 }
 
 # Find the hold buffers by their names
@@ -309,7 +325,7 @@ if {[llength $non_buffers] > 0} {
 } else {
     set hold_share [expr {100.0 * $hold_area / $logic_area}]
     judge hold_buffers [expr {$hold_share < $hold_cap}] \
-        [format "%d cells named by %s (%s), %.1f um2 of %.1f um2 of standard cells, %.2f%%, under %.0f%%" \
+        [format "%d cells named by %s (%s), %.1f um2 of %.1f um2 of standard cells without the spares, %.2f%%, under %.0f%%" \
             $hold_count $hold_rule [join $master_text ", "] $hold_area $logic_area $hold_share $hold_cap]
 }
 

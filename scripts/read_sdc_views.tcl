@@ -11,6 +11,8 @@
 # timer's own check of the constraints; it fails if a file cannot be read,
 # if a port but clk lacks a budget, or if the timer finds an unconstrained
 # or unclocked endpoint, a loop or a port with several clocks.
+# The pins of spare cells are left out of the unclocked register pins and
+# the unconstrained endpoints, and counted: see leave_out_spares.
 set flow_stage sdc_views
 source flow/common.tcl
 source flow/views_common.tcl
@@ -19,6 +21,61 @@ set sdc_dir [flow_setting SDC_VIEW_DIR $views_dir]
 set corner [string toupper [flow_setting SDC_VIEW_CORNER SS]]
 set lower [string tolower $corner]
 set modes {func shift}
+
+# Leave the pins of spare cells out of the timer's check
+# Spare flops have their clock pin, like every other input, on their
+# group's tie-low net, so the timer lists their clock pins as unclocked
+# register pins and their data pins as unconstrained endpoints. Only the
+# pins of instances whose name begins with the spare prefix leave those two
+# lists: the prefix is the plan's, which scripts/check_spares.tcl proves to
+# name only cells with tied inputs and open outputs. Every other line stays
+# an issue, and so does the whole of a list whose heading gives another
+# count than the pins listed below it. A list left empty loses its heading.
+# Returns the text left and the number of pins left out.
+set spare_prefix spare_
+proc leave_out_spares {text prefix} {
+    set sections {}
+    foreach line [split $text "\n"] {
+        if {![regexp {\S} $line]} {
+            continue
+        }
+        if {[regexp {^\s} $line] && [llength $sections]} {
+            lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+        } else {
+            lappend sections [list $line {}]
+        }
+    }
+    set kept {}
+    set left_out 0
+    foreach section $sections {
+        lassign $section heading lines
+        set spares {}
+        set others {}
+        if {[regexp {There (?:are|is) (\d+) (?:unclocked register/latch pins?|unconstrained endpoints?)\.?$} $heading -> count]
+                && $count == [llength $lines]} {
+            foreach line $lines {
+                set pin [string map {\\ ""} [string trim $line]]
+                set slash [string last / $pin]
+                if {$slash > 0 && [string match $prefix* [string range $pin 0 [expr {$slash - 1}]]]} {
+                    lappend spares $line
+                } else {
+                    lappend others $line
+                }
+            }
+        } else {
+            set others $lines
+        }
+        incr left_out [llength $spares]
+        if {[llength $spares] && ![llength $others]} {
+            continue
+        }
+        if {[llength $spares]} {
+            regsub {There (?:are|is) \d+ } $heading "There [expr {[llength $others] == 1 ? "is" : "are"}] [llength $others] (and [llength $spares] of spare cells left out) " heading
+        }
+        lappend kept $heading {*}$others
+    }
+    return [list [join $kept "\n"] $left_out]
+}
 
 if {[info exists ::env(SDC_VIEW_MODE)] && $::env(SDC_VIEW_MODE) ne ""} {
     set mode $::env(SDC_VIEW_MODE)
@@ -45,9 +102,10 @@ if {[info exists ::env(SDC_VIEW_MODE)] && $::env(SDC_VIEW_MODE) ne ""} {
         }
     }
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    lassign [leave_out_spares $text $spare_prefix] text spare_pins
     set issues [llength [lsearch -all -regexp [split $text "\n"] {\S}]]
-    puts [format "figure %s clocks %d ports %d budgets %d issues %d" $mode \
-        [llength [all_clocks]] [llength [concat $inputs [all_outputs]]] $budgets $issues]
+    puts [format "figure %s clocks %d ports %d budgets %d issues %d spare_pins %d" $mode \
+        [llength [all_clocks]] [llength [concat $inputs [all_outputs]]] $budgets $issues $spare_pins]
     if {$issues} {
         puts "issues $mode: [string map {\n { | }} [string trim $text]]"
     }
@@ -67,14 +125,14 @@ foreach mode $modes {
     set channel [open $log r]
     set text [read $channel]
     close $channel
-    if {![regexp -line {^figure (\S+) clocks (\d+) ports (\d+) budgets (\d+) issues (\d+)$} $text -> name clocks ports budgets issues]} {
+    if {![regexp -line {^figure (\S+) clocks (\d+) ports (\d+) budgets (\d+) issues (\d+) spare_pins (\d+)$} $text -> name clocks ports budgets issues spare_pins]} {
         puts "sdc: FAIL $mode: no figures in $log"
         incr failed
         continue
     }
     set ok [expr {$clocks == 1 && $budgets == $ports && $issues == 0}]
-    puts [format "sdc: %s %s: read back alone on the hand-off netlist with the %s SPEF; %d clock, %d of %d ports with a minimum and a maximum budget, %d issues from the timer's check" \
-        [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $clocks $budgets $ports $issues]
+    puts [format "sdc: %s %s: read back alone on the hand-off netlist with the %s SPEF; %d clock, %d of %d ports with a minimum and a maximum budget, %d issues from the timer's check, %d pins of spare cells left out" \
+        [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $clocks $budgets $ports $issues $spare_pins]
     if {!$ok} {
         incr failed
         regexp -line {^issues .*$} $text issue_line
