@@ -558,7 +558,7 @@ $(PLACED_NETLIST): $(PLACED).odb | $(LOG_DIR)
 equiv-place: $(PLACED_NETLIST) | $(LOG_DIR)
 	@echo "make: equivalence of $(PLACED_NETLIST) with the RTL, scan_en and test_mode at 0"
 	@$(RUN_EQUIVALENCE_PLACE) $(SYNTH_DIR)/design.tcl $(SYNTH_DIR) $(PLACED_NETLIST) $(EQUIV_PLACE_DIR)/proof $(THREADS) equal \
-	    > $(LOG_DIR)/equiv_place.log 2>&1; status=$$?; grep "^equiv-place: \(exit\|PASS\|FAIL\)" $(LOG_DIR)/equiv_place.log; \
+	    > $(LOG_DIR)/equiv_place.log 2>&1; status=$$?; grep "^equiv-place: \(exit\|PASS\|FAIL\|[^ ]*: [0-9]* cells dropped\)" $(LOG_DIR)/equiv_place.log; \
 	    [ $$status -eq 0 ] || { tail -5 $(LOG_DIR)/equiv_place.log; exit 1; }
 
 # Show that the proof fails on a damaged copy: the D nets of two flops swapped
@@ -569,7 +569,7 @@ equiv-place-fault: $(PLACED_NETLIST) | $(LOG_DIR)
 	    > $(LOG_DIR)/equiv_place_damage.log 2>&1 || { tail -5 $(LOG_DIR)/equiv_place_damage.log; exit 1; }
 	@grep "^damage: .* swapped" $(LOG_DIR)/equiv_place_damage.log
 	@$(RUN_EQUIVALENCE_PLACE) $(SYNTH_DIR)/design.tcl $(SYNTH_DIR) $(EQUIV_PLACE_DIR)/damaged.v $(EQUIV_PLACE_DIR)/fault $(THREADS) different \
-	    > $(LOG_DIR)/equiv_place_fault.log 2>&1; status=$$?; grep "^equiv-place: \(exit\|PASS\|FAIL\)" $(LOG_DIR)/equiv_place_fault.log; \
+	    > $(LOG_DIR)/equiv_place_fault.log 2>&1; status=$$?; grep "^equiv-place: \(exit\|PASS\|FAIL\|[^ ]*: [0-9]* cells dropped\)" $(LOG_DIR)/equiv_place_fault.log; \
 	    [ $$status -eq 0 ] || { echo "make: the check missed the $(EQUIV_PLACE_FAULT) fault, see $(LOG_DIR)/equiv_place_fault.log"; exit 1; }
 	@echo "make: the copy with a $(EQUIV_PLACE_FAULT) fault fails the check, as it must"
 
