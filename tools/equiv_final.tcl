@@ -17,6 +17,10 @@ if {!(([llength $argv] == 6 && $expect eq "equal") || ([llength $argv] == 7 && $
     exit 2
 }
 package require json
+
+# Read the procedures that read the libraries' cells and drop unread cells
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts netlist_drop.tcl]
+
 set work_dir [file normalize $work_dir]
 set input_dir $work_dir/in
 set inputs [list $design_json $synth_netlist $layout_netlist]
@@ -63,6 +67,17 @@ set mode_constants {scan_en 0 test_mode 0}
 set scan_enable_pin SE
 set scan_input_pin SI
 
+# Name the prefix of the spare cells
+# The layout adds groups of spare cells (flow/spares.tcl) that the
+# synthesized netlist lacks: tie cells and gates and flops whose inputs are
+# all on the tie nets and whose outputs are open. The copy of the layout
+# netlist loses every cell whose outputs drive nothing that is kept, found
+# by connectivity alone; the prefix only names the cells that must all go,
+# so that a spare joined to the logic fails the run instead of being
+# dropped. It is the plan's prefix, the one that scripts/check_spares.tcl
+# holds the final layout to.
+set spare_prefix spare_
+
 # List the libraries at SS, the memories last
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
@@ -75,55 +90,26 @@ foreach memory {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64} {
     lappend libraries $nldm/$memory.lib
 }
 
-# Find the scan flops of the libraries
-# A scan flop is a cell whose flip-flop takes its next state from both the
-# scan enable and the scan input pin.
-proc read_library {file} {
-    set channel [open $file rb]
-    set data [read $channel]
-    close $channel
-    if {[string match *.gz $file]} {
-        set data [zlib gunzip $data]
-    }
-    return $data
-}
-proc find_scan_cells {libraries enable_pin input_pin} {
-    set cells {}
-    foreach library $libraries {
-        set text [read_library $library]
-        set starts [regexp -all -indices -inline {\ncell\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)|\n\s+cell\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)} $text]
-        lappend starts [list [string length $text] [string length $text]]
-        for {set index 0} {$index < [llength $starts] - 1} {incr index} {
-            set first [lindex $starts $index 0]
-            set last [expr {[lindex $starts [expr {$index + 1}] 0] - 1}]
-            set body [string range $text $first $last]
-            if {![regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $body -> cell]} {
-                continue
-            }
-            if {![regexp {\mff\s*\([^)]*\)\s*\{[^\}]*next_state\s*:\s*"([^"]*)"} $body -> next_state]} {
-                continue
-            }
-            if {[regexp "\\m$enable_pin\\M" $next_state] && [regexp "\\m$input_pin\\M" $next_state]} {
-                lappend cells $cell
-            }
-        }
-    }
-    return [lsort -unique $cells]
-}
-set scan_cells [find_scan_cells $libraries $scan_enable_pin $scan_input_pin]
+# Read the cells of the libraries: the scan flops and the pin directions
+lassign [read_library_cells $libraries $scan_enable_pin $scan_input_pin] scan_cells pin_directions
 if {![llength $scan_cells]} {
     puts stderr "equiv-final: FAIL, the libraries have no scan flop with pins $scan_enable_pin and $scan_input_pin"
     exit 1
 }
 puts "equiv-final: [llength $scan_cells] scan flops in the libraries ([join [lrange $scan_cells 0 3] {, }] ...)"
 
-# Read a netlist without some of its outputs
-# Each output leaves the port list and becomes a wire of the same width, so
-# its drivers stay and nothing outside reads them.
-proc read_without_outputs {source top ports} {
-    set channel [open $source r]
+# Read a file
+proc read_text {file} {
+    set channel [open $file r]
     set text [read $channel]
     close $channel
+    return $text
+}
+
+# Take some outputs out of a netlist's text
+# Each output leaves the port list and becomes a wire of the same width, so
+# its drivers stay and nothing outside reads them.
+proc without_outputs {text source top ports} {
     if {![regexp -indices "module\\s+$top\\s*\\((\[^;\]*)\\)\\s*;" $text -> header]} {
         error "$source has no module $top"
     }
@@ -179,13 +165,26 @@ proc write_text {file text} {
 }
 
 # Copy the netlists below the working folder
-# golden.v and candidate.v lose the scan outputs; candidate_tied.v is
-# candidate.v with the scan input of every scan flop tied low, for the job
-# under the control rule.
+# golden.v and candidate.v lose the scan outputs; candidate.v first loses
+# the cells whose outputs drive nothing kept (the spare cells), while the
+# scan outputs are still ports, so that the chain ends' drivers stay.
+# candidate_tied.v is candidate.v with the scan input of every scan flop
+# tied low, for the job under the control rule.
 file delete -force $work_dir
 file mkdir $input_dir
+set dropped 0
 foreach {source target} [list $synth_netlist golden.v $layout_netlist candidate.v] {
-    if {[catch {read_without_outputs $source $design_top $scan_outputs} text]} {
+    set text [read_text $source]
+    if {$target eq "candidate.v"} {
+        if {[catch {drop_unread_cells $text $pin_directions $spare_prefix} result]} {
+            puts stderr "equiv-final: FAIL, $target: $result"
+            exit 1
+        }
+        lassign $result text dropped spares wires others
+        unset result
+        puts "equiv-final: $target: $dropped cells dropped whose outputs drive nothing kept, $spares with the prefix $spare_prefix and [llength $others] without[expr {[llength $others] ? " ([join [lrange $others 0 4] {, }][expr {[llength $others] > 5 ? " ..." : ""}])" : ""}], and $wires wires left unused"
+    }
+    if {[catch {without_outputs $text $source $design_top $scan_outputs} text]} {
         puts stderr "equiv-final: FAIL, $text"
         exit 1
     }
@@ -205,7 +204,7 @@ if {$tied == 0} {
 }
 write_text $input_dir/candidate_tied.v $text
 unset text
-puts "equiv-final: candidate_tied.v: pin $scan_input_pin of $tied scan flops tied low"
+puts "equiv-final: candidate_tied.v: pin $scan_input_pin of $tied scan flops tied low, on candidate.v without its $dropped dropped cells"
 
 # Write one job
 # Both netlists are cells of the libraries, so the golden is read as

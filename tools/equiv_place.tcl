@@ -4,7 +4,9 @@
 # usage: tclsh tools/equiv_place.tcl DESIGN_LIST SYNTH_DIR NETLIST WORK_DIR THREADS equal
 #        tclsh tools/equiv_place.tcl DESIGN_LIST SYNTH_DIR NETLIST WORK_DIR THREADS different
 # NETLIST is the last netlist of the placement flow: scan flops swapped and
-# stitched, placement repair done, written without physical-only cells.
+# stitched, spare cells added, placement repair done, written without
+# physical-only cells. The copy that the checker reads loses the cells
+# whose outputs drive nothing kept (the spare cells, which the RTL lacks).
 # The proof covers the functional mode: scan_en and test_mode held at 0,
 # and the scan outputs off both sides (the RTL ties them low, the layout
 # ends the chains there). With 'equal' the script passes only on a proof;
@@ -25,6 +27,10 @@ foreach file [list $design_list $netlist $synth_dir/hints/hints.lec] {
 }
 source $design_list
 set project_dir [pwd]
+
+# Read the procedures that read the libraries' cells and drop unread cells
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts netlist_drop.tcl]
+
 set work_dir [file normalize $work_dir]
 set input_dir $work_dir/in
 file delete -force $work_dir
@@ -32,9 +38,23 @@ file mkdir $input_dir
 set start [clock seconds]
 puts "equiv-place: $netlist against the RTL of $design_top in $work_dir on $threads threads"
 
-# Name the scan ports
+# Name the scan ports and pins
+# SE and SI are the scan enable and scan input pins of the kit's scan
+# flops, by which the libraries' scan flops are found.
 set scan_outputs {scan_out}
 set mode_constants {scan_en 0 test_mode 0}
+set scan_enable_pin SE
+set scan_input_pin SI
+
+# Name the prefix of the spare cells
+# The layout adds groups of spare cells (flow/spares.tcl) that the RTL
+# lacks: tie cells and gates and flops whose inputs are all on the tie nets
+# and whose outputs are open. The copy of the netlist loses every cell
+# whose outputs drive nothing that is kept, found by connectivity alone;
+# the prefix only names the cells that must all go, so that a spare joined
+# to the logic fails the run instead of being dropped. It is the plan's
+# prefix, the one that scripts/check_spares.tcl holds the final layout to.
+set spare_prefix spare_
 
 # List the libraries at SS, the memories last
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -48,13 +68,14 @@ foreach memory {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64} {
     lappend libraries $nldm/$memory.lib
 }
 
-# Copy a netlist without some of its outputs
+# Read the cells of the libraries: the scan flops and the pin directions
+lassign [read_library_cells $libraries $scan_enable_pin $scan_input_pin] scan_cells pin_directions
+puts "equiv-place: pin directions of [dict size $pin_directions] cells read from the libraries, [llength $scan_cells] of them scan flops"
+
+# Take some outputs out of a netlist's text
 # Each output leaves the port list and becomes a wire of the same width, so
 # its drivers stay and nothing outside reads them.
-proc copy_without_outputs {source target top ports} {
-    set channel [open $source r]
-    set text [read $channel]
-    close $channel
+proc without_outputs {text source top ports} {
     if {![regexp -indices "module\\s+$top\\s*\\((\[^;\]*)\\)\\s*;" $text -> header]} {
         error "$source has no module $top"
     }
@@ -70,18 +91,34 @@ proc copy_without_outputs {source target top ports} {
             error "$source declares output $port other than once"
         }
     }
-    set text [string replace $text $first $last [join $names ", "]]
-    set channel [open $target w]
-    puts -nonewline $channel $text
-    close $channel
+    return [string replace $text $first $last [join $names ", "]]
 }
 
-# Copy the netlist without the scan outputs, and the synthesis hints
-# The hints hold the stages and the clock gates that synthesis inferred.
-if {[catch {copy_without_outputs $netlist $input_dir/net.v $design_top $scan_outputs} message]} {
-    puts stderr "equiv-place: FAIL, $message"
+# Copy the netlist without the spare cells and the scan outputs, and the
+# synthesis hints
+# The copy first loses the cells whose outputs drive nothing kept (the
+# spare cells), while the scan outputs are still ports, so that the chain
+# ends' drivers stay. The hints hold the stages and the clock gates that
+# synthesis inferred.
+set channel [open $netlist r]
+set text [read $channel]
+close $channel
+set source [file tail $netlist]
+if {[catch {drop_unread_cells $text $pin_directions $spare_prefix} result]} {
+    puts stderr "equiv-place: FAIL, $source: $result"
     exit 1
 }
+lassign $result text dropped spares wires others
+unset result
+puts "equiv-place: $source: $dropped cells dropped whose outputs drive nothing kept, $spares with the prefix $spare_prefix and [llength $others] without[expr {[llength $others] ? " ([join [lrange $others 0 4] {, }][expr {[llength $others] > 5 ? " ..." : ""}])" : ""}], and $wires wires left unused"
+if {[catch {without_outputs $text $netlist $design_top $scan_outputs} text]} {
+    puts stderr "equiv-place: FAIL, $text"
+    exit 1
+}
+set channel [open $input_dir/net.v w]
+puts -nonewline $channel $text
+close $channel
+unset text
 file copy $synth_dir/hints $input_dir/hints
 puts "equiv-place: netlist copied without $scan_outputs"
 
