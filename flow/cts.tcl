@@ -96,6 +96,74 @@ foreach inst [$block getInsts] {
 }
 flow_note "the tree added [llength $tree_cells] cells"
 
+# Put the tree cells of a region's registers into the region's group
+# The tree builder and the detailed placer keep cells of no group out of a
+# region, so every tree buffer whose loads all lie in the matching core's
+# region stood outside it, at the region's edge nearest its loads: in
+# release 1.0 all 97 of them, in the first layout with spare cells all 88,
+# and three leaf buffers there stood at the top edge, 60 um from some of
+# their flops, whose clock slew then reached 76 ps at TT against
+# sign-off's 60 ps (a spare group stood where release 1.0 had put them,
+# under the region's bottom edge). A tree cell whose loads are all members
+# of one group, or tree cells that joined it, joins that group and moves
+# to the middle of its loads, leaves first, so that it is legalized beside
+# them.
+proc join_tree_to_groups {tree_cells} {
+    set block [ord::get_db_block]
+    set group_of [dict create]
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            dict set group_of [$inst getName] $group
+        }
+    }
+    set joined 0
+    set left $tree_cells
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set still {}
+        foreach inst $left {
+            set net [[$inst findITerm Y] getNet]
+            set groups {}
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set name [[$iterm getInst] getName]
+                    lappend groups [expr {[dict exists $group_of $name] ? [[dict get $group_of $name] getName] : ""}]
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+                set group [$block findGroup [lindex $groups 0]]
+                $group addInst $inst
+                dict set group_of [$inst getName] $group
+                set x 0
+                set y 0
+                set loads 0
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        lassign [$iterm getAvgXY] found load_x load_y
+                        incr x $load_x
+                        incr y $load_y
+                        incr loads
+                    }
+                }
+                set master [$inst getMaster]
+                $inst setLocation [expr {$x / $loads - [$master getWidth] / 2}] [expr {$y / $loads - [$master getHeight] / 2}]
+                incr joined
+                set changed 1
+            } else {
+                lappend still $inst
+            }
+        }
+        set left $still
+    }
+    flow_note "$joined tree cells joined the group of their loads' region and moved to the middle of their loads"
+}
+join_tree_to_groups $tree_cells
+
 # Time the tree
 set ::clock_tree_built 1
 read_constraints
