@@ -28,7 +28,9 @@ layout (RTL of commit 7692534 with the one change after the freeze of finding
 L1, layout of commit 19fcbda), by the flow's own timing on extracted wires;
 sign-off figures are those of the whole sign-off run of that layout (Run 09,
 runs/09_closure.rst, section Sign-off). The findings of the layout and sign-off runs follow the
-review of the refined specification.
+review of the refined specification. Rows E1 to E3 come from the review
+of the plan's spare cells (release 1.1, Plan of bellis_xsch, section Spare
+cells); their results are those of Run 11 (runs/11_release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +496,66 @@ them or changes their last result (runs/09_closure.rst).
      - Run 09: memory pins 11.1 to 24.1 ps before the flop mean at SS;
        worst hold into the memories +14.6 ps at FF, worst setup into them
        +203.8 ps at SS.
+   * - L6
+     - The tree builder and the detailed placer keep cells of no group out
+       of a region, so every tree buffer of the matching core's registers
+       stood at the region's edge (97 of 97 in release 1.0). With the spare
+       cells a group stood where three of them had stood, and they went to
+       the far edge: leaf nets of 120 um, clock slew 75.8 ps at TT against
+       60 ps in a sign-off run of the first layout of release 1.1.
+     - high
+     - A tree cell whose loads all lie in one group joins that group and
+       moves to the middle of its loads before the tree is legalized
+       (flow/cts.tcl; Plan of bellis_xsch, section Clock and scan).
+     - Sign-off ``clocks`` (slew at TT) in the whole sign-off run; the
+       flow's clock slews at TT on the final layout.
+     - Run 11: 108 tree cells inside the region; no clock pin over 55 ps
+       at TT by the flow's extraction; sign-off ``clocks`` 10 of 10, clock
+       slew 34.4 ps at TT (the recorded run).
+   * - E1
+     - Spare cells (release 1.1): a spare flop set dont_touch, as the spare
+       gates are, stops the clock tree builder (ODB-0370), as the sign-off
+       command's closing notes record.
+     - high
+     - Spare gates, buffers, ties and tie nets are dont_touch; spare flops
+       are not, and their clock, scan enable, scan input and D are tied low
+       (Plan of bellis_xsch, section Spare cells).
+     - The clock tree stage of release 1.1 with the spares present, and the
+       spare check's item ``spares.fixed`` (``make spares``).
+     - Run 11: the clock tree stage ran with the 348 spare flops present and
+       not dont_touch; ``spares.fixed`` passes (3,132 cells fixed; gates,
+       buffers, ties and the 348 tie nets dont_touch, flops not).
+   * - E2
+     - Spare cells: the scan stitch and the scan checks take every scan
+       flop, so they would stitch the spare flops into chains or count
+       them as flops missing from a chain; the prefix that leaves them out
+       could also hide a functional cell from those checks.
+     - medium
+     - The spares are created after the stitch, and the stitch, the layout
+       check's scan items, the flush, the clock report's flop count and the
+       reading back of the constraints leave the prefix ``spare_`` out. The
+       spare check proves over every cell with the prefix that its inputs
+       are tied and its outputs open.
+     - ``make check`` and ``make flush`` with the spares; the spare check
+       fails on a copy where a functional cell carries the prefix and
+       drives a net (``make spares-fault``).
+     - Run 11: ``make check`` 17 of 17 (29,445 scan flops on 16 chains,
+       348 spare flops left out), ``check-fault`` fails its copy; ``make
+       flush`` passes all 16 chains, ``flush-fault`` fails chain 5; the
+       copy with a logic inverter renamed ``spare_g000_inv_3`` fails
+       ``spares.outputs``, naming it.
+   * - E3
+     - Spare cells: the layout equivalence pairs registers one to one by
+       name, and the final netlist's spare flops have no partner in the
+       synthesized netlist.
+     - medium
+     - The layout equivalence drops the unconnected spare cells from its
+       copy of the final netlist, as it drops the scan outputs; a cell with
+       the prefix that drives a kept cell stops it.
+     - ``make equiv-final`` and ``make equiv-final-fault`` on the layout
+       of release 1.1.
+     - Run 11: ``make equiv-final`` drops the 3,132 spare cells by
+       connectivity and both jobs end EQUIVALENT with 29,841 registers
+       paired; ``equiv-final-fault`` ends NOT-EQUIVALENT on the gate and
+       flops faults, naming the damaged registers; a copy with a logic
+       buffer renamed ``spare_g999_buf_0`` stops the run.

@@ -11,15 +11,28 @@ the Plan of bellis_xsch.
 
 These notes give what you need to place, clock, reset, power, time and test
 the block in a chip. The RTL is frozen (README, section RTL freeze), with one
-change after the freeze (Run 09, section Sign-off ``rtl``). The release layout
-is Run 09: the 2:1 outline, the redesigned power grid and the new clock tree,
-routed, with its final files in ``build/flow/results``, its hand-off views in
+change after the freeze (Run 09, section Sign-off ``rtl``). These notes are
+those of release 1.1, whose layout is Run 11. Release 1.0's layout, Run 09
+(layout of commit 19fcbda; runs/09_closure.rst), brought the 2:1 outline,
+the redesigned power grid and the new clock tree; release 1.0.1 (Run 10)
+kept that layout and changed its hand-off views. Run 11 adds spare cells
+to that layout (section Spare cells): 174 groups of 18 cells, fixed before
+placement repair. Its clock tree stage also moves each tree cell whose
+loads all lie in the matching core's region into that region, to the
+middle of its loads (section Clock). The RTL, the synthesized netlist, the
+outline, the core, the pin order, the power grid and the rest of the flow
+are release 1.0's, and the cells were placed, clocked and routed again
+around the spares. The final DEF of Run 11 has the SHA-256
+``7b033e9f005c1a329ca3ef701883cd95ec4a7ed85a07a8c560d43148368a6a96``
+(release 1.0's:
+``806cfa806017b6e8880a19d86fd2a42aee1ab5d9f67e5c598f579c9d714bd593``).
+Its final files are in ``build/flow/results``, its hand-off views in
 ``build/flow/views``, its reports in ``build/flow/reports`` and its logs in
-``build/flow/logs`` (layout of commit 19fcbda; runs/09_closure.rst). Its figures
-below are the flow's own (extracted wires) or those of its hand-off views,
-and are named Run 09; the whole sign-off run of that layout gives the
-sign-off figures (runs/09_closure.rst, section Sign-off). Figures of Run 08 are of its older outline and grid, and are
-named so.
+``build/flow/logs``. Its figures below are the flow's own (extracted wires)
+or those of its hand-off views, and are named Run 11; figures that Run 11
+shares with Run 09 name both. The whole sign-off run of the layout gives
+the sign-off figures. Figures of Run 08 are of its older outline and grid,
+and are named so.
 
 Outline and placement grid
 --------------------------
@@ -35,40 +48,48 @@ Outline and placement grid
      - 354.780 x 177.390 um, a 2:1 rectangle of 62,934.4 um2, origin at its
        lower-left corner. The height is frozen (``DIE_HEIGHT`` in
        ``flow/config.tcl``)
-     - Run 09: ``floorplan.log``, the LEF abstract
+     - Runs 09 and 11: ``floorplan.log``, the LEF abstract
    * - Placement grid
      - The die is 6,570 sites of 0.054 um wide and 657 rows of 0.270 um
        tall, the asap7 site and row. Place its origin on your site and row
        grid, so that its rows continue yours.
-     - Run 09: ``floorplan.log``
+     - Runs 09 and 11: ``floorplan.log``
    * - Core
      - 350.460 x 173.070 um (60,654.1 um2), from (2.160, 2.160) to (352.620,
        175.230) um: 2.160 um (8 rows) inside the die on every side; 641 rows
        of 6,490 sites
-     - Run 09: ``floorplan.log``
+     - Runs 09 and 11: ``floorplan.log``
    * - Starting utilization
      - 46.02%: the synthesized netlist, 122,242 standard cells of 17,239.5
        um2, and the 24 memories (10,674.0 um2) over the core. The outline
        was frozen on the netlist of the frozen RTL (45.92%); the netlist
        with the new clock gating fills the same core to 46.02%
-     - Run 09: ``measure.rpt`` (``utilization.start``)
+     - Runs 09 and 11: ``measure.rpt`` (``utilization.start``)
    * - Final utilization
-     - 53.34%: 146,518 logic cells of 21,481.3 um2 with repair and hold
-       buffers, 6,820 taps of 198.9 um2 and the memories, over the core;
-       decap and fill (24,246.5 um2) left out
-     - Run 09: ``measure.rpt`` (``utilization.final``)
+     - 53.77%: 148,557 logic cells of 21,740.5 um2 with repair and hold
+       buffers and the 3,132 spare cells (342.5 um2), 6,820 taps of 198.9
+       um2 and the memories, over the core; decap and fill (23,987.3 um2)
+       left out. Release 1.0's layout (Run 09) read 53.34%, with 146,518
+       logic cells of 21,481.3 um2
+     - Run 11: ``measure.rpt`` (``utilization.final``)
+   * - Threshold and hold buffers
+     - 11,712 SLVT cells of the 145,425 logic cells without the spares,
+       8.05% (at most 28%); the spares are all RVT. 10,810 hold buffers of
+       852.4 um2, 3.98% of the 21,398.0 um2 of standard cells without the
+       spares (under 10%)
+     - Run 11: ``measure.rpt`` (``slvt``, ``hold_buffers``)
    * - Memories
      - A row of eight tiles of 31.158 x 75.600 um along the top of the core,
        from y = 99.600 to 175.200 um: tiles 0 to 3 from x = 42.714 to
        167.346 um, tiles 4 to 7 from x = 187.434 to 312.066 um, a gap of
        20.088 um at the centre and 40.554 um of core at each end. The
        table below gives each memory
-     - Run 09: ``macros.log``
+     - Runs 09 and 11: ``macros.log``
    * - Matching core region
      - 120.91 x 60.48 um, 2 to 1, from (116.91, 23.39) to (237.82, 83.87)
        um, centred in the band below the tiles: the 28,312 cells
        (3,287.1 um2) of ``u_match`` at a density of 0.45
-     - Run 09: ``macros.log``
+     - Runs 09 and 11: ``macros.log``
 
 The die was sized from the synthesized area of the frozen RTL: the cells and
 memories fill 46% of the core, the die is twice as wide as tall with its
@@ -79,9 +100,9 @@ um, which was not 2:1. The centre gap was asked at 20.034 um; the side
 margins snap down to the site grid, and the gap takes the rest, 20.088 um.
 
 Each tile holds its group's three memories. The table gives the lower-left
-corner of each memory's placed outline, as the layout placed it (Run 09,
-``macros.log``): the unicast store ``fakeram7_256x32`` (8.36 x 42.0 um,
-mirrored, pins east) at y = 133.200 um above the VOQ register file
+corner of each memory's placed outline, as the layout placed it (Runs 09
+and 11, ``macros.log``): the unicast store ``fakeram7_256x32`` (8.36 x 42.0
+um, mirrored, pins east) at y = 133.200 um above the VOQ register file
 ``fakeregfile_128x64`` (8.36 x 33.6 um, mirrored) at y = 99.600 um, and the
 multicast store ``fakeram_256x64`` (16.72 x 42.0 um, pins west) at y =
 133.200 um. The memories of group g are those of ``g_group[g].u_group``.
@@ -138,12 +159,13 @@ from west to east, each at the centre of its equal share of the span. Bits of
 a bus run from the lowest to the highest, west to east. The order is in
 ``flow/pin_order.txt`` and is frozen with the RTL. The positions below are the
 nominal ones of the 354.780 um die, whose centre is at x = 177.390 um. The
-layout puts each pin on an M5 track near its nominal place: in Run 09 every
-pin is a rectangle of 0.024 um wide and 0.084 um deep on M5 at the die edge,
-with its centre within 0.025 um of the nominal x (``enq_valid[0]`` at 71.340,
-``gnt_beat[2]`` at 283.452, ``rst_n`` at 168.060, ``clk`` at 177.372 and
-``test_mode`` at 186.732 um). The LEF abstract ``bellis_xsch.lef`` gives
-every exact position.
+layout puts each pin on an M5 track near its nominal place: in Runs 09 and
+11 every pin is a rectangle of 0.024 um wide and 0.084 um deep on M5 at the
+die edge, with its centre within 0.025 um of the nominal x (``enq_valid[0]``
+at 71.340, ``gnt_beat[2]`` at 283.452, ``rst_n`` at 168.060, ``clk`` at
+177.372 and ``test_mode`` at 186.732 um). The LEF abstract
+``bellis_xsch.lef`` gives every exact position; ``make views-check`` holds
+it to the final DEF of Run 11 and to ``flow/pin_order.txt`` (8 of 8 items).
 
 .. list-table::
    :header-rows: 1
@@ -240,98 +262,125 @@ point. The block's own insertion delay from the ``clk`` pin is part of your
 tree; the plan sets it at no more than 350 ps, with a skew of no more than 80
 ps inside the block.
 
-The table gives the clock of the release layout, Run 09, from its clock report
+The tree of Run 11 is built as release 1.0's with one step more (Plan of
+bellis_xsch, section Clock and scan): before the tree is legalized, each
+tree cell whose loads all lie in the matching core's region joins the
+region's group and moves to the middle of its loads; in Run 11, 108 tree
+cells did so (``cts.log``). The detailed placer keeps cells of no group out
+of a region, so without that step every such cell stood at the region's
+edge. On the first layout with spare cells, built without that step
+(commit 242a054), three leaf nets of ``u_match`` ran from the region's top
+edge and broke the clock slew limit at TT in a sign-off run
+(runs/11_release_1_1.rst, section What failed on the way); Run 11 is that
+layout built again from the clock tree stage on with the step.
+
+The table gives the clock of the release layout, Run 11, from its clock report
 ``bellis_xsch_clock.rpt`` (hand-off views): arrivals of the rising edge at
 the clock pins from the ``clk`` pin, midway between early and late, on the
 extracted wires, each corner in a session of its own. All 12 of its items
-pass: skew, insertion, port registers and memory groups at each corner.
-The flow's own report of the final layout, ``final_clock.rpt``, reads the
-same at SS and FF within 0.1 ps. A memory group is the unicast store,
-multicast store and VOQ register file of one ``g_group[g].u_group``.
+pass: skew, insertion, port registers and memory groups at each corner;
+``make clock`` on the final layout of Run 11 gives the same figures. The
+flow's own report of the final layout, ``final_clock.rpt``, reads the same
+at SS and FF within 0.1 ps. A memory group is the unicast store, multicast
+store and VOQ register file of one ``g_group[g].u_group``. The flops are
+the 29,445 registers of the design; the 348 spare flops, whose clock pins
+are tied low, are not counted (section Spare cells).
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Clock arrival in ps, Run 09
+   * - Clock arrival in ps, Run 11
      - SS
      - TT
      - FF
    * - Flops (29,445 clock pins), insertion
-     - 230.2 to 284.9
-     - 180.3 to 224.5
-     - 154.1 to 193.1
+     - 231.6 to 284.2
+     - 177.0 to 219.8
+     - 147.9 to 185.6
    * - Flop mean
-     - 256.0
-     - 198.8
-     - 168.4
+     - 253.6
+     - 194.8
+     - 163.7
    * - Flop skew
-     - 54.7
-     - 44.2
-     - 39.0
+     - 52.6
+     - 42.8
+     - 37.7
    * - Memory group g0 (4 pins): mean from the flop mean, skew
-     - -16.0, 9.3
-     - -12.7, 5.5
-     - -11.2, 2.4
+     - -15.4, 11.8
+     - -12.9, 5.6
+     - -12.0, 1.9
    * - Memory group g1 (4 pins): mean from the flop mean, skew
-     - -17.0, 11.8
-     - -14.2, 7.3
-     - -13.0, 3.6
+     - -17.2, 16.8
+     - -15.3, 9.8
+     - -14.4, 8.4
    * - Memory group g2 (4 pins): mean from the flop mean, skew
-     - -17.4, 9.1
-     - -15.2, 5.4
-     - -14.4, 2.3
+     - -18.3, 3.2
+     - -14.8, 0.6
+     - -13.1, 2.2
    * - Memory group g3 (4 pins): mean from the flop mean, skew
-     - -19.0, 7.9
-     - -15.7, 3.2
-     - -14.5, 2.4
+     - -15.8, 1.5
+     - -13.6, 2.3
+     - -12.7, 4.3
    * - Memory group g4 (4 pins): mean from the flop mean, skew
-     - -12.6, 3.3
-     - -11.8, 1.3
-     - -12.2, 4.5
+     - -15.1, 2.3
+     - -12.5, 0.5
+     - -11.3, 1.2
    * - Memory group g5 (4 pins): mean from the flop mean, skew
-     - -15.5, 2.5
-     - -14.0, 2.5
-     - -14.0, 4.9
+     - -10.1, 11.3
+     - -10.3, 8.2
+     - -10.8, 7.1
    * - Memory group g6 (4 pins): mean from the flop mean, skew
-     - -14.4, 9.5
-     - -14.3, 5.2
-     - -14.9, 4.1
+     - -13.5, 6.8
+     - -12.7, 4.0
+     - -12.3, 2.9
    * - Memory group g7 (4 pins): mean from the flop mean, skew
-     - -19.6, 6.1
-     - -14.5, 2.6
-     - -12.2, 0.7
+     - -13.8, 9.2
+     - -11.5, 5.9
+     - -10.8, 3.6
    * - All 32 memory clock pins from the flop mean
-     - -24.1 to -11.1
-     - -18.3 to -10.7
-     - -16.8 to -9.9
+     - -26.9 to -6.3
+     - -20.3 to -7.8
+     - -19.7 to -8.4
    * - Skew over flops and memories (target 80)
-     - 54.7
-     - 44.2
-     - 41.5
+     - 57.4
+     - 45.3
+     - 41.7
    * - Latest clock pin (target 350)
-     - 284.9
-     - 224.5
-     - 193.1
+     - 284.2
+     - 219.8
+     - 185.6
    * - Port registers (392 pins) from the flop mean (target within 30)
-     - -15.9 to +14.5
-     - -11.0 to +11.3
-     - -8.6 to +9.5
+     - -18.6 to +14.8
+     - -13.8 to +10.1
+     - -11.1 to +9.5
    * - Port registers' mean
-     - 256.9 (+0.9)
-     - 199.1 (+0.2)
-     - 168.0 (-0.4)
+     - 253.9 (+0.3)
+     - 195.1 (+0.3)
+     - 163.9 (+0.3)
+
+The range of all 32 memory clock pins is that of ``final_clock.rpt`` at SS
+and FF; at TT, which that report does not cover, it is worked out from the
+clock report's earliest and latest memory pin (174.5 and 187.0 ps) and its
+flop mean, so it may be off by 0.1 ps. The port register farthest from the
+flop mean is ``u_ahb.bus_address[11]`` at every corner, before the mean.
 
 The memories' clock pins are built to come 20 ps before the flop mean at SS
 (the memory lead; Plan of bellis_xsch, section Clock and scan). As built they
-lie 11.1 to 24.1 ps before it at SS and 9.9 to 16.8 ps at FF, inside the
-flops' own spread, so the skew over flops and memories is the flops' own at
-SS and TT. On the final layout of Run 08 (older outline, lead 40 ps) the skew
-over flops and memories was 93.6 ps at SS, over the target
-(``runs/08_clock_report.txt``). The sign-off run's ``clocks`` check
-passes 10 of 10 on the release layout: skew 53.5 ps at SS by its count,
-clock slew 52.6 ps at TT (limit 60), port registers within 14.8 ps of the
-mean at SS, 10.9 ps at TT and 9.2 ps at FF.
+lie 6.3 to 26.9 ps before it at SS, 7.8 to 20.3 ps at TT and 8.4 to 19.7 ps
+at FF. At every corner the earliest memory pin, of group g1, comes before
+the earliest flop (226.8 against 231.6 ps at SS, 174.5 against 177.0 ps at
+TT, 143.9 against 147.9 ps at FF), so the skew over both, 57.4, 45.3 and
+41.7 ps, is over the flops' own 52.6, 42.8 and 37.7 ps. Release 1.0's
+layout (Run 09) had its memory pins 11.1 to 24.1 ps before the flop mean at
+SS and a skew of 54.7 ps there, 2.7 ps less than Run 11's. On the final
+layout of Run 08 (older outline, lead 40 ps) the skew over flops and
+memories was 93.6 ps at SS, over the target (``runs/08_clock_report.txt``).
+The sign-off run's ``clocks`` check on the release layout gives
+10 of 10 items passed (the recorded run of Run 11): skew 56.5 ps at SS by
+its count, clock slew 34.4 ps at TT (limit 60; 52.6 ps in release 1.0),
+port registers within 18.7 ps of the mean at SS, 13.8 ps at TT and 11.1 ps
+at FF.
 
 Reset and the first access
 --------------------------
@@ -387,9 +436,9 @@ analysis. In functional operation you must tie or drive both ports to 0.
 ``scan_en`` drives the SE pin of every flop. ``test_mode`` opens all 396
 clock gates (184 of the RTL and 212 that synthesis adds over banks of 8 to 64
 registers, each with its test pin joined to ``test_mode``; Run 09's
-synthesis) and holds the enables of all 24 memories low, so
-that shifting neither writes nor reads a memory. The memories are on no
-chain, and no memory test is built.
+synthesis, which Run 11 reuses unchanged) and holds the enables of all 24
+memories low, so that shifting neither writes nor reads a memory. The
+memories are on no chain, and no memory test is built.
 
 There are 16 chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``,
 both on the north edge (see Pins). The 29,445 flops are shared out equally,
@@ -399,11 +448,13 @@ eastern half. Each flop's QN output drives the next flop's SI, so the data
 inverts at every flop, and a chain of odd length delivers its input
 inverted: chains 3, 6, 9, 12 and 15 (1,841 flops) do. The chains exist only
 in the layout. The RTL and the synthesized netlist tie ``scan_out`` to 0 and
-leave ``scan_in`` unused. The chains of the release layout, Run 09
+leave ``scan_in`` unused. The chains of the release layout, Run 11
 (``scan_chains.rpt``, written when the chains are stitched after global
 placement: the strip runs from its westernmost to its easternmost flop, and
 the length is the sum of the Manhattan distances from flop to flop along the
-chain, without the runs to the scan pins):
+chain, without the runs to the scan pins), are those of Run 09: the spare
+cells are placed after the stitch, and the two runs' chain reports are the
+same, line for line. No spare flop is on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +531,142 @@ chain, without the runs to the scan pins):
 
 In Run 08 all 16 chains shifted in simulation (``make flush``); the flush of
 the Run 09 netlist, run by ``make signoff``, passes for all 16 chains, and
-fails, as it must, on a copy with chain 5 broken.
+fails, as it must, on a copy with chain 5 broken. The flush leaves the
+spare flops out by their prefix. The flush of the Run 11 netlist in the
+recorded run of ``make signoff``: all 16 chains pass (29,445 flops,
+348 spare flops left out); on a copy with chain 5 broken, chain 5 fails
+and the other 15 pass (runs/11_own_checks.txt).
 
 No mode times scan capture, with ``scan_en`` at 0 and ``test_mode`` at 1 on
 the test clock. No test patterns exist.
+
+Spare cells
+-----------
+
+From release 1.1 the layout holds spare cells, so that a change of function
+after tape-out can be made in the metal and via layers alone. The Plan of
+bellis_xsch, section Spare cells, gives their design and why; this section
+gives what you need to use them. No change has been made with them yet: no
+ECO has been made on this layout, and the flow has no ECO step.
+
+The release layout, Run 11, holds 174 groups of 18 cells, 3,132 cells of
+342.5 um2, 1.60% of the 21,398.0 um2 of its other standard cells (``make
+spares``, ``spares_check.rpt``). All of them are of the standard threshold
+(RVT). A group stands in one row, 7.29 um long, and holds these cells, all
+``_ASAP7_75t_R``; NNN is the group's number, 000 to 173:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Cells
+     - Instances
+     - Use
+   * - 2 ``SDFHx1``
+     - ``spare_gNNN_flop_0``, ``_flop_1``
+     - a new register bit; the design's own scan flop, output ``QN``
+   * - 2 ``INVx1``, 1 ``INVx2``
+     - ``spare_gNNN_inv_0``, ``_inv_1`` (``INVx1``), ``_inv_2``
+       (``INVx2``)
+     - inverters
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AND2x2``
+     - ``spare_gNNN_nand2_0``, ``_nand2_1``, ``_nor2_0``, ``_nor2_1``,
+       ``_and2_0``
+     - two-input gates
+   * - 1 ``AO21x1``, 1 ``AO32x1``, 1 ``OA211x2``
+     - ``spare_gNNN_ao21_0``, ``_ao32_0``, ``_oa211_0``
+     - AND-OR and OR-AND gates
+   * - 2 ``BUFx2``, 1 ``BUFx4``
+     - ``spare_gNNN_buf_0``, ``_buf_1`` (``BUFx2``), ``_buf_2``
+       (``BUFx4``)
+     - hold and slew repair
+   * - 1 ``TIEHIx1``, 1 ``TIELOx1``
+     - ``spare_gNNN_tie_hi``, ``spare_gNNN_tie_lo``
+     - the group's ties, driving the nets ``spare_gNNN_high`` and
+       ``spare_gNNN_low``
+
+Every spare cell and tie net carries the prefix ``spare_``, and no other
+cell or net does: the spare check counts 3,132 cells and 348 nets with the
+prefix, the groups' cells and tie nets.
+
+Ties. Every input of a spare is on a tie net of its own group: the inputs
+of the inverting gates (``INV``, ``NAND2``, ``NOR2``) on ``spare_gNNN_high``,
+every other input on ``spare_gNNN_low``, the flops' ``D``, ``CLK``, ``SE``
+and ``SI`` among them. No input floats, and the output of every spare gate
+and buffer rests low; the spare flops, whose clock stays low, keep the
+state in which they power up. The outputs are open: the tie cells drive
+their group's tie nets alone, and no other spare drives a net.
+
+Places. A base grid with a pitch of 19.44 um (72 rows) covers the core,
+half a pitch in from its edges. Where the logic is densest, a second grid
+offset by half a pitch in x and y doubles the groups: inside the matching
+core's region (116.9 to 237.8 um in x, 23.4 to 83.9 um in y) and inside the
+box of the request builder's cells (65.1 to 282.9 um in x, 8.4 to 52.8 um
+in y). One group more stands beside the bus unit's registers, at (275.45,
+71.01) um, and one beside the south port registers, at (147.96, 3.78) um.
+Each point takes the free span of a row nearest to it within half a pitch;
+points over the memory tiles find none and are dropped. In Run 11 that
+gives 136 groups on the base grid, 21 in the matching core's region, 15 in
+the request builder's box and the two beside the registers; 26 base points
+were dropped (``spares.log``). ``spares.rpt`` lists each group with its
+grid and the lower-left corner of its row.
+
+Protection. The spares are fixed in place (``FIXED`` in the DEF) before
+placement repair, so that no later step of the flow moved them. Their
+gates, buffers and ties and the 348 tie nets are dont_touch, so that no
+repair resized, removed or buffered them; the flops are not, since a
+dont_touch flop stops the clock tree builder. The dont_touch marks are
+settings of the block's database; the hand-off netlist and DEF do not
+carry them. No spare pin is on a scan chain or on any of the 2,203 nets of
+the clock tree.
+
+What leaves them out. The scan stitch runs before the spares exist. The
+layout check's scan items, the scan flush, the clock report's count of
+flops and the reading back of the constraints leave them out by their
+prefix; the copies of the final and placed netlists that the equivalence
+checks compare drop them by connectivity, as cells whose outputs drive
+nothing kept, and stop if a kept cell reads a cell with the prefix. The
+spare check proves, over every cell with the prefix, that its inputs are
+tied and its outputs open, so that the prefix hides no cell of the
+function. If you time the block flat with ``bellis_xsch.v``, your timer
+lists the spare flops' pins as unclocked register pins or unconstrained
+endpoints: ``make sdc-views`` left out 348 such pins in each mode (Run 11)
+and found no other.
+
+Reach (``make spares``, Run 11; Manhattan distances from centre to centre):
+
+* No register lies farther than 19.06 um from a free spare flop: the
+  farthest is ``u_enqueue.entry_dest[2][5][16]``, 19.06 um from
+  ``spare_g147_flop_1``. The spare check holds this to at most 21 um.
+* No free spare flop lies farther than 51.06 um from a leaf of the ungated
+  clock, a buffer or inverter of the clock tree with no clock gate between
+  it and the ``clk`` pin, whose output net reaches flop clock pins directly
+  (331 of them): the farthest is ``spare_g000_flop_0``, 51.06 um from
+  ``clkbuf_leaf_89_clk``. The spare check holds this to at most 57 um.
+
+All 348 spare flops are free in Run 11. The plan estimates the cost of a
+new net within this reach at a few picoseconds at SS against the 1,024 ps
+period (Plan of bellis_xsch, section Spare cells); no such net has been
+built or timed.
+
+Using them in a metal-only change:
+
+* Take the cells from a group near the logic that changes. Move each input
+  that the change uses from its tie net to the logic's net, and join the
+  output; leave every input that the change does not use on its tie net.
+* A change that adds a register uses a spare ``SDFHx1`` and joins its
+  ``CLK`` to a leaf of the ungated clock near it, never to a leaf behind a
+  clock gate, whose clock stops when the gate's enable is low. Keep its
+  ``SE`` and ``SI`` on the tie-low net: the new register is then on no scan
+  chain, and the chains do not reach it. Its output is ``QN``, inverted.
+* The spare ``BUFx2`` and ``BUFx4`` serve hold and slew repair by metal.
+* Extract and time the changed layout again at SS and FF, in both modes,
+  and read the clock again: a new clock load on a leaf moves the arrivals
+  of that leaf's registers.
+* As built, the spare check (``make spares``) fails on a spare whose
+  output drives a net, and the equivalence copies stop on one that the
+  logic reads. A change that uses spares must also change how these checks
+  treat the cells it uses; that is not built.
 
 Port budgets
 ------------
@@ -553,7 +736,7 @@ a register at the pin, and every ``gnt_`` and ``ahb_`` output comes straight
 from a register. The ``ahb_hreadyout`` register also sees ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` through one gate.
 
-On the release layout, Run 09 (propagated clocks, extracted wires, the flow's
+On the release layout, Run 11 (propagated clocks, extracted wires, the flow's
 own timing in the functional mode, ``final_outputs.rpt``), the margins left
 to the budgets above are these:
 
@@ -567,26 +750,36 @@ to the budgets above are these:
      - Setup, FF
      - Hold, FF
    * - ``gnt_`` (beats and drop lanes)
-     - +111.5 ps
-     - +84.9 ps
-     - +307.8 ps
-     - +29.8 ps
+     - +118.9 ps
+     - +91.9 ps
+     - +298.6 ps
+     - +35.4 ps
    * - ``ahb_`` outputs
-     - +99.5 ps
-     - +105.8 ps
-     - +256.4 ps
-     - +44.0 ps
+     - +121.6 ps
+     - +83.9 ps
+     - +260.5 ps
+     - +30.0 ps
 
 Over all paths of the block, inputs into their port registers included, the
-same timing gives setup +22.9 ps and hold +19.2 ps at SS, setup +256.4 ps and
-hold +6.4 ps at FF (``final_summary.rpt``). The worst setup path at SS and
-the worst hold paths lie inside ``u_match``; the worst setup path at FF is
-the ``ahb_hrdata[22]`` output. Run 08 gave the ``gnt_`` outputs +103.2 and
-+76.9 ps at SS and the ``ahb_`` outputs +73.0 and +109.2 ps. The sign-off
-timing of the release layout (Run 09): setup +34.3 ps at SS, +225.2 ps at TT
-and +277.7 ps at FF in the functional mode, +5.62 ns at SS in shift; hold
-+18.7 ps at SS, +12.0 ps at TT and +5.0 ps at FF in both modes; output setup
-+131.2 ps and output hold +49.9 ps at their worst corners.
+same timing gives setup +57.9 ps and hold +9.8 ps at SS, setup +260.5 ps and
+hold +5.9 ps at FF (Run 11, ``final_summary.rpt``). The worst setup path at
+SS lies inside ``u_match``, from ``multicast_cycle`` to
+``column_index[57]``, and no other unit's worst setup slack is as small
+(``final_unit_slack.rpt``). The worst hold path at SS is a scan connection
+inside ``u_match``, from ``row_search[5]`` to
+``g_commit[6].taken_set[14]``, and the worst at FF also lies inside it,
+from ``grant_pointer[136]`` to ``multicast_pointer[139]``; the worst setup
+path at FF is the ``ahb_hrdata[7]`` output (``final_setup_ss.rpt``,
+``final_hold_ss.rpt``, ``final_hold_ff.rpt``, ``final_setup_ff.rpt``).
+Release 1.0's layout (Run 09) gave the ``gnt_`` outputs +111.5 and +84.9
+ps at SS and the ``ahb_`` outputs +99.5 and +105.8 ps, and over all paths
+setup +22.9 ps and hold +19.2 ps at SS, setup +256.4 ps and hold +6.4 ps
+at FF. The sign-off timing of the release layout (Run 11): setup
++69.2 ps at SS, +237.3 ps at TT and +288.8 ps at FF in the functional
+mode, +5.60 ns at SS in shift; hold +11.1 ps at SS, +10.1 ps at TT and
++5.6 ps at FF in both modes; output setup +152.2 ps (``ahb_hrdata[21]`` at
+SS) and output hold +43.5 ps (``scan_out[8]`` at FF) at their worst
+corners (the recorded run of ``make signoff``).
 
 Power
 -----
@@ -604,7 +797,8 @@ Power
        (y = 2.151 to 175.239 um): 16 of ``VSS`` and 16 of ``VDD``, each
        1.6 um wide, in pairs whose straps stand 3.2 um apart centre to
        centre (``VSS`` west, ``VDD`` east), one pair every 21.6 um; the
-       first ``VSS`` strap spans x = 6.76 to 8.36 um (Run 09, LEF abstract)
+       first ``VSS`` strap spans x = 6.76 to 8.36 um (Runs 09 and 11, LEF
+       abstract)
    * - Grid
      - Rails on M1 and M2 along the rows; M5 straps of 0.12 um, a pair
        every 5.4 um; M6 straps of 0.288 um, a pair every 10.8 um; M7
@@ -619,16 +813,19 @@ Power
        ``fakeram7_256x32`` (8) and per ``fakeregfile_128x64`` (8), 28 mW in
        all, the specification's estimates
    * - Power
-     - 148.1 mW at TT on the bench's workload, 115.3 mW of it in the
-       memories (Run 08); release layout, Run 09: 149.5 mW at TT on the
-       same workload, 115.3 mW of it in the memories (sign-off)
+     - Release layout, Run 11: 149.3 mW at TT on the bench's workload,
+       115.3 mW of it in the memories (sign-off). Release 1.0's layout, Run 09: 149.5 mW at TT
+       on the same workload, 115.3 mW of it in the memories (sign-off);
+       Run 08: 148.1 mW, 115.3 mW of it in the memories
    * - Static drop limit
      - At most 3% on each rail, measured from the block's M9 supply pins
    * - Static drop
-     - Release layout, Run 09: 1.63% on VDD (11.4 mV, at the register
-       file of tile 6) and 1.61% on VSS (11.3 mV, at the register file of
-       tile 1), by sign-off; the rest of the 3% is the chip's. Run 08's
-       older grid read 2.82% on VDD and 2.76% on VSS
+     - Release layout, Run 11:
+       1.63% on VDD (11.4 mV, at the register file of tile 6) and 1.61%
+       on VSS (11.3 mV, at the register file of tile 1), by sign-off. Release 1.0's layout, Run 09: 1.63% on VDD
+       (11.4 mV, at the register file of tile 6) and 1.61% on VSS (11.3
+       mV, at the register file of tile 1). Run 08's older grid read 2.82%
+       on VDD and 2.76% on VSS
    * - Corners
      - The kit's SS (0.63 V, 100 C), TT and FF
 
@@ -727,9 +924,11 @@ layout. These figures rest on them and are estimates:
   constraints derate by 10% (1.10 late, 0.90 early). The setup at SS, the
   hold into the memories at FF, the 218 ps read and the memories' internal
   clock latency behind their clock pins all come from that view. On the
-  release layout (Run 09, ``final_memory_paths.rpt``) the worst of them are
-  +203.8 ps of setup into the register files at SS and +14.6 ps of hold
-  into the 256 x 32 stores at FF.
+  release layout (Run 11, ``final_memory_paths.rpt``) the worst of them are
+  +201.8 ps of setup into the register files at SS and +14.7 ps of hold
+  into the 256 x 32 stores (``fakeram7_256x32``) and into the register
+  files at FF; on release 1.0's layout (Run 09) they were +203.8 ps and
+  +14.6 ps, the latter into the 256 x 32 stores.
 * The same arcs in the block's Liberty views (``bellis_xsch_ss.lib``,
   ``_tt.lib``, ``_ff.lib``).
 * The memory power of 115.3 mW and the total of 148.1 mW (Run 08), and every
@@ -746,8 +945,7 @@ Hand-off views
 ``make views`` writes the views below into ``build/flow/views`` from the
 final layout; ``make handoff`` also builds the GDS and the clock report and
 gathers them there with the views. ``files.txt`` lists the views as
-written. The release layout's views are those of Run 09 (layout of commit
-19fcbda).
+written. The release layout's views are those of Run 11 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -758,62 +956,74 @@ written. The release layout's views are those of Run 09 (layout of commit
      - State
    * - GDS ``bellis_xsch.gds``
      - ``make gds``, ``make handoff``
-     - Built (Run 09) from the final DEF with the kit's cell layouts; the
+     - Built (Run 11) from the final DEF with the kit's cell layouts; the
        kit has no layout of the three memories, which stay empty cells of
        their LEF outline
    * - Netlist ``bellis_xsch.v``
      - ``make views``
-     - Built (Run 09): the final netlist, scan chains stitched, without
-       the decap, filler and tap cells
+     - Built (Run 11): the final netlist, scan chains stitched, with the
+       3,132 spare cells and their tie nets, without the decap, filler and
+       tap cells
    * - LEF abstract ``bellis_xsch.lef``
      - ``make views``
-     - Built (Run 09): the 354.780 x 177.390 um outline, the signal pins on
+     - Built (Run 11): the 354.780 x 177.390 um outline, the signal pins on
        M5 at the die edge, the M9 supply pins; blocked on M1 to M7 over
        the whole die and on M8 over the block's M8 straps, with M9 open
        but for the supply pins. ``make views-check`` holds it to the final
        DEF and to ``flow/pin_order.txt``, and ``make views-fault`` shows
-       that check failing on damaged copies; both run in ``make signoff``
-       and passed on the release layout (Run 09)
+       that check failing on damaged copies. ``make views-check`` passed
+       its 8 items on Run 11; both run in ``make signoff``, whose recorded
+       run passed both: 8 of 8 items, and each of the 8
+       damaged copies failed under its item (runs/11_own_checks.txt)
    * - Liberty timing models ``bellis_xsch_ss.lib``, ``_tt.lib``,
        ``_ff.lib``
      - ``make views``; judged by ``make model-check``
-     - Built (Run 10 of the release layout), each corner in a session of
-       its own, on the corner's SPEF below, from the constraints without
-       the input driving cell, so that the top adds its own, and corrected
-       at the pins for the limits' port driver (section Timing models)
+     - Built (Run 11), each corner in a session of its own, on the
+       corner's SPEF below, from the constraints without the input driving
+       cell, so that the top adds its own, and corrected at the pins for
+       the limits' port driver (section Timing models)
    * - SPEF ``bellis_xsch_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - ``make views``
-     - Built (Run 09), of the routed wires with coupling. The three files
+     - Built (Run 11), of the routed wires with coupling. The three files
        carry the same resistances and capacitances: the kit's extraction
        rules hold one RC model, which serves every corner
    * - Constraints ``bellis_xsch_func.sdc``, ``bellis_xsch_shift.sdc``
      - ``make views``
-     - Built (Run 09): each mode self-contained, as the timer holds it on
+     - Built (Run 11): each mode self-contained, as the timer holds it on
        the final netlist, every port budget a number against ``clk``
        (sources ``constraints/bellis_xsch_func.sdc`` and ``_shift.sdc``)
    * - Clock report ``bellis_xsch_clock.rpt``
      - ``make handoff``; judged by ``make clock``
-     - Built (Run 09): insertion and skew at SS, TT and FF for the flops,
+     - Built (Run 11): insertion and skew at SS, TT and FF for the flops,
        each memory group and macro type, and the port registers (section
        Clock)
    * - Final database and DEF, ``final.odb`` and ``final.def``, in
        ``build/flow/results``
      - ``make final``
-     - Built (Run 09): routed with no violation, decap and fill
+     - Built (Run 11): routed with no violation, decap and fill, the spare
+       cells fixed in place
    * - Equivalence of the synthesized netlist with the RTL
      - ``make equiv``
-     - EQUIVALENT (Run 04), with the 24 memories compared at their pins
+     - EQUIVALENT (Run 04), with the 24 memories compared at their pins;
+       Run 11 reuses that synthesized netlist unchanged
    * - Equivalence of the final netlist with the synthesized one
      - ``make equiv-final``
-     - In the functional mode, every register paired by name; proved on
-       the release layout (Run 10, in ``make signoff``), and failing, as it
-       must, with a decided difference that names the damaged registers on
-       each of its damaged copies; sign-off's own ``equiv`` passes too
+     - In the functional mode, every register paired by name, the
+       unconnected spare cells dropped from the copy of the final netlist.
+       Release 1.0.1 (Run 10, in ``make signoff``): proved, and failing,
+       as it must, with a decided difference that names the damaged
+       registers on each of its damaged copies. Run 11, in the recorded
+       run of ``make signoff``: both jobs EQUIVALENT with 29,841 registers
+       paired and the 3,132 spare cells dropped; on the damaged copies:
+       every job NOT-EQUIVALENT, naming the damaged registers
+       (tools/equiv_final_runs.txt); sign-off's own ``equiv``:
+       6 of 6 items, 29,445 of 29,445 registers' next states proved
    * - Full sign-off
      - ``make signoff``
-     - Release layout: SIGNOFF PASS in the recorded run of ``make
-       signoff`` and with the release bars (Run 10;
-       runs/10_release_1_0_1.rst and ``runs/signoff_excerpt.txt``)
+     - Release 1.1 (Run 11): SIGNOFF PASS, 28 checks, in the recorded
+       run of ``make signoff``. Release 1.0.1: SIGNOFF PASS in
+       the recorded run of ``make signoff`` and with the release bars (Run
+       10; runs/10_release_1_0_1.rst and ``runs/signoff_excerpt.txt``)
 
 Timing models
 -------------
@@ -841,26 +1051,34 @@ does:
   at most 4 fF on each output, as the limits' port driver and load;
 * the budgets of section Port budgets, counted from the clock edge at the
   block's ``clk`` pin plus the block's mean clock arrival at its flops
-  (the clock report: 256.0, 198.8 and 168.4 ps at SS, TT and FF).
+  (the clock report of Run 11: 253.6, 194.8 and 163.7 ps at SS, TT and
+  FF).
 
 The top's timer sees each input pin as a lumped capacitance, while inside
 the block the wire's resistance shields part of it from the driver; with a
 ``BUFx2_ASAP7_75t_R`` that made the model read up to 3.6 ps better hold at
-the longest input net than flat timing. The views step measures this with
-that driver at every port and moves the model's arcs where the model read
-the more optimistic (Plan of bellis_xsch, section Timing models). Under the
-conditions above, on the release layout's views (Run 10, ``make
-model-check``), the models agree with flat timing of ``bellis_xsch.v`` with
-the corner's SPEF at every port group and corner, never more optimistic
-(at most 0.0006 ps, below the 0.001 ps of the comparison) and at most
-3.2 ps more pessimistic (the setup check of ``ahb_hwdata[2]``), against the
+the longest input net than flat timing on Run 10's views. The views step
+measures this with that driver at every port and moves the model's arcs
+where the model read the more optimistic (Plan of bellis_xsch, section
+Timing models). On Run 11's views it moved hold checks up by at most 2.7,
+3.3 and 3.1 ps at SS, TT and FF (``ahb_haddr[8]``), early clock-to-output
+tables down by at most 0.07, 0.07 and 0.10 ps, and at FF setup checks up
+by at most 0.04 ps (``enq_input[2]``); 549, 74 and 454 tables in all
+(``views_pins_ss.log``, ``_tt.log``, ``_ff.log``), 361 of FF's 454 at the
+setup checks of 186 inputs. Under the conditions above, on the release
+layout's views (Run 11, ``make model-check``, 48 of 48 items), the models
+agree with flat timing of ``bellis_xsch.v`` with the corner's SPEF at every
+port group and corner, never more optimistic (at most 0.0006 ps, at the
+hold check of ``gnt_drop_ptr[0]`` at SS, below the 0.001 ps of the
+comparison) and at most 3.3 ps more pessimistic (the setup check of
+``ahb_haddr[8]``: 3.04, 3.08 and 3.30 ps at SS, TT and FF), against the
 plan's tolerance of 5 ps:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Worst slack, flat / model (ps)
+   * - Worst slack, flat / model (ps), Run 11
      - Setup, SS
      - Hold, SS
      - Setup, TT
@@ -868,72 +1086,73 @@ plan's tolerance of 5 ps:
      - Setup, FF
      - Hold, FF
    * - ``enq_`` inputs
-     - 202.6 / 202.5
-     - 75.3 / 75.3
-     - 300.2 / 300.2
-     - 47.1 / 47.1
-     - 354.0 / 354.0
-     - 31.6 / 31.5
+     - 198.6 / 198.5
+     - 90.6 / 90.6
+     - 300.6 / 300.6
+     - 55.9 / 55.9
+     - 357.7 / 357.7
+     - 35.0 / 35.0
    * - ``egr_`` inputs
-     - 368.7 / 368.7
-     - 77.2 / 77.2
-     - 442.8 / 442.7
-     - 46.2 / 46.1
-     - 478.6 / 478.6
-     - 29.9 / 29.9
+     - 365.4 / 365.4
+     - 92.9 / 92.9
+     - 438.8 / 438.8
+     - 52.9 / 52.9
+     - 477.0 / 477.0
+     - 33.9 / 33.8
    * - ``ahb_`` inputs
-     - 188.7 / 186.6
-     - 68.3 / 68.3
-     - 264.9 / 263.5
-     - 48.0 / 48.0
-     - 306.0 / 304.8
-     - 30.3 / 30.3
+     - 159.0 / 155.9
+     - 72.3 / 72.3
+     - 249.8 / 246.7
+     - 48.6 / 48.6
+     - 298.5 / 295.2
+     - 33.4 / 33.3
    * - ``rst_n``, ``scan_in``
-     - 194.0 / 193.9
-     - 64.0 / 64.0
-     - 274.4 / 274.4
-     - 45.6 / 45.6
-     - 318.2 / 318.2
-     - 30.5 / 30.5
+     - 187.2 / 187.1
+     - 74.5 / 74.5
+     - 266.8 / 266.8
+     - 50.2 / 50.1
+     - 311.1 / 311.1
+     - 34.2 / 34.2
    * - ``gnt_`` outputs
-     - 123.5 / 123.0
-     - 97.0 / 97.0
-     - 245.0 / 244.5
-     - 59.7 / 59.7
-     - 315.0 / 314.7
-     - 37.1 / 37.1
+     - 130.4 / 129.8
+     - 103.4 / 103.4
+     - 241.6 / 241.2
+     - 65.0 / 65.0
+     - 306.0 / 305.7
+     - 42.8 / 42.8
    * - ``ahb_`` outputs
-     - 105.1 / 104.5
-     - 117.9 / 117.9
-     - 204.7 / 204.1
-     - 75.8 / 75.7
-     - 259.3 / 258.8
-     - 51.2 / 51.2
+     - 133.0 / 132.5
+     - 95.5 / 95.5
+     - 222.7 / 222.1
+     - 58.4 / 58.4
+     - 267.9 / 267.6
+     - 37.3 / 37.3
    * - ``scan_out``
-     - 138.7 / 138.4
-     - 86.3 / 86.2
-     - 231.0 / 230.7
-     - 55.5 / 55.5
-     - 283.0 / 282.9
-     - 37.9 / 37.9
+     - 165.7 / 165.2
+     - 83.9 / 83.9
+     - 249.7 / 249.3
+     - 51.5 / 51.4
+     - 297.4 / 297.2
+     - 32.2 / 32.2
 
 These slacks are under the top's constraints above, whose budgets count
 from the mean arrival at the flops; sign-off's own port timing counts them
 from a register at that mean and reads a little differently. The mean clock
 arrival at the 392 port registers, from the top's ``clk`` port through its
-driver, is 256.9, 199.0 and 168.0 ps, as the clock report gives.
+driver, is 253.9, 195.1 and 163.9 ps (Run 11), as the clock report gives.
 
 With a stronger driver the correction is not exact: with a
 ``BUFx4f_ASAP7_75t_R`` at every input the models read up to 0.6 ps better
-hold and 0.1 ps better setup than flat timing (Run 10). Where a top drives
-the block's inputs otherwise, add 1 ps to its hold uncertainty at the
-block's inputs, or time the block flat with ``bellis_xsch.v`` and the SPEF.
+hold and 0.1 ps better setup than flat timing (Run 10's views; not repeated
+on Run 11's). Where a top drives the block's inputs otherwise, add 1 ps to
+its hold uncertainty at the block's inputs, or time the block flat with
+``bellis_xsch.v`` and the SPEF.
 
 The 1.0 release notes said that the models read up to 58 ps optimistic
 (``clk`` to ``gnt_input[5]``: 562.3 ps in the model against 599.4 ps flat,
 on Run 08's views). That reading set a model arc, which holds no derate,
 beside a flat path that held the 5% derate and the clock pin's driver.
-Timed as above, the 1.0 models of the release layout read ``clk`` to
+Timed as above, the 1.0 models of release 1.0's layout read ``clk`` to
 ``gnt_input[5]`` at 543.2 ps late against 542.7 ps flat at SS, and agreed
 within -3.2 and +3.6 ps at every port group.
 
@@ -942,12 +1161,15 @@ The constraints of each mode, ``bellis_xsch_func.sdc`` and
 block's clock, uncertainty, derates, driver and loads, and every port
 budget as a number against ``clk``. They serve to time the block flat; they
 are not the top's constraints for the model. ``make sdc-views`` read each
-of them back alone on ``bellis_xsch.v`` with the SS SPEF (Run 10): one
+of them back alone on ``bellis_xsch.v`` with the SS SPEF (Run 11): one
 clock, all 397 ports but ``clk`` with a minimum and a maximum budget
 (``enq_`` 460 ps, ``egr_`` 410 ps, ``gnt_`` 512 ps, ``ahb_``, control and
 scan ports 560 ps in func; 4,000 ps on every port in shift; 0 ps minimum),
-and no unconstrained or unclocked endpoint; a copy without the budgets of
-``enq_valid[0]`` fails that reading (``make sdc-views-fault``).
+and no unconstrained or unclocked endpoint but the 348 pins of the spare
+flops (section Spare cells). A copy without the budgets of ``enq_valid[0]``
+failed that reading on Run 10's views (``make sdc-views-fault``); on Run
+11's, in the recorded run of ``make signoff``: failed, with 396 of 397
+ports budgeted and ``u_enqueue.port_valid[0]`` unconstrained.
 
 Not built yet
 -------------
@@ -956,11 +1178,17 @@ Not built yet
 * A proof of the scan mode: the layout netlist is proved equal to the
   synthesized one with ``scan_en`` and ``test_mode`` at 0; the chains are
   only shifted in simulation.
+* Any change made with the spare cells: no ECO has been made on this
+  layout, and the flow has no ECO step. As built, the spare check and the
+  equivalence copies stop on a spare joined to the logic (section Spare
+  cells).
 
-The synthesized count of 122,242 standard cells (Run 09's synthesis, with the
-clock gating of banks of 8 bits or more; 121,868 in Runs 04 to 08) is the
-planned size: the Plan of bellis_xsch, section Sizes and margins, gives the
-count by unit and why it is far above the specification's estimate of about
-50,000. The sign-off limits' setting of 100,000 cells is not a plan but a
-figure at twice that estimate, and the size check allows 150,000 against it;
-the release layout holds 146,518 logic cells (Run 09).
+The synthesized count of 122,242 standard cells (Run 09's synthesis, reused
+by Run 11, with the clock gating of banks of 8 bits or more; 121,868 in Runs
+04 to 08) is the planned size: the Plan of bellis_xsch, section Sizes and
+margins, gives the count by unit and why it is far above the
+specification's estimate of about 50,000. The sign-off limits' setting of
+100,000 cells is not a plan but a figure at twice that estimate, and the
+size check allows 150,000 against it; the release layout holds 148,557
+logic cells, 3,132 of them spare cells (Run 11, ``final_summary.rpt``);
+release 1.0's layout held 146,518 (Run 09).

@@ -238,10 +238,12 @@ Outline and margins
        setup, about 790 ps remain for logic in RVT and 830 ps in LVT
      - Constraints; ``SDFHx1`` in the kit's SS RVT library
    * - Final utilization
-     - 53.34% of the core: 146,518 logic cells of 21,481.3 um2 with repair
-       and hold buffers, 6,820 taps and the memories; decap and fill left
-       out (53.07% of the Run 08 core)
-     - Run 09, ``measure.rpt``
+     - 53.77% of the core in release 1.1: 148,557 logic cells of 21,740.5
+       um2 with repair and hold buffers and the 3,132 spare cells (342.5
+       um2), 6,820 taps and the memories; decap and fill left out. Release
+       1.0: 53.34%, 146,518 cells of 21,481.3 um2 (53.07% of the Run 08
+       core)
+     - Run 11 and Run 09, ``measure.rpt``
 
 The outline follows the synthesized area at a starting utilization of 46%.
 Run 02 had a 2:1 core of 353.052 x 176.580 um. Runs 04 to 08 had a 2:1 core
@@ -1157,7 +1159,12 @@ targets are a skew of at most 80 ps over flops and SRAM clock pins and an
 insertion delay of at most 350 ps; registers at ports stay within 30 ps of
 the flop mean. The tree builder keeps the same number of stages to every
 register (``-balance_levels``), since a gate is one stage more to its
-registers.
+registers. A tree cell whose loads all lie in the matching core's region
+joins the region's group before the tree is legalized: the detailed placer
+keeps cells of no group out of a region, so until release 1.1 every such
+buffer stood at the region's edge, and in the first layout with spare
+cells three leaf nets ran 60 um from there and broke the clock slew limit
+at TT (runs/11_release_1_1.rst).
 
 The memories' clock pins hang on branches of their own, one driver at a
 tree net and one buffer beside the pins, chosen and sized so that the pins
@@ -1239,6 +1246,108 @@ and lower reserves on M4 and M6, which carry no cell pins, to 3
 only to 2 and cost 5.2 ps of setup, so 0.45 is kept. Run 09 went to
 detailed route with 12 gcell edges one track over, each with free tracks, and
 detailed route ended with no violation.
+
+Spare cells
+-----------
+
+From release 1.1 the layout carries spare cells, so that a functional
+change after tape-out can be made in the metal layers alone. They are
+created by the stage ``spares`` (``flow/spares.tcl``, settings ``SPARE_*``
+in ``flow/config.tcl``) after the scan stitch and before placement repair:
+the stitch has then taken every functional flop into its chains, and the
+spares stand fixed before repair and detailed placement legalize the logic
+around them, so that neither moves them and the clock tree, hold repair
+and routing see them from the start.
+
+One group holds 18 cells, all of the standard threshold (RVT), so that the
+spares add nothing to the SLVT share, in one row, 7.29 um long and 1.968
+um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - 2 ``SDFHx1``
+     - the design's own scan flop, for a new register bit
+   * - 2 ``INVx1``, 1 ``INVx2``
+     - inverters, the synthesized netlist's most used cell
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AND2x2``
+     - two-input gates
+   * - 1 ``AO21x1``, 1 ``AO32x1``
+     - AND-OR: after the inverter, the netlist's two most used types
+   * - 1 ``OA211x2``
+     - OR-AND, the netlist's most used OR-AND type after ``OA332x1``
+   * - 2 ``BUFx2``, 1 ``BUFx4``
+     - hold and slew repair by metal; hold repair uses these two sizes
+   * - 1 ``TIEHIx1``, 1 ``TIELOx1``
+     - the group's own ties
+
+Each spare's inputs are tied through its group's ties: the inputs of
+inverting gates (INV, NAND, NOR) high, all others low, among them the
+flops' D, clock, scan enable and scan input, so that no input floats and
+the output of every spare gate and buffer rests low; the flops, whose clock
+is tied low, keep the state they power up in. Outputs are left open. Gates, buffers, ties
+and the two tie nets are dont_touch, so that no repair resizes, removes or
+buffers them; the flops are not, since a dont_touch flop stops the clock
+tree builder (ODB-0370, finding E1). Every spare carries the prefix
+``spare_`` and its group's name (``spare_g012_nand2_0``,
+``spare_g012_tie_lo``). The scan stitch leaves that prefix out, and so do
+the layout check's scan items, the flush, the clock report's flop count,
+the layout equivalence's copy of the final netlist and the reading back of
+the constraints (finding E2, E3); the spare check below proves that every
+cell with the prefix has tied inputs and open outputs, so that the prefix
+cannot hide a functional cell.
+
+Where the groups go. A base grid of 19.44 um (72 rows) covers the core,
+half a pitch in from its edges. Where the logic is densest a second grid,
+offset by half a pitch in x and y, doubles the groups: inside the matching
+core's region and inside the box of the request builder's cells (the 10th
+to 90th percentile of their centres after global placement, about 65 to
+283 um in x and 8 to 53 um in y). One group more stands at the median place
+of the bus unit's registers, and one at the median place of the south port
+registers (the flops on a net of a south-edge port). Each point takes the
+free span of a row nearest to it within half a pitch: the rows are cut
+around the memory tiles and their halos, and taps and blockages take their
+width out; points with no free span within reach, over the memory tiles,
+are dropped.
+
+Count and area. The layout of release 1.1 (Run 11) has 174 groups: 136 on
+the base grid, 21 in the matching core's region, 15 in the request
+builder's box, and the two beside the bus unit's and the south port
+registers; 26 base points over the memory tiles found no place. That is
+3,132 cells of 342.5 um2, 1.60% of the 21,398.0 um2 of the final layout's
+other standard cells. The figure lies between 1% and 2% of the cell area,
+and the pitch sets it: at 19.44 um every register has a group with a free
+flop within the reach below, and the dense grids give the matching core and
+the request builder, where most changes of the matching would fall, twice
+as many. A pitch of 17.28 um gave 214 groups, 2.09% of the cell area at
+placement, over 2%; the groups' share also takes the space of about 3,100
+logic cells from the placement, which a wider pitch would spare.
+
+Reach. On the layout of release 1.1 (Run 11, ``make spares``), no
+register lies farther than 19.06 um (Manhattan, centre to centre) from a
+free spare flop, and no free spare flop lies farther than 51.06 um from a
+leaf buffer of the ungated clock; the farthest are the flops of the groups
+in the core's corners, which hold no logic. The spare check holds these at
+21 and 57 um, the measured figures and a tenth more, rounded up to a whole
+um, so that a later change that moves them is seen. With the kit's wire values
+(32.3 ohm and 0.173 fF a um, signal layers), a 20 um net adds about 3.5 fF
+and 1 ps of wire delay; even a net of 150 um, across the matching core,
+adds about 26 fF and 36 ps before its driver's part, which a spare
+``BUFx4`` halves. Against the 1,024 ps period, an ECO net within a group's
+reach costs a few picoseconds at SS.
+
+The spare check (``make spares``, run by ``make measure`` and in ``make
+signoff``, ``scripts/check_spares.tcl``) holds the final layout to this
+section: the count of groups and each group's contents by master, so that
+none is resized; every input tied to its own group's tie of the right
+level; every output open; fixed placement and dont_touch as stated; the
+largest distances above; no spare on the clock tree or on a chain. It
+holds every cell with the prefix to tied inputs and open outputs, not only
+the cells that the plan lists. ``make spares-fault`` shows it failing on
+three damaged copies: one group removed, one spare input left untied, and
+a functional cell renamed with the prefix.
 
 Power grid
 ----------
@@ -1529,36 +1638,41 @@ registers' mean clock arrival moves with the driver of the clock pin.
 Results
 -------
 
-The release layout is Run 09: the frozen RTL with the one change after the
-freeze (``entry_mc``, runs/09_closure.rst), laid out by the flow of commit
-19fcbda. Its figures are the flow's own, on extracted wires in the functional
-mode, unless named otherwise; the whole sign-off run of that layout gives those
-named sign-off's.
+The release layout is Run 11 (release 1.1): the frozen RTL with the one
+change after the freeze (``entry_mc``, runs/09_closure.rst), laid out by the
+flow of commit 99130aa with the spare cells. Its figures are the flow's own,
+on extracted wires in the functional mode, unless named otherwise; the whole
+sign-off run of that layout gives those named sign-off's. Release 1.0's
+figures (Run 09) stand beside them in runs/11_release_1_1.rst.
 
 * Synthesis: 122,242 standard cells of 17,239.5 um2 and 24 memories of
   10,674.0 um2; 29,445 flops; 396 clock gates, 184 of the RTL and 212
   inferred over banks of 8 to 64 registers.
 * Outline: die 354.780 x 177.390 um, core 350.460 x 173.070 um; starting
-  utilization 46.02%, final utilization 53.34% (``measure.rpt``).
-* Final layout: 146,518 logic cells of 21,481.3 um2; SLVT 5.79% of cells;
-  11,566 hold buffers, 4.29% of the standard cell area (``measure.rpt``).
-* Timing (``final_summary.rpt``): setup +22.9 ps and hold +19.2 ps at SS,
-  setup +256.4 ps and hold +6.4 ps at FF; worst setup by unit in
-  ``u_match`` (+22.9 ps). Sign-off timing: setup +34.3 ps at SS,
-  +225.2 ps at TT, +277.7 ps at FF; hold +18.7, +12.0 and +5.0 ps, both
-  modes.
-* Clock (``bellis_xsch_clock.rpt``): skew over flops and memories 54.7 ps at
-  SS, 44.2 ps at TT, 41.5 ps at FF; latest clock pin 284.9 ps at SS; memory
-  pins 11.1 to 24.1 ps before the flop mean at SS; port registers -15.9 to
-  +14.5 ps from it.
+  utilization 46.02%, final utilization 53.77% (``measure.rpt``).
+* Final layout: 148,557 logic cells of 21,740.5 um2, 3,132 spare cells of
+  342.5 um2 among them; SLVT 8.05% of the other cells; 10,810 hold
+  buffers, 3.98% of the standard cell area without the spares
+  (``measure.rpt``).
+* Timing (``final_summary.rpt``): setup +57.9 ps and hold +9.8 ps at SS,
+  setup +260.5 ps and hold +5.9 ps at FF; worst setup by unit in
+  ``u_match``. Sign-off timing: setup +69.2 ps at SS, +237.3 ps at TT,
+  +288.8 ps at FF; hold +11.1, +10.1 and +5.6 ps, both modes.
+* Clock (``bellis_xsch_clock.rpt``): skew over flops and memories 57.4 ps at
+  SS, 45.3 ps at TT, 41.7 ps at FF; latest clock pin 284.2 ps at SS; memory
+  pins 6.2 to 26.8 ps before the flop mean at SS; port registers -18.6 to
+  +14.8 ps from it.
 * Memory paths (``final_memory_paths.rpt``): worst setup into the memories
-  +203.8 ps at SS, worst hold into them +14.6 ps at FF.
-* Route: 12 gcell edges one track over before detailed route, each with free
+  +201.8 ps at SS, worst hold into them +14.7 ps at FF.
+* Route: 8 gcell edges one track over before detailed route, each with free
   tracks; detailed route and the repair after it end with 0 violations.
-* Scan: 16 chains of 1,840 or 1,841 flops (``scan_chains.rpt``).
-* Sign-off ``rtl``, run alone on the synthesized netlist: passed, 7 of 7
-  items. Static drop 1.63% on VDD and 1.61% on VSS, power 149.5 mW at TT,
-  and the whole sign-off verdict: SIGNOFF PASS with the release bars (runs/09_closure.rst).
+* Scan: 16 chains of 1,840 or 1,841 flops (``scan_chains.rpt``), the spare
+  flops on none.
+* Spare cells: 174 groups, 1.60% of the other standard cells; no register
+  farther than 19.06 um from a free spare flop (``make spares``).
+* Sign-off: static drop 1.63% on VDD and 1.61% on VSS, power 149.3 mW at
+  TT, clock slew 34.4 ps at TT; the recorded whole sign-off run ended
+  SIGNOFF PASS with 28 checks.
 
 The figures below are those of Runs 02 and 03, whose RTL predates the sharing
 of the column arbiters between multicast choice and unicast grant, so the
