@@ -1021,9 +1021,10 @@ written. The release layout's views are those of Run 11 (release 1.1).
    * - Full sign-off
      - ``make signoff``
      - Release 1.1 (Run 11): SIGNOFF PASS, 28 checks, in the recorded
-       run of ``make signoff``. Release 1.0.1: SIGNOFF PASS in
+       run of ``make signoff``, and SIGNOFF PASS, 29 checks, with the
+       release bars (``runs/signoff_excerpt.txt``). Release 1.0.1: SIGNOFF PASS in
        the recorded run of ``make signoff`` and with the release bars (Run
-       10; runs/10_release_1_0_1.rst and ``runs/signoff_excerpt.txt``)
+       10; runs/10_release_1_0_1.rst)
 
 Timing models
 -------------

@@ -1672,7 +1672,8 @@ figures (Run 09) stand beside them in runs/11_release_1_1.rst.
   farther than 19.06 um from a free spare flop (``make spares``).
 * Sign-off: static drop 1.63% on VDD and 1.61% on VSS, power 149.3 mW at
   TT, clock slew 34.4 ps at TT; the recorded whole sign-off run ended
-  SIGNOFF PASS with 28 checks.
+  SIGNOFF PASS with 28 checks, and the run with the release bars with 29
+  (runs/11_release_1_1.rst).
 
 The figures below are those of Runs 02 and 03, whose RTL predates the sharing
 of the column arbiters between multicast choice and unicast grant, so the

@@ -242,3 +242,11 @@ The equivalence check (``equiv``) proved all 29,445 registers of the final
 netlist with its spare cells against the synthesized netlist, and ``lvs``
 traced all 147,754 nets.
 
+Release run: ``signoff run signoff/bellis_xsch.toml -j 8 --release --out
+build/signoff-release`` in the same clone, right after ``make signoff``
+(20:20 to 21:31), ended ``SIGNOFF PASS bellis_xsch: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``; its ``record``
+check compared the 13 figures of runs/signoff.csv and passed 15 of 15,
+and its slack, clock and drop items equal the recorded run's
+(runs/signoff_excerpt.txt).
+
