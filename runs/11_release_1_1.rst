@@ -201,6 +201,11 @@ beside it: 9 of 9 steps passed in 878 s (function sign-off 765 s beside
 synthesis 72 s and placement 123 s; then the early sign-off 681 s beside
 the placed proofs, 75 + 6 + 7 + 228 s). The steps now run in lanes side by
 side; the same steps took 1,443 s one after another for commit c90d06e.
+On a clean clone of commit 0df769e (later commits change only the README
+and this record), with the machine otherwise idle: 9 of 9 in
+636 s (function sign-off 634 s beside synthesis 40 s and placement 69 s;
+then the early sign-off 504 s beside the placed proofs, 48 + 6 + 5 + 180
+s).
 
 Sign-off
 --------
