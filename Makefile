@@ -7,8 +7,22 @@
 include tools/tools.mk
 
 # Name the folders
+# ECO=1 builds release 1.2: the patched copy of the sources (eco/) and the
+# metal-only change of release 1.1's final layout, in build/eco1/flow, with
+# its own sign-off configuration. ECO=0 builds release 1.1.
+ECO ?= 0
+ECO_ROOT = build/eco1
+ECO_SRC = $(ECO_ROOT)/src
+ECO_PATCH = eco/lead_hold.patch
+ifeq ($(ECO),1)
+DESIGN_JSON = eco/design.json
+BUILD_DIR = build/eco1/flow
+CONFIG = signoff/bellis_xsch_eco1.toml
+else
 DESIGN_JSON ?= design.json
 BUILD_DIR = build/flow
+CONFIG = signoff/bellis_xsch.toml
+endif
 SYNTH_DIR = $(BUILD_DIR)/synth
 RESULTS_DIR = $(BUILD_DIR)/results
 REPORTS_DIR = $(BUILD_DIR)/reports
@@ -16,7 +30,6 @@ LOG_DIR = $(BUILD_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
 EQUIV_DIR = $(BUILD_DIR)/equiv
 EARLY_DIR = build/signoff-early
-CONFIG = signoff/bellis_xsch.toml
 NETLIST = $(SYNTH_DIR)/bellis_xsch.v
 PLACED = $(RESULTS_DIR)/10_placed
 
@@ -38,6 +51,9 @@ $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
 # List the design's files from design.json
 # Each call writes its own temporary list, so that make calls side by side
 # (as in CI) do not share one.
+ifeq ($(ECO),1)
+$(SYNTH_DIR)/design.tcl: $(ECO_SRC)/applied
+endif
 $(SYNTH_DIR)/design.tcl: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@new=$@.$$$$.new; tclsh scripts/design_list.tcl $(DESIGN_JSON) $$new && \
@@ -572,6 +588,27 @@ equiv-place-fault: $(PLACED_NETLIST) | $(LOG_DIR)
 	    > $(LOG_DIR)/equiv_place_fault.log 2>&1; status=$$?; grep "^equiv-place: \(exit\|PASS\|FAIL\|[^ ]*: [0-9]* cells dropped\)" $(LOG_DIR)/equiv_place_fault.log; \
 	    [ $$status -eq 0 ] || { echo "make: the check missed the $(EQUIV_PLACE_FAULT) fault, see $(LOG_DIR)/equiv_place_fault.log"; exit 1; }
 	@echo "make: the copy with a $(EQUIV_PLACE_FAULT) fault fails the check, as it must"
+
+# ---------------------------------------------------------------- release 1.2 sources
+
+# Apply the change of release 1.2 to a copy of the sources
+# Release 1.1's sources stay as they are, so that make still rebuilds its
+# layout; eco/lead_hold.patch holds the RTL, model and bench changes of
+# CTRL.LEAD_HOLD, and eco/design.json lists the patched copy.
+.PHONY: eco-source
+
+$(ECO_ROOT)/source.stamp: FORCE
+	@mkdir -p $(ECO_ROOT)
+	@tclsh scripts/stamp.tcl $@ $(ECO_PATCH) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/macros/*.sv))
+
+$(ECO_SRC)/applied: $(ECO_ROOT)/source.stamp
+	@echo "make: sources of release 1.2 in $(ECO_SRC): $(ECO_PATCH) applied to a copy"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH) || { echo "make: $(ECO_PATCH) does not apply"; exit 1; }
+	@touch $@
+
+eco-source: $(ECO_SRC)/applied
 
 # ---------------------------------------------------------------- sign-off
 
