@@ -14,14 +14,19 @@ ECO ?= 0
 ECO_ROOT = build/eco1
 ECO_SRC = $(ECO_ROOT)/src
 ECO_PATCH = eco/lead_hold.patch
+BASE_DIR = build/flow
 ifeq ($(ECO),1)
 DESIGN_JSON = eco/design.json
-BUILD_DIR = build/eco1/flow
+BUILD_DIR = $(ECO_ROOT)/flow
 CONFIG = signoff/bellis_xsch_eco1.toml
+OWN_ROOT = $(ECO_ROOT)
+SIM4_DIR = $(ECO_ROOT)/sim4
+FLUSH_DIR = $(ECO_ROOT)/flush
 else
 DESIGN_JSON ?= design.json
-BUILD_DIR = build/flow
+BUILD_DIR = $(BASE_DIR)
 CONFIG = signoff/bellis_xsch.toml
+OWN_ROOT = build
 endif
 SYNTH_DIR = $(BUILD_DIR)/synth
 RESULTS_DIR = $(BUILD_DIR)/results
@@ -31,16 +36,18 @@ STAMP_DIR = $(BUILD_DIR)/stamps
 EQUIV_DIR = $(BUILD_DIR)/equiv
 EARLY_DIR = build/signoff-early
 NETLIST = $(SYNTH_DIR)/bellis_xsch.v
-PLACED = $(RESULTS_DIR)/10_placed
+# The placed layout is release 1.1's in both builds: the change of
+# release 1.2 starts from its final layout.
+PLACED = $(BASE_DIR)/results/10_placed
 
 # Hand the layout stages their folders and threads
 # FLOW_OVERRIDES holds NAME=VALUE settings that win over flow/config.tcl,
 # for trial runs; they count in the stamps.
 FLOW_OVERRIDES ?=
-LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
+LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES) $(ECO_ENV)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-bench clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-one signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -86,6 +93,23 @@ $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/$(1).stamp | $(5) $(LOG_DIR)
 	@grep -h "^flow .* $(1): " $(LOG_DIR)/$(1).log | tail -4
 endef
 
+ifeq ($(ECO),1)
+# Release 1.2: release 1.1's final layout, built first by a make of its
+# own, then the metal-only change from spare cells (flow/eco_lead_hold.tcl)
+# and the final reports and files (flow/final.tcl). The change's stage
+# reads release 1.1's database and scan chain report; it writes the used
+# spares to spares_used.txt, which the spare check and the layout
+# equivalence read.
+BASE_STAMP = $(BASE_DIR)/stamps/final.stamp
+ECO_ENV = ECO_BASE_DB=$(BASE_DIR)/results/final.odb ECO_BASE_CHAINS=$(BASE_DIR)/reports/scan_chains.rpt FINAL_SOURCE=15_lead_hold
+export SPARES_USED = $(RESULTS_DIR)/spares_used.txt
+export EQUIV_GOLDEN_GATES = own
+export EQUIV_JOBS = paired
+$(BASE_STAMP): FORCE
+	@$(MAKE) --no-print-directory ECO=0 final THREADS=$(THREADS)
+$(eval $(call layout_stage,eco_lead_hold,15_lead_hold,$(BASE_STAMP),,))
+$(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco_lead_hold.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/15_lead_hold.odb))
+else
 $(eval $(call layout_stage,floorplan,1_floorplan,$(STAMP_DIR)/synth.stamp,,$(NETLIST)))
 $(eval $(call layout_stage,macros,2_macros,$(STAMP_DIR)/floorplan.stamp,,$(RESULTS_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pins,3_pins,$(STAMP_DIR)/macros.stamp,flow/pin_order.txt,$(RESULTS_DIR)/2_macros.odb))
@@ -102,6 +126,7 @@ $(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/co
 $(eval $(call layout_stage,detail_route,13_route,$(STAMP_DIR)/global_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/12_groute.odb))
 $(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/13_route.odb))
 $(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/14_eco.odb))
+endif
 
 # Write the hand-off views
 # Each corner's SPEF and timing model in a session of its own, the model
@@ -224,7 +249,7 @@ check-fault: $(PLACED).odb
 # MEASURE_DB is the final layout unless given; the starting database is
 # the synthesized netlist in the frozen outline, before any repair.
 MEASURE_DB ?= $(RESULTS_DIR)/final.odb
-MEASURE_START_DB = $(RESULTS_DIR)/1_floorplan.odb
+MEASURE_START_DB = $(BASE_DIR)/results/1_floorplan.odb
 .PHONY: measure measure-fault
 
 # Measure the utilization, SLVT share and hold buffers against their caps
@@ -290,6 +315,24 @@ spares-fault: | $(RESULTS_DIR) $(LOG_DIR)
 	        || { echo "make: the spare check missed the damage under spares.$$kind, or did not name $$named"; exit 1; }; \
 	    echo "make: the copy damaged under $$kind fails spares.$$kind, naming $$named, as it must"; done
 
+# Show that the used-cell item fails on a list that names a free spare
+# Only for a layout changed from spares (ECO=1), whose stage lists the
+# cells it took in SPARES_USED. The item's line must name the free spare's
+# tied pin.
+SPARES_USED_FAULT_CELL = spare_g000_inv_0
+.PHONY: spares-used-fault
+spares-used-fault: | $(RESULTS_DIR) $(LOG_DIR)
+	@[ -n "$(SPARES_USED)" ] && [ -f "$(SPARES_USED)" ] || { echo "make: no list of used spares: run with ECO=1 after the change"; exit 1; }
+	@echo "make: spare cells of $(MEASURE_DB) with the free spare $(SPARES_USED_FAULT_CELL) listed as used, which must fail"
+	@cp $(SPARES_USED) $(RESULTS_DIR)/spares_used_damaged.txt
+	@echo "$(SPARES_USED_FAULT_CELL) $(SPARES_USED_FAULT_CELL)" >> $(RESULTS_DIR)/spares_used_damaged.txt
+	@if $(LAYOUT_ENV) SPARES_USED=$(RESULTS_DIR)/spares_used_damaged.txt MEASURE_DB=$(MEASURE_DB) $(RUN_LAYOUT) scripts/check_spares.tcl \
+	    > $(LOG_DIR)/spares_used_damaged.log 2>&1; then echo "make: the spare check passed a list naming a free spare"; exit 1; fi
+	@grep "^spares: FAIL " $(LOG_DIR)/spares_used_damaged.log | cut -c1-300
+	@grep "^spares: FAIL spares.used: " $(LOG_DIR)/spares_used_damaged.log | grep -qF "$(SPARES_USED_FAULT_CELL)/" \
+	    || { echo "make: spares.used did not name $(SPARES_USED_FAULT_CELL)"; exit 1; }
+	@echo "make: the list naming $(SPARES_USED_FAULT_CELL) fails spares.used, naming it, as it must"
+
 # Draw the placed layout
 picture: $(PLACED).odb | $(REPORTS_DIR)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_FILE=$(REPORTS_DIR)/placed.png \
@@ -323,7 +366,7 @@ sim4:
 # The netlist is written without physical-only cells. The checker refuses
 # paths through a link; the script hands it the real path of the folder.
 EQUIV_FINAL_NETLIST ?= $(RESULTS_DIR)/final.v
-EQUIV_FINAL_DIR = build/equiv_final
+EQUIV_FINAL_DIR = $(OWN_ROOT)/equiv_final
 EQUIV_FINAL_FAULTS = gate flops
 .PHONY: equiv-final equiv-final-fault
 
@@ -334,7 +377,7 @@ equiv-final:
 	@echo "make: equivalence of $(EQUIV_FINAL_NETLIST) with $(NETLIST)"
 	@$(RUN_EQUIVALENCE_FINAL) $(DESIGN_JSON) $(NETLIST) $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/proof \
 	    $(EQUIV_FINAL_THREADS) equal > $(EQUIV_FINAL_DIR)/proof.log 2>&1; status=$$?; \
-	    grep "^equiv-final: \(candidate_tied.v\|job .*: exit\|PASS\|FAIL\|job .* proved\)" $(EQUIV_FINAL_DIR)/proof.log; \
+	    grep "^equiv-final: \(candidate_tied.v\|job .*: exit\|PASS\|FAIL\|job .* proved\|job .* not run\|the golden has\)" $(EQUIV_FINAL_DIR)/proof.log; \
 	    [ $$status -eq 0 ] || { echo "make: no proof, see $(EQUIV_FINAL_DIR)/proof.log"; exit 1; }
 
 # Show that the check fails on damaged copies of the layout netlist
@@ -427,6 +470,33 @@ views-fault: | $(LOG_DIR)
 	    grep -q "^abstract: FAIL $$item: " $(LOG_DIR)/abstract_damaged_$$item.log \
 	        || { echo "make: the check missed the damage under $$item"; exit 1; }; \
 	    echo "make: the damaged abstract fails $$item, as it must"; done
+
+# Hold the abstract of the changed layout (ECO=1) to release 1.1's
+# A change in metal only keeps the outline and every pin: the abstract's
+# size, origin and each pin's direction, use, layers and shapes must equal
+# those of release 1.1's abstract, which a make of its own builds first.
+BASE_ABSTRACT_LEF = $(BASE_DIR)/views/$(DESIGN_TOP).lef
+.PHONY: views-equal views-equal-fault
+views-equal: | $(LOG_DIR)
+	@$(MAKE) --no-print-directory ECO=0 views THREADS=$(THREADS) > $(LOG_DIR)/views_base.log 2>&1 || { tail -20 $(LOG_DIR)/views_base.log; exit 1; }
+	@echo "make: outline and pins of $(ABSTRACT_LEF) against $(BASE_ABSTRACT_LEF)"
+	@tclsh scripts/compare_abstracts.tcl $(BASE_ABSTRACT_LEF) $(ABSTRACT_LEF)
+
+# Show that the comparison fails on damaged copies: the die resized, and
+# one pin's shape moved (scripts/damage_abstract.tcl)
+views-equal-fault: | $(LOG_DIR)
+	@echo "make: damaged copies of $(ABSTRACT_LEF) against $(BASE_ABSTRACT_LEF), each of which must fail"
+	@rm -rf $(VIEWS_DIR)/damaged_equal
+	@tclsh scripts/damage_abstract.tcl $(ABSTRACT_LEF) $(TECH_LEF) $(VIEWS_DIR)/damaged_equal > $(LOG_DIR)/abstract_equal_damage.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/abstract_equal_damage.log; exit 1; }
+	@for pair in die:outline pins.shape:pins; do \
+	    damage=$${pair%%:*}; item=$${pair##*:}; \
+	    if tclsh scripts/compare_abstracts.tcl $(BASE_ABSTRACT_LEF) $(VIEWS_DIR)/damaged_equal/$$damage.lef > $(LOG_DIR)/abstract_equal_$$damage.log 2>&1; \
+	    then echo "make: the comparison passed the copy damaged under $$damage"; exit 1; fi; \
+	    grep "^abstract: FAIL equal.$$item: " $(LOG_DIR)/abstract_equal_$$damage.log | cut -c1-200; \
+	    grep -q "^abstract: FAIL equal.$$item: " $(LOG_DIR)/abstract_equal_$$damage.log \
+	        || { echo "make: the comparison missed the damage under $$damage"; exit 1; }; \
+	    echo "make: the copy damaged under $$damage fails equal.$$item, as it must"; done
 
 # Name the database of the clock report
 # CLOCK_DB is the final layout unless given.
@@ -620,11 +690,24 @@ signoff-bench:
 # whole sign-off, and list every verdict
 # Each check runs even if another failed; a failed build leaves the checks
 # unrun, and each is then listed as failed. Logs in build/signoff-own.
-SIGNOFF_OWN_DIR = build/signoff-own
+SIGNOFF_OWN_DIR = $(OWN_ROOT)/signoff-own
 SIGNOFF_OWN_CHECKS = sim4 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
     model-check model-fault sdc-views sdc-views-fault
+ifeq ($(ECO),1)
+SIGNOFF_OWN_CHECKS += spares-used-fault views-equal views-equal-fault
+endif
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
+
+# Sign off release 1.1, then release 1.2 (the change from spare cells)
+# Both run to the end; the target fails if either fails.
 signoff:
+	@status=0; \
+	echo "make: release 1.1: $(MAKE) ECO=0 signoff-one"; $(MAKE) --no-print-directory ECO=0 signoff-one THREADS=$(THREADS) || status=1; \
+	echo "make: release 1.2: $(MAKE) ECO=1 signoff-one"; $(MAKE) --no-print-directory ECO=1 signoff-one THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# Sign off the build that ECO names
+signoff-one:
 	@rm -rf $(SIGNOFF_OWN_DIR) && mkdir -p $(SIGNOFF_OWN_DIR)
 	@built=1; echo "make: final layout and hand-off"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory handoff THREADS=$(THREADS) > $(SIGNOFF_OWN_DIR)/handoff.log 2>&1 || built=0; \

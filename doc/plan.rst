@@ -722,6 +722,13 @@ Control and registers.
      - ``u_ahb``
      - ``u_budget``
      - CTRL.MODE
+   * - ``ctrl_lead_hold``
+     - 1
+     - ``u_ahb``
+     - ``u_match`` (its input ``lead_hold``)
+     - CTRL.LEAD_HOLD, in release 1.2 only (``eco/lead_hold.patch``);
+       read at each edge at which a lead pointer would change: the load in
+       phase 0 of a frame start and the step of position p in phase 3p + 3
    * - ``frame_length``
      - 16
      - ``u_ahb``
@@ -1348,6 +1355,111 @@ holds every cell with the prefix to tied inputs and open outputs, not only
 the cells that the plan lists. ``make spares-fault`` shows it failing on
 three damaged copies: one group removed, one spare input left untied, and
 a functional cell renamed with the prefix.
+
+Release 1.2: the lead hold by a metal-only change
+-------------------------------------------------
+
+Release 1.2 adds CTRL bit 2, ``LEAD_HOLD`` (Interface of bellis_xsch,
+section Registers): while it is 1 no lead pointer of the multicast pass
+changes. Release 1.1's layout is kept, and the change is made in its metal
+and vias alone, from the spare cells of the section above.
+
+Sources. Release 1.1's RTL, model and bench stay as they are, so that make
+still rebuilds its layout. The change is the patch ``eco/lead_hold.patch``:
+in the RTL, a register ``ctrl_lead_hold`` in the bus unit (``xsch_ahb``),
+reset 0, written with CTRL's other bits and read at CTRL[2], and an input
+``lead_hold`` of the matching core (``xsch_match``) that takes away both
+conditions under which a lead pointer changes (the load at a frame start
+and the step after a pass); the model and the bench follow it. ``make
+eco-source`` applies the patch to a copy in ``build/eco1/src``,
+``eco/design.json`` lists that copy, and ``make ECO=1 synth`` synthesizes
+it. That netlist, one register more than release 1.1's, is the reference
+of the change's equivalence and sign-off (``signoff/bellis_xsch_eco1.toml``).
+
+Changed cones. The patched netlist differs from release 1.1's in three
+places, and the change builds each from spare cells of release 1.1's
+final database (stage ``eco_lead_hold``, ``flow/eco_lead_hold.tcl``). The
+stage finds each point of attachment by query and checks the structure it
+relies on; QN is the new register's inverted output, the only output of
+``SDFHx1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone
+     - Release 1.1's logic found
+     - Added from spares
+   * - The register's next state
+     - CTRL.ENABLE's next-state gate: an AO32 whose select L is a write of
+       CTRL or reset, and whose value is bit 0 of the written data with
+       reset applied, the inverse of OR2(reset, QN of
+       ``bus_write_data[0]``)
+     - D = AO21(L, V2, K), V2 = NOR2(reset, QN of
+       ``bus_write_data[2]``), K = NOR2(QN, L): one ``AO21x1``, two
+       ``NOR2x1``
+   * - Each position's lead pointer enable E(p)
+     - the one net of the common fan-in of the position's five pointer
+       bits that reads both ``lead_valid`` and ``clear_cycle`` and whose
+       driver reads no other such net
+     - E'(p) = AND2(E(p), QN), which takes E(p)'s loads: one ``AND2x2``
+       for each of the D = 2 positions
+   * - ``ahb_hrdata[2]``'s next state
+     - NOR2(S, N2): S the read strobe complement, which the other data
+       bits read too, N2 the complement of bit 2 of the read value; and the
+       complement CSELN of the CTRL word's read select, found beside
+       CTRL.MODE's QN in its read gate
+     - N2' = OA211(CSELN, QN, N2, N2) in place of N2: one ``OA211x2``
+
+The register is the free spare ``SDFHx1`` nearest CTRL.ENABLE. A
+``SDFHx1`` alone on the wire to the matching core, about 90 um away,
+gave its output a slew of 357 ps at SS against the limit of 320 on a
+first route; the stage therefore moves the loads farther than 40 um from
+the register (``ECO_DRIVE_REACH``) to a net of their own, driven by the
+free spare ``BUFx4`` nearest the register. The plan's estimate is 8
+spare cells: the flop, the five gates and the buffer above, and at most
+one more buffer for hold or slew; the spare check bounds them at 9.
+
+Clock. The register joins the leaf net of the ungated clock whose buffer
+lies nearest it, as CTRL's other bits are clocked. A leaf behind a clock
+gate, such as a weight bank's, would capture only while that gate is open,
+that is on a write to the bank (finding E5). The stage walks the tree from
+the port ``clk`` through buffers and inverters and stops at clock gates, so
+no gated leaf can be chosen.
+
+Scan. The register joins the chain of its nearest chain flop on the same
+leaf, ahead of that flop: it takes that flop's scan input net, and its QN
+drives that flop's SI. On one leaf the two clock pins lie within a few
+picoseconds, so the new link keeps its hold slack without a buffer. The
+stage writes the chain report of the changed layout from release 1.1's,
+with one flop more on that chain, and the flush checks it.
+
+Equivalence. The spare flop is renamed to the register's synthesized name,
+``u_ahb.ctrl_lead_hold$_SDFFE_PP0P_``, so that both the project's layout
+equivalence and sign-off pair it with the patched netlist's register by
+name; the gates keep their spare names. The stage lists the cells it took
+(``spares_used.txt``, each spare's former name and its name now); the
+layout equivalence keeps those cells as logic when it drops the unused
+spares, and the spare check holds them to being joined to the logic
+(``spares.used``) in place of the tie and open rules.
+
+Routing. The stage runs the router in its incremental mode: each net whose
+pins changed loses its wires and is routed again, and the detailed router
+mends them; the other nets keep their wires wherever the router leaves
+them. The change touches 23 nets: its 8 new nets, the 8 nets that gain or
+lose a pin (the write select, reset, the data bit, the two enables, the
+read value, the read select and the chain link), the clock leaf and the scan
+enable net that gain the register's pins, and the tie nets of the four
+groups whose spares it took. The plan's estimate is 30 nets rerouted at
+most; the sign-off configuration bounds the figure there.
+
+Fixed. No cell is added, removed, moved or resized; fill and decap stay.
+The sign-off configuration's ``[frozen]`` table starts from release 1.1's
+final layout and keeps its base layers, pins, pin order and outline.
+
+If a cell of a needed type had no free spare within reach, or metal could
+not close a path, the change would be made with the fewest base-layer
+changes and every other cell's placement frozen, and listed as a miss;
+release 1.2 needed neither (Run 12, runs/12_release_1_2.rst).
 
 Power grid
 ----------

@@ -42,6 +42,10 @@ set plan_group {
 }
 set plan_register_distance 21.0
 set plan_clock_distance 57.0
+# A change from spares takes at most the plan's estimate for release 1.2
+# (Plan of bellis_xsch, section Release 1.2): 9 cells and one more
+# buffer for hold or slew.
+set plan_used_max 10
 
 # Name a group's tie net of a level (hi or lo)
 proc tie_net {group level} {
@@ -164,6 +168,51 @@ foreach net [$block getNets] {
     }
 }
 
+# Read the cells that a metal-only change took (SPARES_USED, if given)
+# Each line names a spare as the spare stage created it and its name now:
+# the change may rename a spare flop to the register it becomes. A used
+# cell still counts in its group; in place of the tie and open rules it is
+# held to being joined to the logic (spares.used).
+set used [dict create]
+set used_wrong {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file isfile $::env(SPARES_USED)]} {
+        judge setup 0 "SPARES_USED names no file: '$::env(SPARES_USED)'"
+        finish
+    }
+    set channel [open $::env(SPARES_USED) r]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 2} {
+            judge setup 0 "SPARES_USED line '$line' is not a former name and a name now"
+            finish
+        }
+        lassign $line former now
+        dict set used $former $now
+    }
+    close $channel
+    note "[dict size $used] spares taken by a change, listed in $::env(SPARES_USED)"
+}
+dict for {former now} $used {
+    if {![regexp "^${plan_prefix}(g\[0-9\]+)_(.+)\$" $former -> group member]} {
+        lappend used_wrong "$former is no spare name"
+        continue
+    }
+    set inst [$block findInst $now]
+    if {$inst eq "NULL"} {
+        lappend used_wrong "$former: no cell $now"
+        continue
+    }
+    if {$now ne $former} {
+        if {[$block findInst $former] ne "NULL"} {
+            lappend used_wrong "$former still exists beside $now"
+        }
+        dict set group_members $group $member [[$inst getMaster] getName]
+    }
+}
+
 # Give the plan's masters of a member kind, sorted
 set plan_masters {}
 set plan_kinds [dict create]
@@ -238,6 +287,9 @@ set tied [dict create]
 set open [dict create]
 foreach inst $spares {
     set name [$inst getName]
+    if {[dict exists $used $name]} {
+        continue
+    }
     set master [[$inst getMaster] getName]
     set group ""
     regexp "^${plan_prefix}(g\[0-9\]+)_" $name -> group
@@ -319,6 +371,39 @@ judge spares.ties [expr {![llength $tie_wrong]}] \
 set open_count [llength [lmap {name ok} $open {expr {$ok ? $name : [continue]}}]]
 judge spares.outputs [expr {![llength $output_wrong]}] \
     "$open_count of [llength $spares] prefixed cells drive no net but their group's tie net (tie cells) or none at all (all others)[first $output_wrong]"
+
+# Check each used cell: every input on a net of the logic (no tie net),
+# every output driving a net that another cell reads, and fixed in place
+if {[dict size $used]} {
+    dict for {former now} $used {
+        set inst [$block findInst $now]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+            lappend used_wrong "$now is [$inst getPlacementStatus]"
+        }
+        foreach iterm [$inst getITerms] {
+            set role [pin_role $iterm]
+            set pin [[$iterm getMTerm] getName]
+            set net [net_name $iterm]
+            if {$role eq "input" && ($net eq "" || [string match $plan_prefix* $net])} {
+                lappend used_wrong "$now/$pin is on [expr {$net eq "" ? "no net" : $net}], not on the logic"
+            } elseif {$role eq "output"} {
+                if {$net eq "" || [llength [[$iterm getNet] getITerms]] < 2} {
+                    lappend used_wrong "$now/$pin drives [expr {$net eq "" ? "no net" : "no cell from $net"}]"
+                }
+            }
+        }
+    }
+    if {[dict size $used] > $plan_used_max} {
+        lappend used_wrong "[dict size $used] cells taken, the plan allows $plan_used_max"
+    }
+    judge spares.used [expr {![llength $used_wrong]}] \
+        "[dict size $used] cells taken by a change (at most $plan_used_max): [join [lmap {former now} $used {expr {$former eq $now ? $former : "$former (now $now)"}}] {, }]; each fixed, its inputs on the logic's nets and its outputs read[first $used_wrong]"
+} else {
+    note "INFO spares.used: no list of cells taken by a change (SPARES_USED unset): every prefixed cell is held to the tie and open rules"
+}
 
 # ---------------------------------------------------------------- fixed
 
@@ -414,7 +499,7 @@ set wrong {}
 set spare_flops {}
 foreach inst $spares {
     set name [$inst getName]
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $used $name]} {
         continue
     }
     lappend spare_flops $inst
@@ -439,7 +524,7 @@ judge spares.chains [expr {![llength $wrong]}] \
 set free_flops {}
 foreach inst $spare_flops {
     set name [$inst getName]
-    if {![dict get $tied $name] || ![dict get $open $name]} {
+    if {[dict exists $used $name] || ![dict get $tied $name] || ![dict get $open $name]} {
         continue
     }
     set group ""

@@ -11,7 +11,10 @@
 # RTL lack. The drop finds them by connectivity alone; a prefix only names
 # the cells that must all go, so that a spare that a kept cell reads stops
 # the copy. scripts/check_spares.tcl holds the final layout's spares to
-# tied inputs and open outputs.
+# tied inputs and open outputs. A layout changed in metal from spares
+# lists the cells it took in the file that the environment's SPARES_USED
+# names (a spare's former name and its name now on each line): those that
+# still carry the prefix are logic, and stay.
 
 # Read the cells of the libraries
 # A scan flop is a cell whose flip-flop takes its next state from both the
@@ -196,12 +199,28 @@ proc drop_unread_cells {text directions prefix} {
         }
     }
 
+    # Read the spares that a change took, which stay as logic
+    set taken [dict create]
+    if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+        set channel [open $::env(SPARES_USED) r]
+        foreach line [split [read $channel] \n] {
+            if {[llength $line] == 2} {
+                dict set taken [lindex $line 1] 1
+            } elseif {[string trim $line] ne ""} {
+                close $channel
+                error "SPARES_USED line '$line' is not a former name and a name now"
+            }
+        }
+        close $channel
+    }
+
     # Refuse a spare that stays: name a net of it that a kept cell reads
     set kept_spares {}
     set index 0
     foreach cell $cells {
         lassign $cell first close name driven read output
-        if {[string match $prefix* [string trimleft $name \\]] && ![dict exists $dropped $index]} {
+        if {[string match $prefix* [string trimleft $name \\]] && ![dict exists $dropped $index]
+                && ![dict exists $taken [string trimleft $name \\]]} {
             set reason [expr {$output ? "nothing read" : "no output pin"}]
             foreach net $driven {
                 regexp {^[^\[]+} $net base

@@ -71,3 +71,11 @@ mode = "func"
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
+
+# Own targets of the change (Plan of bellis_xsch, section Release 1.2): at
+# most 30 nets rerouted, the plan's estimate. The spare cells that the
+# change takes have no figure here: the spare check holds them to the
+# plan's 10 (spares.used, make spares).
+[[goal]]
+figure = "nets_rerouted"
+max = 30
