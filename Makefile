@@ -27,6 +27,11 @@ DESIGN_JSON ?= design.json
 BUILD_DIR = $(BASE_DIR)
 CONFIG = signoff/bellis_xsch.toml
 OWN_ROOT = build
+# Release 1.1 takes none of release 1.2's settings, though a make of
+# release 1.2 that builds it passes them in its environment
+SYNTH_GATE_EXCEPT :=
+SPARES_USED :=
+unexport SYNTH_GATE_EXCEPT SPARES_USED
 endif
 SYNTH_DIR = $(BUILD_DIR)/synth
 RESULTS_DIR = $(BUILD_DIR)/results
@@ -67,7 +72,7 @@ $(SYNTH_DIR)/design.tcl: FORCE
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMP_DIR)/synth.stamp: $(SYNTH_DIR)/design.tcl FORCE | $(STAMP_DIR)
-	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS)" -list $(SYNTH_DIR)/design.tcl \
+	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS) $(SYNTH_GATE_EXCEPT)" -list $(SYNTH_DIR)/design.tcl \
 	    $(SYNTHESIS_INPUTS) scripts/design_list.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc
 
 $(NETLIST): $(STAMP_DIR)/synth.stamp | $(LOG_DIR)
@@ -103,8 +108,11 @@ ifeq ($(ECO),1)
 BASE_STAMP = $(BASE_DIR)/stamps/final.stamp
 ECO_ENV = ECO_BASE_DB=$(BASE_DIR)/results/final.odb ECO_BASE_CHAINS=$(BASE_DIR)/reports/scan_chains.rpt FINAL_SOURCE=15_lead_hold
 export SPARES_USED = $(RESULTS_DIR)/spares_used.txt
-export EQUIV_GOLDEN_GATES = own
-export EQUIV_JOBS = paired
+# The patched copy is synthesized with release 1.1's clock gates: left
+# free, synthesis gated the grant and accept pointers of the matching core
+# and left its unicast outputs with their multiplexers, the reverse of
+# release 1.1, whose gates the changed layout keeps.
+export SYNTH_GATE_EXCEPT = u_match/grant_pointer u_match/accept_pointer
 $(BASE_STAMP): FORCE
 	@$(MAKE) --no-print-directory ECO=0 final THREADS=$(THREADS)
 $(eval $(call layout_stage,eco_lead_hold,15_lead_hold,$(BASE_STAMP),,))
@@ -189,7 +197,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt: $(STAMP_DIR)/final.stamp scripts/clock_rep
 
 # Gather the hand-off: GDS, views and clock report in one folder
 # The GDS is linked, not copied.
-handoff: $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/files.txt $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt
+handoff: $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/files.txt $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt $(NETLIST)
 	@ln -f $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	@echo "make: hand-off in $(VIEWS_DIR):"
 	@cd $(VIEWS_DIR) && ls -l $(DESIGN_TOP).gds $(DESIGN_TOP)_clock.rpt && cat files.txt
@@ -372,7 +380,7 @@ EQUIV_FINAL_FAULTS = gate flops
 
 # Prove the layout netlist equal to the synthesized netlist
 # The functional mode: scan_en and test_mode held at 0, scan outputs off.
-equiv-final:
+equiv-final: $(NETLIST)
 	@mkdir -p $(EQUIV_FINAL_DIR)
 	@echo "make: equivalence of $(EQUIV_FINAL_NETLIST) with $(NETLIST)"
 	@$(RUN_EQUIVALENCE_FINAL) $(DESIGN_JSON) $(NETLIST) $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/proof \

@@ -546,8 +546,10 @@ Spare cells
 From release 1.1 the layout holds spare cells, so that a change of function
 after tape-out can be made in the metal and via layers alone. The Plan of
 bellis_xsch, section Spare cells, gives their design and why; this section
-gives what you need to use them. No change has been made with them yet: no
-ECO has been made on this layout, and the flow has no ECO step.
+gives what you need to use them. Release 1.2 made the first such change,
+CTRL.LEAD_HOLD, from 9 of them (section Release 1.2 below); the figures of
+this section are those of release 1.1's layout (Run 11), where all spares
+were free.
 
 The release layout, Run 11, holds 174 groups of 18 cells, 3,132 cells of
 342.5 um2, 1.60% of the 21,398.0 um2 of its other standard cells (``make
@@ -656,17 +658,44 @@ Using them in a metal-only change:
   output; leave every input that the change does not use on its tie net.
 * A change that adds a register uses a spare ``SDFHx1`` and joins its
   ``CLK`` to a leaf of the ungated clock near it, never to a leaf behind a
-  clock gate, whose clock stops when the gate's enable is low. Keep its
-  ``SE`` and ``SI`` on the tie-low net: the new register is then on no scan
-  chain, and the chains do not reach it. Its output is ``QN``, inverted.
+  clock gate, whose clock stops when the gate's enable is low. Its output
+  is ``QN``, inverted. Release 1.2 joined its register to the scan chain of
+  a flop on the same leaf, ahead of that flop, and wrote the chain report
+  anew; a register left on the tie-low net at ``SE`` and ``SI`` is on no
+  chain, and the chains do not reach it.
 * The spare ``BUFx2`` and ``BUFx4`` serve hold and slew repair by metal.
 * Extract and time the changed layout again at SS and FF, in both modes,
   and read the clock again: a new clock load on a leaf moves the arrivals
   of that leaf's registers.
-* As built, the spare check (``make spares``) fails on a spare whose
-  output drives a net, and the equivalence copies stop on one that the
-  logic reads. A change that uses spares must also change how these checks
-  treat the cells it uses; that is not built.
+* The spare check (``make spares``) fails on a spare whose output drives
+  a net, and the equivalence copies stop on one that the logic reads,
+  unless the change lists the cell it took in the file that
+  ``SPARES_USED`` names (each spare's former name and its name now), as
+  release 1.2's stage does (``spares_used.txt``).
+
+Release 1.2
+-----------
+
+Release 1.2 adds CTRL bit 2, ``LEAD_HOLD`` (Interface of bellis_xsch,
+sections Registers and Lead hold), to release 1.1's layout by a change in
+metal and vias alone (Plan of bellis_xsch, section Release 1.2). For the
+chip:
+
+* The outline, pins and pin order are release 1.1's: the abstract's
+  outline and every pin equal release 1.1's (``make views-equal``), and no
+  cell moved (sign-off ``frozen``). The abstract's obstructions follow the
+  wiring and are not compared.
+* The netlist has one register more, ``u_ahb.ctrl_lead_hold``, made from
+  the spare flop ``spare_g103_flop_1``; 8 spare gates and one spare buffer
+  joined the logic and keep their spare names. The hand-off netlist,
+  SPEF, Liberty models, constraints, GDS and clock report are rebuilt
+  from the changed layout.
+* Scan: the new register stands on chain 12, ahead of
+  ``u_ahb.ctrl_mode``; chain 12 has 1,842 flops, one more than in
+  release 1.1, and the other 15 chains are unchanged, so a full shift
+  takes one cycle more.
+* Software: a write of CTRL with bit 2 set holds every lead pointer; on
+  release 1.1 the bit reads 0.
 
 Port budgets
 ------------

@@ -78,9 +78,18 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # flop mean. A gate takes at most 64 bits. The enable of a bank that the
 # reset clears holds the reset term, so its gate opens during reset, as
 # the RTL's own do.
+# SYNTH_GATE_EXCEPT names registers (module/register patterns) that get
+# no gate: a change built on an earlier layout keeps that layout's clock
+# gates, and its synthesis must not gate banks that the earlier one left
+# with their multiplexers.
 set clock_gate_cell ICGx1_ASAP7_75t_R
 unset_dont_use $clock_gate_cell
-set_clock_gating -cells $clock_gate_cell -min_bits 8 -max_bits 64
+set gate_except {}
+if {[info exists ::env(SYNTH_GATE_EXCEPT)] && [string trim $::env(SYNTH_GATE_EXCEPT)] ne ""} {
+    set gate_except [list -except $::env(SYNTH_GATE_EXCEPT)]
+    puts "synth: no clock gate for the registers $::env(SYNTH_GATE_EXCEPT)"
+}
+set_clock_gating -cells $clock_gate_cell -min_bits 8 -max_bits 64 {*}$gate_except
 
 # Keep every register of the RTL, in its polarity
 # Sign-off pairs registers by name with the RTL, and scan needs each one.
