@@ -1406,18 +1406,26 @@ relies on; QN is the new register's inverted output, the only output of
    * - ``ahb_hrdata[2]``'s next state
      - NOR2(S, N2): S the read strobe complement, which the other data
        bits read too, N2 the complement of bit 2 of the read value; and the
-       complement CSELN of the CTRL word's read select, found beside
-       CTRL.MODE's QN in its read gate
-     - N2' = OA211(CSELN, QN, N2, N2) in place of N2: one ``OA211x2``
+       two factors of the CTRL word's read select in CTRL.MODE's read
+       term: the word select (``word[1:0]`` = 0), whose complement stands
+       beside CTRL.MODE's QN in an OR term of its read gate, and the
+       control decode (address bits 11 to 4 zero), whose complement stands
+       beside that gate's output in the gate that reads it
+     - CSELN = NAND2(control, word), N2' = OA211(CSELN, QN, N2, N2) in
+       place of N2: one ``NAND2x1``, one ``OA211x2``
 
 The register is the free spare ``SDFHx1`` nearest CTRL.ENABLE. A
 ``SDFHx1`` alone on the wire to the matching core, about 90 um away,
 gave its output a slew of 357 ps at SS against the limit of 320 on a
 first route; the stage therefore moves the loads farther than 40 um from
 the register (``ECO_DRIVE_REACH``) to a net of their own, driven by the
-free spare ``BUFx4`` nearest the register. The plan's estimate is 8
-spare cells: the flop, the five gates and the buffer above, and at most
-one more buffer for hold or slew; the spare check bounds them at 9.
+free spare ``BUFx4`` nearest the register. The plan's estimate is 9
+spare cells: the flop, the seven gates and the buffer above, and at most
+one more buffer for hold or slew; the spare check bounds them at 10. A
+first version took the word select alone for the CTRL word's read select;
+the layout equivalence found ``ahb_hrdata[2]`` different (a read of any
+word with ``word[1:0]`` = 0 would have returned the bit), and the control
+decode was added (runs/12_release_1_2.rst).
 
 Clock. The register joins the leaf net of the ungated clock whose buffer
 lies nearest it, as CTRL's other bits are clocked. A leaf behind a clock
@@ -1440,17 +1448,25 @@ name; the gates keep their spare names. The stage lists the cells it took
 (``spares_used.txt``, each spare's former name and its name now); the
 layout equivalence keeps those cells as logic when it drops the unused
 spares, and the spare check holds them to being joined to the logic
-(``spares.used``) in place of the tie and open rules.
+(``spares.used``) in place of the tie and open rules. The patched copy's
+synthesis gates other register banks of the matching core than release
+1.1's did (14 clock gates in ``u_match`` against 9: the grant and accept
+pointers gated, the unicast outputs not), while the changed layout keeps
+release 1.1's gates. Its layout equivalence therefore takes each clock
+gate for the enable of its registers, and runs the paired job alone: the
+guarded job, which pairs clock gates by name under the control rule, gives
+no answer on that golden (unmatched clock gates), and stays open.
 
 Routing. The stage runs the router in its incremental mode: each net whose
 pins changed loses its wires and is routed again, and the detailed router
 mends them; the other nets keep their wires wherever the router leaves
-them. The change touches 23 nets: its 8 new nets, the 8 nets that gain or
-lose a pin (the write select, reset, the data bit, the two enables, the
-read value, the read select and the chain link), the clock leaf and the scan
-enable net that gain the register's pins, and the tie nets of the four
-groups whose spares it took. The plan's estimate is 30 nets rerouted at
-most; the sign-off configuration bounds the figure there.
+them. The change touches 26 nets: its 9 new nets; the 9 nets of release
+1.1's logic that gain or lose a pin (the write select, reset, the data
+bit, the two enables, the read value, the word select, the control decode
+and the chain link); the clock leaf and the scan enable net, which gain
+the register's pins; and the 6 tie nets of the five groups whose spares
+it took. The plan's estimate is 30 nets rerouted at most; the sign-off
+configuration bounds the figure there (``[[goal]]`` on ``nets_rerouted``).
 
 Fixed. No cell is added, removed, moved or resized; fill and decap stay.
 The sign-off configuration's ``[frozen]`` table starts from release 1.1's
