@@ -308,9 +308,10 @@ k takes part, and k is in input i's multicast request at p.
 4. Every other output k with a request takes its own choice c(k).
 5. Every output that took an input is reserved. Every input that took at least
    one output is reserved, and sends its position-p cell to those outputs.
-6. Position p's lead pointer becomes lead + 1. The multicast pointer of each
-   output that took its own choice c(k) (in step 3 or 4) becomes c(k) + 1; an
-   output whose choice was overridden in step 3 keeps its pointer.
+6. Position p's lead pointer becomes lead + 1, unless ``CTRL.LEAD_HOLD``
+   holds it (see Lead hold). The multicast pointer of each output that took
+   its own choice c(k) (in step 3 or 4) becomes c(k) + 1; an output whose
+   choice was overridden in step 3 keeps its pointer.
 
 The multicast pass is the Multi-Level Round-Robin Multicast Scheduling
 algorithm of Traffic Management for Next Generation Transport Networks,
@@ -331,7 +332,7 @@ The block departs from the algorithm in these points:
   in budget mode, outputs whose budget is spent.
 * At each frame start the lead pointers are loaded from the frame lead
   counter (see Budgets and frames), so that no output is skipped as lead in
-  every frame.
+  every frame. ``CTRL.LEAD_HOLD`` can hold them instead (see Lead hold).
 * The unicast pass below follows the multicast pass in the same slot.
 
 Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
@@ -378,8 +379,9 @@ starts a frame. At that snapshot, before the requests are formed:
 * ``CTRL.MODE`` and ``FRAME_LEN``, as they stand after edge Z(m) - 1, come into
   force for the frame;
 * every output's budget is set to its ``WEIGHT`` register;
-* every position's lead pointer is set to the frame lead counter, which then
-  steps by one.
+* every position's lead pointer is set to the frame lead counter, unless
+  ``CTRL.LEAD_HOLD`` holds it (see Lead hold); the frame lead counter then
+  steps by one in either case.
 
 The counter then steps: it becomes 0 when it reaches the frame length in force
 less one, else it counts up. The first slot after reset starts a frame.
@@ -394,6 +396,69 @@ replenished to its weight at every frame start and spent one copy at a
 time. The block applies it per output and to multicast copies only, exempts
 class 3, and lets the multicast pass above decide which budgeted cell an
 output takes.
+
+Lead hold
+---------
+
+``CTRL.LEAD_HOLD`` (bit 2) first appears in release 1.2. In release 1.1
+CTRL bit 2 reads 0 and ignores writes, and the lead pointers behave as
+with ``LEAD_HOLD`` 0. The bit lets software keep one output as the lead
+while it measures that output's multicast service.
+
+While ``LEAD_HOLD`` is 1, no lead pointer changes: no lead pointer steps
+after a pass (step 6 of the multicast pass), and none is loaded from the
+frame lead counter at a frame start. The frame lead counter still steps at
+every frame start, and the multicast, grant and accept pointers, the
+budgets, the mode and the frame length run as with ``LEAD_HOLD`` 0. A step
+or load that the bit holds is not made later. Once the bit is 0 again, the
+lead pointers step from the values held, and take the frame lead counter at
+the next frame start that reads the bit as 0.
+
+The bit is read at these edges:
+
+* The load at the frame start of slot m is made at edge Z(m) and reads
+  ``LEAD_HOLD`` as it stands after edge Z(m) - 1, as ``ENABLE`` and
+  ``MODE`` are read.
+* The step of position p's lead pointer after the pass of slot m is made at
+  edge Z(m) + 3p + 3 and reads ``LEAD_HOLD`` as it stands after edge
+  Z(m) + 3p + 2. With D = 2 these are edges Z(m) + 3 (position 0) and
+  Z(m) + 6 (position 1); with D = 3 also Z(m) + 9 (position 2).
+
+A write to CTRL whose address phase is sampled at edge a takes effect at
+edge a + 2 (see Bus timing), so the new value stands after edge a + 2.
+Let a = Z(n) + d with d from 0 to 15, so that edge a lies in slot n. Then:
+
+* Step after a pass: the write applies to the step of position p after the
+  pass of slot m when a <= Z(m) + 3p. The first such pass is slot n's when
+  d <= 3p, else slot n + 1's. So with d = 0 it applies from slot n at every
+  position, with d > 3(D - 1) from slot n + 1 at every position, and in
+  between from slot n at the positions p with 3p >= d and from slot n + 1
+  at the others (with D = 2 and d from 1 to 3: position 1 from slot n,
+  position 0 from slot n + 1).
+* Load at a frame start: the write applies to the load at the frame start
+  of slot m when a <= Z(m) - 3, that is to the frame starts of slot n + 1
+  and later when d <= 13, and of slot n + 2 and later when d is 14 or 15.
+  A frame start at Z(n) itself is never affected.
+
+A write at the edge of a frame start. When slot m starts a frame and the
+write's address phase is sampled at edge Z(m) - 2, Z(m) - 1 or Z(m), the
+load at Z(m) reads the old value and every step after the pass of slot m
+reads the new one. Writing 1 there lets the load at Z(m) happen and holds
+the loaded value from slot m's pass on: slot m and the slots after it use
+it as lead pointer until the bit is cleared. Writing 0 there holds the
+load at Z(m), so slot m's pass uses the held values, and the lead pointers
+step after that pass and take the frame lead counter at the next frame
+start. A write sampled at edge Z(m) - 3 or earlier is in time for the load
+at Z(m).
+
+Reset. ``LEAD_HOLD`` is 0 after reset, like the rest of CTRL; a reset while
+it is 1 clears it, and sets the lead pointers and the frame lead counter to
+0 (see Reset). The first slot after reset starts a frame and loads the lead
+pointers from the frame lead counter, 0. A transfer whose address phase is
+sampled at edge 0 is handled normally: a read of CTRL returns 0, and a
+write takes effect at edge 2, so it misses the load at Z(0) = 1 and applies
+from the step after slot 0's pass (slot 0 never runs, as ``ENABLE`` is 0
+after edge 0).
 
 Registers
 ---------
@@ -415,7 +480,8 @@ increment wins.
      - CTRL
      - rw
      - 0
-     - [0] ENABLE, [1] MODE (0 priority, 1 budget)
+     - [0] ENABLE, [1] MODE (0 priority, 1 budget), [2] LEAD_HOLD (see
+       Lead hold; release 1.2, reads 0 before)
    * - 0x004
      - FRAME_LEN
      - rw
@@ -573,6 +639,9 @@ Outcomes where requests meet
      - Comes into force at the next frame start.
    * - CTRL.ENABLE written mid-slot
      - Read only at snapshots; a slot that started completes.
+   * - CTRL.LEAD_HOLD written mid-slot or at a frame start
+     - The load at a frame start reads it after edge Z(m) - 1, the step of
+       position p after edge Z(m) + 3p + 2; see Lead hold.
    * - FRAME_LEN = 0
      - Taken as 1: every slot starts a frame.
    * - ``egr_ready`` changing mid-slot
