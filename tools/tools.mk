@@ -55,3 +55,12 @@ RUN_FLUSH = $(SIMULATION_TOOL) sim --top scan_flush_tb --timescale 1ns/1ps -nosp
 
 # Line of the synthesis log that gives cells, registers, area and slack
 SYNTHESIS_SUMMARY = FLOW-040
+
+# Bench run on a layout netlist (make netlist-bench)
+# The kit's cell models are read in place, without their timing, as in the
+# scan flush; the run checks the netlist's function at one bench check.
+NETLIST_BENCH_DIR = build/netlist-bench
+NETLIST_BENCH_THREADS = 4
+NETLIST_BENCH_SECONDS ?= 1800
+RUN_NETLIST_BENCH = timeout $(NETLIST_BENCH_SECONDS) $(SIMULATION_TOOL) sim --top bellis_xsch_tb --timescale 1ns/1ps -nospecify \
+    --threads $(NETLIST_BENCH_THREADS) --build-threads $(NETLIST_BENCH_THREADS) --cache $(NETLIST_BENCH_DIR)/cache
