@@ -743,3 +743,43 @@ ci: signoff-bench sim4 synth place early equiv-place check check-fault equiv-pla
 
 clean:
 	rm -rf $(BUILD_DIR) $(EARLY_DIR) $(FLUSH_DIR) $(EQUIV_FINAL_DIR) $(SIGNOFF_OWN_DIR)
+
+# ---------------------------------------------------------------- gate-level LEAD_HOLD check
+
+# Run the bench's check L1 (LEAD_HOLD written and read back) on a layout
+# netlist in place of the RTL: a flat netlist of the block written without
+# fill cells, with the kit's cell models, the memory models of tb/macros and
+# the model and bench of the patched copy (make eco-source). The fault check
+# runs it on release 1.1's final netlist, where CTRL[2] reads 0, and must
+# fail there in check L1.
+NETLIST_BENCH ?= $(ECO_ROOT)/flow/results/final.v
+NETLIST_BENCH_FAULT ?= build/flow/results/final.v
+NETLIST_BENCH_ARGS = +test=lead_hold_register +seed=12 +period_ns=1.024
+NETLIST_BENCH_PASS_DIR = $(NETLIST_BENCH_DIR)/pass
+NETLIST_BENCH_FAULT_DIR = $(NETLIST_BENCH_DIR)/fault
+.PHONY: netlist-bench netlist-bench-fault
+
+netlist-bench: $(ECO_SRC)/applied
+	@echo "make: bench check L1 on $(NETLIST_BENCH)"
+	@tclsh scripts/netlist_bench_inputs.tcl $(NETLIST_BENCH) $(ECO_SRC) $(NETLIST_BENCH_PASS_DIR) $(FLUSH_CELLS)
+	@start=$$(date +%s); $(RUN_NETLIST_BENCH) -f $(NETLIST_BENCH_PASS_DIR)/files.f $(NETLIST_BENCH_ARGS) \
+	    > $(NETLIST_BENCH_PASS_DIR)/bench.log 2>&1; status=$$?; \
+	    grep "^BENCH\|^CHECK" $(NETLIST_BENCH_PASS_DIR)/bench.log; \
+	    echo "make: the run took $$(( $$(date +%s) - start )) s"; \
+	    [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(NETLIST_BENCH_PASS_DIR)/bench.log \
+	        && grep -q "^CHECK L1 pass" $(NETLIST_BENCH_PASS_DIR)/bench.log \
+	        && ! grep -q "BENCH FAIL" $(NETLIST_BENCH_PASS_DIR)/bench.log \
+	        || { echo "make: check L1 failed on $(NETLIST_BENCH) (status $$status), see $(NETLIST_BENCH_PASS_DIR)/bench.log"; exit 1; }
+	@echo "make: check L1 passes on $(NETLIST_BENCH)"
+
+netlist-bench-fault: $(ECO_SRC)/applied
+	@echo "make: bench check L1 on release 1.1's netlist $(NETLIST_BENCH_FAULT), which must fail"
+	@tclsh scripts/netlist_bench_inputs.tcl $(NETLIST_BENCH_FAULT) $(ECO_SRC) $(NETLIST_BENCH_FAULT_DIR) $(FLUSH_CELLS)
+	@start=$$(date +%s); if $(RUN_NETLIST_BENCH) -f $(NETLIST_BENCH_FAULT_DIR)/files.f $(NETLIST_BENCH_ARGS) \
+	    > $(NETLIST_BENCH_FAULT_DIR)/bench.log 2>&1; then echo "make: the run ended without error"; fi; \
+	    grep "^BENCH\|^CHECK" $(NETLIST_BENCH_FAULT_DIR)/bench.log; \
+	    echo "make: the run took $$(( $$(date +%s) - start )) s"
+	@if grep -q "BENCH PASS" $(NETLIST_BENCH_FAULT_DIR)/bench.log; then echo "make: check L1 passed on a netlist without LEAD_HOLD"; exit 1; fi
+	@grep -q "^BENCH FAIL .*during check L1" $(NETLIST_BENCH_FAULT_DIR)/bench.log \
+	    || { echo "make: the run did not fail in check L1, see $(NETLIST_BENCH_FAULT_DIR)/bench.log"; exit 1; }
+	@echo "make: check L1 fails on release 1.1's netlist, as it must"
