@@ -263,7 +263,17 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
    logic [15:0] frame_len_register;
    logic [7:0]  weight_register [PORTS];
    logic        status_enable;
-@@ -493,6 +499,11 @@
+@@ -455,6 +461,9 @@
+   int          budget_spent_waits [PORTS];
+   int          class3_spent_copies [PORTS];
+ 
++  // Multicast pointer of each output as the lead probes left it
++  int          probe_pointer [PORTS];
++
+   // Named check tallies, and the directed check now running
+   int          check_passes [CHECKS];
+   int          running_check;
+@@ -493,6 +502,11 @@
        CHECK_F1: return "F1";
        CHECK_F2: return "F2";
        CHECK_A1: return "A1";
@@ -275,7 +285,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
        default: return "bench";
      endcase
    endfunction
-@@ -1453,6 +1464,7 @@
+@@ -1453,6 +1467,7 @@
        if (write_now_address == ADDRESS_CTRL) begin
          ctrl_enable = write_now_data[0];
          ctrl_mode = write_now_data[1];
@@ -283,7 +293,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
        end
        if (write_now_address == ADDRESS_FRAME_LEN) frame_len_register = write_now_data[15:0];
        if (write_now_address >= ADDRESS_WEIGHT && write_now_address < ADDRESS_COUNTER)
-@@ -1464,6 +1476,7 @@
+@@ -1464,6 +1479,7 @@
      if (logic_reset) begin
        ctrl_enable = 1'b0;
        ctrl_mode = 1'b0;
@@ -291,7 +301,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
        frame_len_register = 16'd16;
        for (int k = 0; k < PORTS; k++) weight_register[k] = 8'd0;
        status_enable = 1'b0;
-@@ -1515,7 +1528,7 @@
+@@ -1515,7 +1531,7 @@
    function automatic logic mirror_read(logic [11:0] address, output logic [31:0] value);
      value = 32'd0;
      if (address == ADDRESS_CTRL) begin
@@ -300,7 +310,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
        return 1'b1;
      end
      if (address == ADDRESS_FRAME_LEN) begin
-@@ -2085,7 +2098,7 @@
+@@ -2085,7 +2101,7 @@
    // Stop the slots and read every counter; the mirror checks each read
    task automatic check_counters();
      logic [31:0] data;
@@ -309,7 +319,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
      steps(64);
      for (int index = 0; index < COUNTERS; index++) begin
        reg_read(ADDRESS_COUNTER + 12'(4 * index), data);
-@@ -3291,7 +3304,7 @@
+@@ -3291,7 +3307,7 @@
        ahb_wait(ids[n]);
        if (ahb_result_error[ids[n]]) fail($sformatf("R6 back-to-back transfer %0d got ERROR", n));
      end
@@ -318,7 +328,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
      if (ahb_result_rdata[ids[PORTS + 3]] !== 32'h1234) fail("FRAME_LEN keeps bits above 15");
      for (int k = 0; k < PORTS; k++)
        if (ahb_result_rdata[ids[PORTS + 4 + k]] !== {24'd0, weights[k][7:0]})
-@@ -3307,7 +3320,7 @@
+@@ -3307,7 +3323,7 @@
      ids.push_back(ahb_push(1'b1, HTRANS_NONSEQ, ADDRESS_FRAME_LEN, 1'b1, 3'd2, 32'd77, 1));
      ids.push_back(ahb_push(1'b1, HTRANS_SEQ, ADDRESS_FRAME_LEN, 1'b0, 3'd2, 32'd0, 2));
      foreach (ids[n]) ahb_wait(ids[n]);
@@ -327,7 +337,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
      if (ahb_result_rdata[ids[5]] !== 32'd77) fail("FRAME_LEN write after HREADY held low was lost");
  
      // refused: unmapped, not a word, read-only writes; a good read between two of them
-@@ -3335,7 +3348,7 @@
+@@ -3335,7 +3351,7 @@
        if (!ahb_result_error[refused_ids[n]]) fail($sformatf("refused transfer %0d got OKAY", n));
      end
      if (ahb_result_error[id] || ahb_result_rdata[id] !== 32'd77) fail("read between refused transfers failed");
@@ -336,7 +346,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
      expect_read(ADDRESS_FRAME_LEN, 32'd77, "FRAME_LEN after refused writes");
      expect_read(ADDRESS_WEIGHT, {24'd0, weights[0][7:0]}, "WEIGHT[0] after a refused write");
      expect_read(ADDRESS_STATUS, 32'd0, "STATUS after a refused write");
-@@ -3578,6 +3591,228 @@
+@@ -3578,6 +3594,303 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -351,8 +361,10 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
 +  // takes output v - 1 in slot s and output v in slot s + 1. Any other lead
 +  // pointer makes output v - 1 the lead, and input a + 1 takes both outputs
 +  // in slot s. Both cells are popped in slot s - 2, so they request from
-+  // slot s on. Output v's multicast pointer ends at a + 2.
-+  task automatic lead_probe(int check, int s, int v, int a);
++  // slot s on. Output v's multicast pointer ends at a + 2, and so does
++  // output v - 1's. Any multicast pointer other than a + 1 makes output v
++  // choose input a. With only set, slots s and s + 1 may grant nothing else.
++  task automatic lead_probe(int check, int s, int v, int a, logic only = 1'b1);
 +    int lower;
 +    int ptr_a;
 +    int ptr_b;
@@ -364,10 +376,31 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
 +    lane_queue[1].push_back(mc_note(a + 1, (32'd1 << v) | (32'd1 << lower), 0, ptr_b, check));
 +    expect_grant(check, s, v, a, ptr_a, 1'b1);
 +    expect_grant(check, s, lower, a + 1, ptr_b, 1'b0);
-+    expect_only(check, s);
 +    expect_grant(check, s + 1, v, a + 1, ptr_b, 1'b1);
-+    expect_only(check, s + 1);
++    if (only) begin
++      expect_only(check, s);
++      expect_only(check, s + 1);
++    end
++    probe_pointer[v] = a + 2;
++    probe_pointer[lower] = a + 2;
 +  endtask
++
++  // Send a lead probe amid other traffic, with input a chosen from the
++  // multicast pointer of output v that the probes left
++  task automatic lead_probe_amid(int check, int s, int v);
++    lead_probe(check, s, v, (probe_pointer[v] == 1) ? 2 : 0, 1'b0);
++  endtask
++
++  // Frame lead counter loaded at slot s (s at least 16) after a reset and
++  // FRAME_LEN 1 written in slot 0
++  function automatic int frame_lead_at(int s);
++    return (s - 15) % PORTS;
++  endfunction
++
++  // Forget the multicast pointers that the probes left; after reset all are 0
++  function automatic void clear_probe_pointers();
++    for (int k = 0; k < PORTS; k++) probe_pointer[k] = 0;
++  endfunction
 +
 +  // Write CTRL with its address phase sampled at a given edge
 +  task automatic ctrl_write_at(int check, int edge_number, logic [31:0] data);
@@ -435,6 +468,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
 +  task automatic lead_hold_frame_phase();
 +    running_check = CHECK_L3;
 +    hold_reset(3);
++    step();
 +    void'(ahb_push(1'b1, HTRANS_NONSEQ, ADDRESS_FRAME_LEN, 1'b1, 3'd2, 32'd1, 0));
 +    void'(ahb_push(1'b1, HTRANS_SEQ, ADDRESS_CTRL, 1'b1, 3'd2, 32'd1, 0));
 +    for (int m = 18; m < 36; m++) expect_only(CHECK_L3, m);
@@ -511,14 +545,64 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
 +    running_check = CHECK_NONE;
 +  endtask
 +
-+  // L2: LEAD_HOLD set and cleared at random edges in mid-traffic, with
-+  // frames of three slots; the model comparison and the scoreboard judge
-+  // every grant, and a hold counts when multicast copies were granted
-+  // while it stood
++  // L2, first part: LEAD_HOLD set and cleared at random edges amid unicast
++  // traffic of inputs 8 to 31, judged by lead probes on inputs 0 to 7
++  // Unicast cells neither move nor read a lead or multicast pointer, and
++  // the multicast pass takes the probes' outputs before the unicast pass.
++  // FRAME_LEN 1 from slot 16 on: slot s loads s - 15 unless held. In each
++  // round from slot b, with no multicast cell in slots b + 2 and b + 3:
++  //   probe at slot b: the load of b;
++  //   (round 1 draws d from 14 and 15, the other rounds from 0 to 13)
++  //   hold written at Z(b + 2) + d: the load at Z(b + 3) reads the bit after
++  //   Z(b + 3) - 1, so with d up to 13 the value loaded at b + 2 is held,
++  //   with d of 14 or 15 that loaded at b + 3;
++  //   probes at slots b + 4 and b + 6: that held value;
++  //   release written at Z(b + 7) + d2: the load at b + 9 at the latest
++  //   reads 0, so the probe at slot b + 10 sees the load of b + 10.
++  task automatic lead_hold_unicast_phase();
++    int b;
++    int d;
++    int d_release;
++    int held;
++    running_check = CHECK_L2;
++    hold_reset(3);
++    step();
++    clear_probe_pointers();
++    void'(ahb_push(1'b1, HTRANS_NONSEQ, ADDRESS_FRAME_LEN, 1'b1, 3'd2, 32'd1, 0));
++    void'(ahb_push(1'b1, HTRANS_SEQ, ADDRESS_CTRL, 1'b1, 3'd2, 32'd1, 0));
++    set_traffic(900, 0, 1, 1, 0);
++    traffic_inputs = 32'hFFFF_FF00;
++    traffic_on = 1'b1;
++    for (int round = 0; round < 5; round++) begin
++      b = 20 + 12 * round;
++      lead_probe_amid(CHECK_L2, b, frame_lead_at(b));
++      d = (round == 1) ? 14 + random_below(2) : random_below(14);
++      held = (d <= 13) ? frame_lead_at(b + 2) : frame_lead_at(b + 3);
++      if (d == 0) ctrl_write_at(CHECK_L2, 16 * (b + 2) + 1, 32'd5);
++      lead_probe_amid(CHECK_L2, b + 4, held);
++      if (d > 0) ctrl_write_at(CHECK_L2, 16 * (b + 2) + 1 + d, 32'd5);
++      lead_probe_amid(CHECK_L2, b + 6, held);
++      d_release = random_below(16);
++      ctrl_write_at(CHECK_L2, 16 * (b + 7) + 1 + d_release, 32'd1);
++      lead_probe_amid(CHECK_L2, b + 10, frame_lead_at(b + 10));
++      $display("PROGRESS %s L2 round %0d: hold written at Z(%0d) + %0d holds lead pointer %0d, release at Z(%0d) + %0d",
++               test_name, round, b + 2, d, held, b + 7, d_release);
++    end
++    wait_expectations(16 * 8);
++    traffic_on = 1'b0;
++    traffic_inputs = '1;
++    running_check = CHECK_NONE;
++  endtask
++
++  // L2, second part: LEAD_HOLD set and cleared at random edges in mixed
++  // traffic, with frames of three slots; the model comparison and the
++  // scoreboard judge every grant, and a hold counts when multicast copies
++  // were granted while it stood
 +  task automatic lead_hold_traffic_phase();
 +    logic [31:0] data;
 +    int          granted;
 +    running_check = CHECK_L2;
++    $display("PROGRESS %s L2 in mixed traffic from cycle %0d", test_name, cycle);
 +    reg_write(ADDRESS_FRAME_LEN, 32'd3);
 +    reg_write(ADDRESS_CTRL, 32'd1);
 +    set_traffic(650, 450, 2, 6, 250);
@@ -553,6 +637,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
 +    lead_hold_register_phase();
 +    lead_hold_frame_phase();
 +    lead_hold_reset_phase();
++    lead_hold_unicast_phase();
 +    lead_hold_traffic_phase();
 +    report_check(CHECK_L1, "LEAD_HOLD written and read back at CTRL[2]");
 +    report_check(CHECK_L2, "LEAD_HOLD set and cleared in mid-traffic");
@@ -565,7 +650,7 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
    // Run control
    //--------------------------------------------------------------------------
  
-@@ -3690,6 +3925,7 @@
+@@ -3690,6 +4003,7 @@
      last_beat_rel = -1000;
      ctrl_enable = 1'b0;
      ctrl_mode = 1'b0;
@@ -573,7 +658,15 @@ diff -ru a/tb/bellis_xsch_tb.sv b/tb/bellis_xsch_tb.sv
      frame_len_register = 16'd16;
      status_enable = 1'b0;
      status_mode = 1'b0;
-@@ -3812,6 +4048,8 @@
+@@ -3765,6 +4079,7 @@
+       end
+     end
+     for (int index = 0; index < CHECKS; index++) check_passes[index] = 0;
++    for (int k = 0; k < PORTS; k++) probe_pointer[k] = 0;
+     running_check = CHECK_NONE;
+     f1_drives = 0;
+     f2_drives = 0;
+@@ -3812,6 +4127,8 @@
        "ahb": test_ahb();
        "reset": test_reset();
        "forwarding": test_forwarding();
