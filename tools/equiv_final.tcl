@@ -245,44 +245,9 @@ proc write_job {file name candidate settings} {
 # against glitches on clocks, clears and crossings that the golden lacks,
 # on the copy with the scan inputs tied low, which nothing reads while
 # scan_en is held at 0.
-# A golden synthesized from changed RTL may gate other register banks than
-# the layout, whose clock gates are those of the release it was changed
-# from (release 1.2 from release 1.1): EQUIV_GOLDEN_GATES=own says so. Each
-# library clock gate then stands for the enable of its registers
-# (clock_gates: as_enables), so that registers still pair by name; the
-# checker names that setting in the claim of a pass.
 set jobs {
     paired {candidate candidate.v settings {registers paired polarity same control_rule off}}
     guarded {candidate candidate_tied.v settings {registers paired polarity same control_rule on}}
-}
-if {[info exists ::env(EQUIV_GOLDEN_GATES)] && $::env(EQUIV_GOLDEN_GATES) ne ""} {
-    if {$::env(EQUIV_GOLDEN_GATES) ne "own"} {
-        puts "equiv-final: FAIL: EQUIV_GOLDEN_GATES is '$::env(EQUIV_GOLDEN_GATES)', not own"
-        exit 1
-    }
-    foreach name [dict keys $jobs] {
-        dict set jobs $name settings clock_gates as_enables
-    }
-    puts "equiv-final: the golden has clock gates of its own: clock_gates as_enables in every job"
-}
-# EQUIV_JOBS names the jobs to run, if not all: the guarded job pairs clock
-# gates under the control rule, and gives no answer where the golden's
-# clock gates differ from the layout's.
-if {[info exists ::env(EQUIV_JOBS)] && $::env(EQUIV_JOBS) ne ""} {
-    set chosen [dict create]
-    foreach name $::env(EQUIV_JOBS) {
-        if {![dict exists $jobs $name]} {
-            puts "equiv-final: FAIL: EQUIV_JOBS names '$name', not one of [dict keys $jobs]"
-            exit 1
-        }
-        dict set chosen $name [dict get $jobs $name]
-    }
-    foreach name [dict keys $jobs] {
-        if {![dict exists $chosen $name]} {
-            puts "equiv-final: job $name not run (EQUIV_JOBS is '$::env(EQUIV_JOBS)')"
-        }
-    }
-    set jobs $chosen
 }
 dict for {name job} $jobs {
     write_job $work_dir/$name.yaml $name [dict get $job candidate] [dict get $job settings]
