@@ -385,7 +385,7 @@ equiv-final: $(NETLIST)
 	@echo "make: equivalence of $(EQUIV_FINAL_NETLIST) with $(NETLIST)"
 	@$(RUN_EQUIVALENCE_FINAL) $(DESIGN_JSON) $(NETLIST) $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/proof \
 	    $(EQUIV_FINAL_THREADS) equal > $(EQUIV_FINAL_DIR)/proof.log 2>&1; status=$$?; \
-	    grep "^equiv-final: \(candidate_tied.v\|job .*: exit\|PASS\|FAIL\|job .* proved\|job .* not run\|the golden has\)" $(EQUIV_FINAL_DIR)/proof.log; \
+	    grep "^equiv-final: \(candidate_tied.v\|job .*: exit\|PASS\|FAIL\|job .* proved\)" $(EQUIV_FINAL_DIR)/proof.log; \
 	    [ $$status -eq 0 ] || { echo "make: no proof, see $(EQUIV_FINAL_DIR)/proof.log"; exit 1; }
 
 # Show that the check fails on damaged copies of the layout netlist
@@ -702,16 +702,18 @@ SIGNOFF_OWN_DIR = $(OWN_ROOT)/signoff-own
 SIGNOFF_OWN_CHECKS = sim4 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
     model-check model-fault sdc-views sdc-views-fault
 ifeq ($(ECO),1)
-SIGNOFF_OWN_CHECKS += spares-used-fault views-equal views-equal-fault
+SIGNOFF_OWN_CHECKS += spares-used-fault views-equal views-equal-fault netlist-bench netlist-bench-fault
 endif
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
 
-# Sign off release 1.1, then release 1.2 (the change from spare cells)
-# Both run to the end; the target fails if either fails.
+# Sign off release 1.2 (the change from spare cells), then release 1.1
+# Release 1.2's build makes release 1.1's layout first, then the change;
+# its checks run first, since they judge what is new. Both run to the end;
+# the target fails if either fails.
 signoff:
 	@status=0; \
-	echo "make: release 1.1: $(MAKE) ECO=0 signoff-one"; $(MAKE) --no-print-directory ECO=0 signoff-one THREADS=$(THREADS) || status=1; \
 	echo "make: release 1.2: $(MAKE) ECO=1 signoff-one"; $(MAKE) --no-print-directory ECO=1 signoff-one THREADS=$(THREADS) || status=1; \
+	echo "make: release 1.1: $(MAKE) ECO=0 signoff-one"; $(MAKE) --no-print-directory ECO=0 signoff-one THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Sign off the build that ECO names

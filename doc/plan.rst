@@ -1448,14 +1448,16 @@ name; the gates keep their spare names. The stage lists the cells it took
 (``spares_used.txt``, each spare's former name and its name now); the
 layout equivalence keeps those cells as logic when it drops the unused
 spares, and the spare check holds them to being joined to the logic
-(``spares.used``) in place of the tie and open rules. The patched copy's
-synthesis gates other register banks of the matching core than release
-1.1's did (14 clock gates in ``u_match`` against 9: the grant and accept
-pointers gated, the unicast outputs not), while the changed layout keeps
-release 1.1's gates. Its layout equivalence therefore takes each clock
-gate for the enable of its registers, and runs the paired job alone: the
-guarded job, which pairs clock gates by name under the control rule, gives
-no answer on that golden (unmatched clock gates), and stays open.
+(``spares.used``) in place of the tie and open rules. Left free, the
+synthesis of the patched copy gated other register banks of the matching
+core than release 1.1's had (the grant and accept pointers gated, the
+unicast outputs not: 14 clock gates in ``u_match`` against 9), while the
+changed layout keeps release 1.1's gates; sign-off's equivalence then
+found 480 registers' next states different. The patched copy is therefore
+synthesized with the grant and accept pointers barred from clock gates
+(``SYNTH_GATE_EXCEPT`` in the Makefile, for release 1.2 only), which gives
+release 1.1's 212 inferred gates over the same 6,098 registers, and both
+jobs of the layout equivalence pair every register and clock gate by name.
 
 Routing. The stage runs the router in its incremental mode: each net whose
 pins changed loses its wires and is routed again, and the detailed router
