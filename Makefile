@@ -52,7 +52,7 @@ FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES) $(ECO_ENV)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-one signoff-bench clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-one signoff-own signoff-whole signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -706,18 +706,34 @@ SIGNOFF_OWN_CHECKS += spares-used-fault views-equal views-equal-fault netlist-be
 endif
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
 
-# Sign off release 1.2 (the change from spare cells), then release 1.1
-# Release 1.2's build makes release 1.1's layout first, then the change;
-# its checks run first, since they judge what is new. Both run to the end;
-# the target fails if either fails.
+# Sign off release 1.2 (the change from spare cells) and release 1.1
+# Release 1.2's build makes release 1.1's layout first, then the change,
+# and its own checks run first. Its whole sign-off then runs beside release
+# 1.1's hand-off and own checks, which are light; release 1.1's whole
+# sign-off runs last, since two whole sign-offs do not fit the memory side
+# by side. Everything runs to the end; the target fails if anything fails.
 signoff:
 	@status=0; \
-	echo "make: release 1.2: $(MAKE) ECO=1 signoff-one"; $(MAKE) --no-print-directory ECO=1 signoff-one THREADS=$(THREADS) || status=1; \
-	echo "make: release 1.1: $(MAKE) ECO=0 signoff-one"; $(MAKE) --no-print-directory ECO=0 signoff-one THREADS=$(THREADS) || status=1; \
+	echo "make: release 1.2: build and own checks"; $(MAKE) --no-print-directory ECO=1 signoff-own THREADS=$(THREADS) || status=1; \
+	echo "make: release 1.1: build and own checks, beside release 1.2's whole sign-off"; \
+	$(MAKE) --no-print-directory ECO=0 signoff-own THREADS=$(THREADS) > build/signoff-own-base.log 2>&1 & base=$$!; \
+	echo "make: release 1.2: whole sign-off"; $(MAKE) --no-print-directory ECO=1 signoff-whole THREADS=$(THREADS) || status=1; \
+	wait $$base || status=1; cat build/signoff-own-base.log; \
+	echo "make: release 1.1: whole sign-off"; $(MAKE) --no-print-directory ECO=0 signoff-whole THREADS=$(THREADS) || status=1; \
+	for root in $(ECO_ROOT) build; do echo "make: verdicts in $$root/signoff-own"; cat $$root/signoff-own/verdicts; done; \
 	exit $$status
 
-# Sign off the build that ECO names
+# Sign off the build that ECO names: own checks, then the whole sign-off
 signoff-one:
+	@status=0; $(MAKE) --no-print-directory signoff-own THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-whole THREADS=$(THREADS) || status=1; \
+	echo "make: verdicts"; cat $(SIGNOFF_OWN_DIR)/verdicts; exit $$status
+
+# Build the final layout and hand-off, and run the own final checks
+# Each check runs even if another failed; a failed build leaves the checks
+# unrun, and each is then listed as failed. Logs and the verdicts in
+# SIGNOFF_OWN_DIR.
+signoff-own:
 	@rm -rf $(SIGNOFF_OWN_DIR) && mkdir -p $(SIGNOFF_OWN_DIR)
 	@built=1; echo "make: final layout and hand-off"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory handoff THREADS=$(THREADS) > $(SIGNOFF_OWN_DIR)/handoff.log 2>&1 || built=0; \
@@ -730,15 +746,19 @@ signoff-one:
 	    then echo "PASS $$check ($$(( $$(date +%s) - start )) s)" >> $(SIGNOFF_OWN_DIR)/verdicts; \
 	    else echo "FAIL $$check ($$(( $$(date +%s) - start )) s): see $(SIGNOFF_OWN_DIR)/$$check.log" >> $(SIGNOFF_OWN_DIR)/verdicts; fi; \
 	done; \
-	if [ $$built -eq 1 ]; then \
-	    echo "make: whole sign-off: $(SIGNOFF_RUN)"; \
-	    start=$$(date +%s); $(SIGNOFF_RUN) > $(SIGNOFF_OWN_DIR)/signoff.log 2>&1; \
-	    verdict=$$(tail -1 $(SIGNOFF_OWN_DIR)/signoff.log); took=$$(( $$(date +%s) - start )); \
-	    case "$$verdict" in "SIGNOFF PASS"*) echo "PASS signoff ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts;; \
-	        *) echo "FAIL signoff ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts;; esac; \
-	else echo "FAIL signoff: not run, the build failed" >> $(SIGNOFF_OWN_DIR)/verdicts; fi; \
-	echo "make: verdicts"; cat $(SIGNOFF_OWN_DIR)/verdicts; \
 	! grep -q "^FAIL" $(SIGNOFF_OWN_DIR)/verdicts
+
+# Run the whole sign-off of the build that ECO names, after signoff-own
+# Its verdict line joins the verdicts; it is not run if the hand-off
+# failed.
+signoff-whole:
+	@if ! grep -q "^PASS handoff" $(SIGNOFF_OWN_DIR)/verdicts 2>/dev/null; then \
+	    echo "FAIL signoff: not run, the build failed or signoff-own was not run" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1; fi
+	@echo "make: whole sign-off: $(SIGNOFF_RUN)"; \
+	start=$$(date +%s); $(SIGNOFF_RUN) > $(SIGNOFF_OWN_DIR)/signoff.log 2>&1; \
+	verdict=$$(tail -1 $(SIGNOFF_OWN_DIR)/signoff.log); took=$$(( $$(date +%s) - start )); \
+	case "$$verdict" in "SIGNOFF PASS"*) echo "PASS signoff ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts;; \
+	    *) echo "FAIL signoff ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1;; esac
 
 # Run what CI runs
 ci: signoff-bench sim4 synth place early equiv-place check check-fault equiv-place-fault

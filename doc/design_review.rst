@@ -30,7 +30,11 @@ sign-off figures are those of the whole sign-off run of that layout (Run 09,
 runs/09_closure.rst, section Sign-off). The findings of the layout and sign-off runs follow the
 review of the refined specification. Rows E1 to E3 come from the review
 of the plan's spare cells (release 1.1, Plan of bellis_xsch, section Spare
-cells); their results are those of Run 11 (runs/11_release_1_1.rst).
+cells); their results are those of Run 11 (runs/11_release_1_1.rst). Rows
+E4 to E17 come from the review of release 1.2's change (Plan of
+bellis_xsch, section Release 1.2), read from the requirements and the
+changed plan alone; row E5 was found before it, when the plan was
+written. Their results are those of Run 12 (runs/12_release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +563,168 @@ them or changes their last result (runs/09_closure.rst).
        paired; ``equiv-final-fault`` ends NOT-EQUIVALENT on the gate and
        flops faults, naming the damaged registers; a copy with a logic
        buffer renamed ``spare_g999_buf_0`` stops the run.
+   * - E4
+     - Release 1.2 (CTRL.LEAD_HOLD from spares): if synthesis had folded
+       the synchronous reset into a lead pointer's update enable E(p), as
+       it folds it into CTRL.ENABLE's select, then E'(p) = E(p) & !hold
+       would keep the pointers from resetting while the bit is 1, and from
+       an unknown spare flop at power-up.
+     - medium
+     - The change's stage stops unless E(p)'s fan-in is free of the reset
+       register; reset then acts after the gated enable, as before.
+     - The stage's check; ``make equiv-final`` on the changed layout
+       (reset free in the proof); the bench's run ``lead_hold``, check of a
+       reset while the bit is 1.
+     - Run 12: the enables of positions 0 and 1 (``u_match._11248_``,
+       ``_11266_``) read no reset register; ``make equiv-final`` proves the
+       changed layout equal to the patched netlist in both jobs; the
+       bench's check L4 passes (sign-off bench of the patched copy, 15 of
+       15).
+   * - E5
+     - A spare flop joined to the nearest clock leaf could be clocked from
+       a gated leaf, such as a weight bank's, and would then capture only
+       on a write to that bank.
+     - high
+     - The stage walks the tree from the port ``clk`` through buffers and
+       inverters only and stops at clock gates, so it takes a leaf of the
+       ungated clock, as CTRL's other bits have.
+     - The bench's check of a LEAD_HOLD write and read back, on the RTL and
+       on the changed layout's netlist (``make netlist-bench``); ``make
+       equiv-final`` on the changed layout with the used spare paired.
+     - Run 12: the register is on ``clknet_leaf_385_clk``, a leaf of the
+       ungated clock that also clocks CTRL.ENABLE and CTRL.MODE; check L1
+       passes on the RTL (sign-off bench) and on the changed layout's
+       netlist (``make netlist-bench``) and fails on release 1.1's (``make
+       netlist-bench-fault``); ``make equiv-final`` pairs the register by
+       its synthesized name in both jobs.
+   * - E6
+     - The enable E(p) that the stage gates could also drive logic other
+       than position p's lead pointer (other pointers loaded at the same
+       take edge), which the hold would then freeze too.
+     - medium
+     - The stage stops unless every load of E(p) lies in the fan-in of
+       position p's five pointer bits.
+     - The stage's check; ``make equiv-final``; the bench's checks of the
+       other pointers under the hold.
+     - Run 12: every load of both enables lies in its position's pointer
+       cones (the stage's check); ``make equiv-final`` passes; check L2's
+       model comparison holds the other pointers.
+   * - E7
+     - A write of LEAD_HOLD lands at the edge of a frame start or between
+       the take edges of two positions; the plan did not say from which
+       edge the bit acts, nor what a write at a frame start does.
+     - medium
+     - The Interface gives the edges at which the bit is read (section Lead
+       hold), and the bench checks a write in the cycle of a frame start.
+     - The bench's run ``lead_hold``, named checks of hold and release in
+       mid-traffic, a write at a frame start, a reset while the bit is 1
+       and an access in the first cycle after it.
+     - Run 12: the run ``lead_hold`` (checks L1 to L5) passes in sign-off's
+       bench of the patched copy, and each check fails on a planted fault
+       of its own; the probes judge position 0 alone, position 1 rests on
+       the model comparison.
+   * - E8
+     - The hand-off views, the clock report and the model check of the
+       changed layout were not stated.
+     - medium
+     - ``make ECO=1 signoff-one`` (run by ``make signoff``) builds every
+       view of the changed layout and runs every own check on it: the
+       views and model checks, the clock report, the flush, the layout
+       equivalence, the spare check; and the abstract is held to release
+       1.1's (``make views-equal``).
+     - The own checks of ``make signoff`` for release 1.2.
+     - Run 12: see runs/12_own_checks.txt for every own check of release
+       1.2.
+   * - E9
+     - The nearest clock leaf could be a memory's branch, whose buffer is
+       sized for the memory pins' lead; a flop there would upset it and
+       have no chain flop beside it.
+     - low
+     - The stage takes only leaves that drive flop clock pins and no
+       memory.
+     - The stage's leaf choice (``eco_lead_hold.rpt``); the clock report's
+       memory lead.
+     - Run 12: the leaf drives 25 flop clock pins and no memory pin.
+   * - E10
+     - The clock leaf that the register joins loses its wires and is routed
+       again, and every sink on it with it.
+     - low
+     - The stage records each sink's arrival on that leaf at SS and FF
+       before and after the change.
+     - ``eco_lead_hold.rpt``; the clock report and sign-off ``clocks``.
+     - Run 12: the 24 other pins of the leaf arrive 0.2 to 1.1 ps later at
+       SS and FF (``eco_lead_hold.rpt``).
+   * - E11
+     - The change makes two new scan links: from the chain flop's former
+       feeder to the register, and from the register to that chain flop.
+       Hold in shift mode holds on both only if the clock pins are close.
+     - low
+     - The register joins the chain on its own leaf, ahead of a flop of that
+       leaf.
+     - Sign-off ``slack`` in the shift mode at every corner.
+     - Run 12: sign-off ``slack`` passes in both modes at every corner (see
+       runs/12_release_1_2.rst).
+   * - E12
+     - The chain that takes the register grows to 1,842 flops, two more
+       than the shortest.
+     - low
+     - Accepted: shift time follows the longest chain, one flop longer.
+       The chain report of the changed layout gives the count, and the
+       flush shifts through it.
+     - ``make flush`` and ``make flush-fault`` on the changed layout.
+     - Run 12: chain 12 holds 1,842 flops; ``make flush`` passes all 16
+       chains and ``flush-fault`` fails chain 5.
+   * - E13
+     - Once a spare is used, the spare check's rules (every group's
+       contents by prefix, tied inputs, open outputs) fail on the cells that
+       the change took, and the renamed flop leaves its group one short.
+     - low
+     - The stage lists the cells it took (``spares_used.txt``); the spare
+       check counts them in their groups by their former names and holds
+       them to being joined to the logic (``spares.used``), at most 10
+       cells.
+     - ``make spares``, ``make spares-fault`` and ``make
+       spares-used-fault`` (a list naming a free spare) on the changed
+       layout.
+     - Run 12: ``make spares`` 9 of 9 items, ``spares.used`` 9 cells;
+       ``spares-fault`` fails its three copies and ``spares-used-fault``
+       fails, naming ``spare_g000_inv_0``.
+   * - E14
+     - Renaming the spare flop to its register's name may count as one cell
+       removed and one added in the frozen comparison.
+     - low
+     - The comparison of base layers is by geometry; the rename is listed
+       in the change's record.
+     - Sign-off ``frozen`` (base_layers, pins, pin_order, outline).
+     - Run 12: sign-off ``frozen`` 4 of 4 items, 0 changes in base layers,
+       pins, pin order and outline; its figures count the rename as one
+       cell added and one removed.
+   * - E15
+     - The AND2 on each lead pointer enable adds a gate of the standard
+       threshold in the matching core, which holds the worst setup path.
+     - low
+     - Each AND2 is the free spare nearest E(p)'s driver; the stage
+       records the slack at every endpoint the change reaches, before and
+       after.
+     - ``eco_lead_hold.rpt``; sign-off ``slack`` at SS, TT and FF.
+     - Run 12: worst setup at the lead pointers' data pins went from +362.9
+       to +310.0 ps and at ``ahb_hrdata[2]`` from +234.0 to +149.5 ps
+       (worst of SS and FF, ``eco_lead_hold.rpt``); the flow's worst slacks
+       are unchanged.
+   * - E16
+     - The new net from the spare ``BUFx4`` to the two AND2s is about 90 um
+       long, and no diode can be added.
+     - low
+     - The router's own antenna rules; no cell may be added.
+     - Sign-off ``antenna``.
+     - Run 12: sign-off ``antenna`` is N/A (the kit has no antenna rules);
+       not judged.
+   * - E17
+     - The plan's tables of internal signals lacked ``ctrl_lead_hold``, and
+       its figures of the change named no run.
+     - low
+     - The table of control signals lists it; the change's figures name
+       Run 12.
+     - This table and the plan.
+     - Done with this table and the plan's sections Internal interfaces and
+       Release 1.2.
