@@ -1805,6 +1805,15 @@ figures (Run 09) stand beside them in runs/11_release_1_1.rst.
   SIGNOFF PASS with 28 checks, and the run with the release bars with 29
   (runs/11_release_1_1.rst).
 
+Release 1.2 (Run 12, runs/12_release_1_2.rst) changes that layout in metal
+and vias alone, and its flow figures above are unchanged: the same cells,
+utilization, SLVT share, hold buffers, worst slacks and clock skew. What
+differs: 9 spare cells joined to the logic (8 gates and buffers, and the
+spare flop that became ``u_ahb.ctrl_lead_hold``), 26 nets routed again,
+chain 12 of 1,842 flops, and at the endpoints that the change reaches a
+worst setup of +149.5 ps at ``ahb_hrdata[2]`` and +310.0 ps at the lead
+pointers (before: +234.0 and +362.9 ps).
+
 The figures below are those of Runs 02 and 03, whose RTL predates the sharing
 of the column arbiters between multicast choice and unicast grant, so the
 figures of ``u_match`` may differ for the present RTL.
