@@ -627,14 +627,15 @@ them or changes their last result (runs/09_closure.rst).
      - The hand-off views, the clock report and the model check of the
        changed layout were not stated.
      - medium
-     - ``make ECO=1 signoff-one`` (run by ``make signoff``) builds every
+     - ``make ECO=1 signoff-own`` (run by ``make signoff``) builds every
        view of the changed layout and runs every own check on it: the
        views and model checks, the clock report, the flush, the layout
        equivalence, the spare check; and the abstract is held to release
        1.1's (``make views-equal``).
      - The own checks of ``make signoff`` for release 1.2.
-     - Run 12: see runs/12_own_checks.txt for every own check of release
-       1.2.
+     - Run 12: the hand-off and all 22 own checks of release 1.2 pass in
+       ``make signoff`` (runs/12_own_checks.txt), the model check within
+       0.0 and -3.3 ps, the abstract equal to release 1.1's.
    * - E9
      - The nearest clock leaf could be a memory's branch, whose buffer is
        sized for the memory pins' lead; a flop there would upset it and

@@ -39,8 +39,8 @@ free spare of its type nearest its target:
 ============================  ===================  ==================  =================================
 Spare, at (um)                Cell                 Now                 Role
 ============================  ===================  ==================  =================================
-spare_g103_flop_1 (267.5,     SDFHx1               u_ahb.ctrl_lead_    the register, 4.9 um from
-70.1)                                              hold$_SDFFE_PP0P_   CTRL.ENABLE
+spare_g103_flop_1 (267.5,     SDFHx1               the register (1)    the register, 4.9 um from
+70.1)                                                                  CTRL.ENABLE
 spare_g103_nor2_1             NOR2x1               its own name        V2 = NOR(reset, data bit 2 QN)
 spare_g103_nor2_0             NOR2x1               its own name        K = NOR(QN, L)
 spare_g103_ao21_0             AO21x1               its own name        D = L & V2 | K
@@ -54,6 +54,9 @@ spare_g172_nand2_0 (277.5,    NAND2x1              its own name        CSELN = N
 spare_g121_oa211_0 (265.7,    OA211x2              its own name        N2' = N2 & (CSELN | QN)
 89.5)
 ============================  ===================  ==================  =================================
+
+(1) renamed to the register's synthesized name,
+``u_ahb.ctrl_lead_hold$_SDFFE_PP0P_``.
 
 Nine cells of five groups, against the plan's estimate of 9 and its bound
 of 10 (``spares.used``). The register is on ``clknet_leaf_385_clk``, the
@@ -144,3 +147,83 @@ register (E4) or drives other logic (E6), and takes no memory branch as the
 register's leaf (E9); it records the leaf's arrivals and the endpoints'
 slack before and after (E10, E15); the plan lists ``ctrl_lead_hold`` among
 the internal signals (E17).
+
+Own checks
+----------
+
+``make signoff THREADS=8`` in a clean clone of commit 4de84c5 (from 23:34
+on 21 December; runs/12_own_checks.txt). Release 1.2 first (``ECO=1``):
+the hand-off (release 1.1's synthesis and layout, the patched copy's
+synthesis, the change, final files, GDS, views and clock report; 662 s)
+and all 22 own checks passed:
+
+* ``measure``: utilization 53.77%, SLVT 8.05%, hold buffers 3.98%, as in
+  release 1.1; ``spares``: 9 of 9 items, ``spares.used`` 9 cells (at most
+  10); ``spares-fault`` and ``spares-used-fault`` fail their copies.
+* ``flush``: 16 chains, chain 12 of 1,842 flops passes (1,906 bits
+  checked); ``flush-fault`` fails chain 5.
+* ``equiv-final``: both jobs EQUIVALENT, 29,842 registers and clock gates
+  paired, 3,123 unused spares dropped; ``equiv-final-fault`` decides the
+  gate and flops faults, naming the damaged registers
+  (tools/equiv_final_runs.txt).
+* ``views-check`` 8 of 8 and its faults; ``views-equal``: outline and all
+  400 pins equal release 1.1's abstract, and its two damaged copies fail.
+* ``clock`` 12 of 12 (runs/12_clock_report.txt) and ``clock-fault``;
+  ``model-check``: every port group at SS, TT and FF within 0.0 and -3.3 ps
+  of flat timing; ``model-fault``; ``sdc-views`` (397 of 397 ports with
+  budgets in each mode, 347 pins of spare flops left out) and its fault.
+* ``netlist-bench``: check L1 passes on the changed layout's netlist;
+  ``netlist-bench-fault``: it fails on release 1.1's.
+* ``sim4``: the reset run of the patched copy passes four-state.
+
+Release 1.1 (``ECO=0``): its hand-off (98 s, the layout already built) and
+all 17 own checks passed, beside release 1.2's whole sign-off.
+
+Sign-off
+--------
+
+Release 1.2's whole sign-off, ``signoff run signoff/bellis_xsch_eco1.toml -j
+8 --record``, in the same make (00:00 to 01:16 on 22 December): **SIGNOFF
+PASS**, 29 checks passed, not applicable: antenna (the kit has no antenna
+rules), rebuilt, levels, faults, record (the run wrote its 13 figures to
+runs/signoff.csv). runs/12_signoff_excerpt.txt holds its verdict lines and
+items. Among them:
+
+* ``frozen`` 4 of 4: base layers, pins, pin order and outline with 0
+  changes from release 1.1's final DEF; figures cells_added 1 and
+  cells_removed 1 (the renamed spare flop), cells_resized 0, cells_moved 0,
+  nets_rerouted 26; ``goals``: nets_rerouted 26, at most 30.
+* ``equiv`` 6 of 6: 29,446 of 29,446 registers' next states, clocks and
+  resets proved equal to the patched copy's netlist; ``rtl`` 7 of 7;
+  ``gatesim`` 24 of 24 (12 runs, the run ``lead_hold`` among them, on the
+  synthesized and the final netlist); ``bench`` 15 of 15; ``coverage``
+  786 of 786 lines and 238 of 238 branches; ``mutants`` 30 of 30 and 20 of
+  20.
+* ``slack`` 36 of 36: setup +69.2 ps at SS, +238.3 ps at TT, +288.2 ps at
+  FF (outputs +279.7 ps at FF); hold +11.1, +10.1 and +5.6 ps, both modes;
+  shift setup +5.60 ns at SS.
+* ``clocks`` 10 of 10: clock slew 34.4 ps at TT, port registers within 18.7
+  ps of the mean; ``ir``: 1.631% on VDD, 1.610% on VSS; ``power`` 149.35
+  mW; ``drc``, ``lvs``, ``routing`` with no violation.
+
+Release 1.1's whole sign-off, ``signoff run signoff/bellis_xsch.toml -j 8
+--record``, last in the same make (01:16 to 02:34): **SIGNOFF PASS**, 28
+checks passed, not applicable: frozen, antenna, rebuilt, levels, faults,
+record; its 13 figures written to runs/signoff.csv are those of Run 11,
+unchanged. The make ended with exit 0 after 10,769 s.
+
+The run with the release bars, ``signoff run signoff/bellis_xsch_eco1.toml
+-j 8 --release --out build/signoff-release``, started at 02:34 in the same
+clone right after the make; its outcome is in runs/signoff_excerpt.txt
+(not yet ended when this record was written).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 4de84c5, with an empty home folder
+and no standard input, beside the recorded make signoff above: 11 of 11
+steps passed in 934 s (release 1.1's function sign-off 756 s, the patch
+applied 2 s, the patched copy's lock, design and bench 173 s, in one lane;
+synthesis 65 s, placement 112 s, early sign-off 532 s, placed equivalence
+77 s and its fault 196 s, layout check 7 s and its fault 5 s, the reset run
+3 s).
