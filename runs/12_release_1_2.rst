@@ -213,9 +213,10 @@ record; its 13 figures written to runs/signoff.csv are those of Run 11,
 unchanged. The make ended with exit 0 after 10,769 s.
 
 The run with the release bars, ``signoff run signoff/bellis_xsch_eco1.toml
--j 8 --release --out build/signoff-release``, started at 02:34 in the same
-clone right after the make; its outcome is in runs/signoff_excerpt.txt
-(not yet ended when this record was written).
+-j 8 --release --out build/signoff-release``, in the same clone right
+after the make (02:34 to 03:46): **SIGNOFF PASS**, 30 checks passed, its
+``record`` check 15 of 15 against runs/signoff.csv; not applicable:
+antenna, rebuilt, levels, faults (runs/signoff_excerpt.txt).
 
 CI
 --
