@@ -40,7 +40,8 @@
       "+test=drops +seed=8",
       "+test=ahb +seed=9",
       "+test=reset +seed=10",
-      "+test=forwarding +seed=11"
+      "+test=forwarding +seed=11",
+      "+test=lead_hold +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

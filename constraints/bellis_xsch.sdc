@@ -1,8 +1,11 @@
 # bellis_xsch timing constraints
 
 # Times are in ps and loads in fF, the units of the asap7 libraries.
-# The mode files bellis_xsch_func.sdc and bellis_xsch_shift.sdc set sdc_mode
-# and read this file; the environment variable SDC_MODE serves otherwise.
+# The mode files set sdc_mode and read this file; the environment variable
+# SDC_MODE serves otherwise. The functional mode files of the two grades
+# (bellis_xsch_func.sdc at 976.5625 MHz, bellis_xsch_1172_func.sdc at
+# 1171.875 MHz) also set sdc_func_period; SDC_FUNC_PERIOD serves otherwise,
+# and the base grade's 1024 ps where neither is set.
 if {![info exists sdc_mode]} {
     if {![info exists ::env(SDC_MODE)]} {
         error "bellis_xsch.sdc: set sdc_mode or SDC_MODE to func or shift"
@@ -14,8 +17,18 @@ if {$sdc_mode ni {func shift}} {
 }
 
 # Read the mode's figures
+if {![info exists sdc_func_period]} {
+    if {[info exists ::env(SDC_FUNC_PERIOD)]} {
+        set sdc_func_period $::env(SDC_FUNC_PERIOD)
+    } else {
+        set sdc_func_period 1024
+    }
+}
+if {$sdc_func_period ni {1024 853}} {
+    error "bellis_xsch.sdc: the functional period is '$sdc_func_period' ps, not 1024 or 853"
+}
 if {$sdc_mode eq "func"} {
-    set clock_period 1024
+    set clock_period $sdc_func_period
     set enq_input_delay 460
     set egr_input_delay 410
     set gnt_output_delay 512

@@ -56,6 +56,7 @@ module bellis_xsch #(
   logic [3:0]           phase;
   logic                 ctrl_enable;
   logic                 ctrl_mode;
+  logic                 ctrl_lead_hold;
   logic [15:0]          frame_length;
   logic [255:0]         weight;
   logic                 status_enable;
@@ -290,6 +291,7 @@ module bellis_xsch #(
     .snap_mbudget   (snap_mbudget),
     .frame_start    (frame_start),
     .lead_value     (lead_value),
+    .lead_hold      (ctrl_lead_hold),
     .commit_take    (commit_take),
     .commit_pos     (commit_pos),
     .commit_set     (commit_set),
@@ -360,6 +362,7 @@ module bellis_xsch #(
     .count_mc            (count_mc),
     .ctrl_enable         (ctrl_enable),
     .ctrl_mode           (ctrl_mode),
+    .ctrl_lead_hold      (ctrl_lead_hold),
     .frame_length        (frame_length),
     .weight              (weight)
   );

@@ -40,6 +40,7 @@ module xsch_ahb #(
   // Control
   output logic         ctrl_enable,
   output logic         ctrl_mode,
+  output logic         ctrl_lead_hold,
   output logic [15:0]  frame_length,
   output logic [255:0] weight
 );
@@ -164,9 +165,11 @@ module xsch_ahb #(
     if (!reset_n) begin
       ctrl_enable <= 1'b0;
       ctrl_mode <= 1'b0;
+      ctrl_lead_hold <= 1'b0;
     end else if (write_control) begin
       ctrl_enable <= bus_write_data[0];
       ctrl_mode <= bus_write_data[1];
+      ctrl_lead_hold <= bus_write_data[2];
     end
   end
 
@@ -272,7 +275,7 @@ module xsch_ahb #(
     read_value = 32'd0;
     if (is_control) begin
       case (word[1:0])
-        2'd0: read_value = {30'd0, ctrl_mode, ctrl_enable};
+        2'd0: read_value = {29'd0, ctrl_lead_hold, ctrl_mode, ctrl_enable};
         2'd1: read_value = {16'd0, frame_length};
         2'd2: read_value = {30'd0, mode_in_force, status_enable};
         default: read_value = {24'd0, 4'(UC_ITERS), 4'(LA_DEPTH)};

@@ -13,6 +13,7 @@ module xsch_match #(
   input  logic [32*LA_DEPTH-1:0]    snap_mbudget,
   input  logic                      frame_start,
   input  logic [4:0]                lead_value,
+  input  logic                      lead_hold,
   output logic [31:0]               commit_take,
   output logic [63:0]               commit_pos,
   output logic [1023:0]             commit_set,
@@ -400,13 +401,15 @@ module xsch_match #(
   end
 
   // Move the lead pointers
+  // While the lead hold is set, no lead pointer changes: neither the load
+  // at a frame start nor the step after a pass.
   always_ff @(posedge clk) begin
     for (int p = 0; p < D; p++) begin
       if (!reset_n) begin
         lead_pointer[p] <= 5'd0;
-      end else if (clear_cycle && frame_start) begin
+      end else if (clear_cycle && frame_start && !lead_hold) begin
         lead_pointer[p] <= lead_value;
-      end else if (take_cycle && position_select[p] && lead_valid) begin
+      end else if (take_cycle && position_select[p] && lead_valid && !lead_hold) begin
         lead_pointer[p] <= lead_index + 5'd1;
       end
     end

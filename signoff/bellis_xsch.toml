@@ -1,4 +1,6 @@
-# bellis_xsch: sign-off configuration of the implementation
+# bellis_xsch at 976.5625 MHz: sign-off configuration of the base grade
+# The layout is release 2.0's, built at 1171.875 MHz (signoff/bellis_xsch_1172.toml);
+# this configuration signs the same layout off at the base grade.
 include = "signoff/bellis_xsch.limits.toml"
 design = "design.json"
 
