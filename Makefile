@@ -50,7 +50,7 @@ PLACED = $(BASE_DIR)/results/10_placed
 # for trial runs; they count in the stamps.
 FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES) $(ECO_ENV)
-FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc $(LAYOUT_INPUTS)
+FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_1172_func.sdc $(LAYOUT_INPUTS)
 
 .PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-one signoff-own signoff-whole signoff-bench clean FORCE
 all: place
@@ -73,7 +73,7 @@ $(SYNTH_DIR)/design.tcl: FORCE
 
 $(STAMP_DIR)/synth.stamp: $(SYNTH_DIR)/design.tcl FORCE | $(STAMP_DIR)
 	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS) $(SYNTH_GATE_EXCEPT)" -list $(SYNTH_DIR)/design.tcl \
-	    $(SYNTHESIS_INPUTS) scripts/design_list.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_func.sdc
+	    $(SYNTHESIS_INPUTS) scripts/design_list.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_1172_func.sdc
 
 $(NETLIST): $(STAMP_DIR)/synth.stamp | $(LOG_DIR)
 	@echo "make: synthesis of $(DESIGN_JSON)"

@@ -10,8 +10,10 @@ dict set flow_config MAKE_TRACKS $::env(FLOW_HOME)/platforms/asap7/openRoad/make
 dict set flow_config NUM_CORES 8
 
 # Name the design and its inputs
+# The layout is built at 1171.875 MHz; the same layout is signed off at
+# 976.5625 MHz too.
 dict set flow_config DESIGN_NAME bellis_xsch
-dict set flow_config SDC_FILE constraints/bellis_xsch_func.sdc
+dict set flow_config SDC_FILE constraints/bellis_xsch_1172_func.sdc
 dict set flow_config PIN_ORDER_FILE flow/pin_order.txt
 
 # Size the outline
