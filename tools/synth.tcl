@@ -111,8 +111,8 @@ foreach define $design_defines {
 }
 read_rtl {*}$read_options {*}$design_files
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/bellis_xsch_func.sdc
+# Read the functional constraints of the grade that the layout is built at
+read_sdc -read_dir /opt/signoff constraints/bellis_xsch_1172_func.sdc
 
 # Keep the instantiated clock gates
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
