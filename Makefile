@@ -6,33 +6,15 @@
 
 include tools/tools.mk
 
-# Name the folders
-# ECO=1 builds release 1.2: the patched copy of the sources (eco/) and the
-# metal-only change of release 1.1's final layout, in build/eco1/flow, with
-# its own sign-off configuration. ECO=0 builds release 1.1.
-ECO ?= 0
-ECO_ROOT = build/eco1
-ECO_SRC = $(ECO_ROOT)/src
-ECO_PATCH = eco/lead_hold.patch
-BASE_DIR = build/flow
-ifeq ($(ECO),1)
-DESIGN_JSON = eco/design.json
-BUILD_DIR = $(ECO_ROOT)/flow
-CONFIG = signoff/bellis_xsch_eco1.toml
-OWN_ROOT = $(ECO_ROOT)
-SIM4_DIR = $(ECO_ROOT)/sim4
-FLUSH_DIR = $(ECO_ROOT)/flush
-else
+# Name the folders and the configurations
+# The layout is built at 1171.875 MHz and signed off at both grades:
+# CONFIG is the configuration that a step judges (the faster grade unless
+# given), BASE_CONFIG the base grade's.
 DESIGN_JSON ?= design.json
-BUILD_DIR = $(BASE_DIR)
-CONFIG = signoff/bellis_xsch.toml
+BUILD_DIR = build/flow
+CONFIG ?= signoff/bellis_xsch_1172.toml
+BASE_CONFIG = signoff/bellis_xsch.toml
 OWN_ROOT = build
-# Release 1.1 takes none of release 1.2's settings, though a make of
-# release 1.2 that builds it passes them in its environment
-SYNTH_GATE_EXCEPT :=
-SPARES_USED :=
-unexport SYNTH_GATE_EXCEPT SPARES_USED
-endif
 SYNTH_DIR = $(BUILD_DIR)/synth
 RESULTS_DIR = $(BUILD_DIR)/results
 REPORTS_DIR = $(BUILD_DIR)/reports
@@ -41,15 +23,13 @@ STAMP_DIR = $(BUILD_DIR)/stamps
 EQUIV_DIR = $(BUILD_DIR)/equiv
 EARLY_DIR = build/signoff-early
 NETLIST = $(SYNTH_DIR)/bellis_xsch.v
-# The placed layout is release 1.1's in both builds: the change of
-# release 1.2 starts from its final layout.
-PLACED = $(BASE_DIR)/results/10_placed
+PLACED = $(RESULTS_DIR)/10_placed
 
 # Hand the layout stages their folders and threads
 # FLOW_OVERRIDES holds NAME=VALUE settings that win over flow/config.tcl,
 # for trial runs; they count in the stamps.
 FLOW_OVERRIDES ?=
-LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES) $(ECO_ENV)
+LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_1172_func.sdc $(LAYOUT_INPUTS)
 
 .PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-one signoff-own signoff-whole signoff-bench clean FORCE
@@ -63,16 +43,13 @@ $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
 # List the design's files from design.json
 # Each call writes its own temporary list, so that make calls side by side
 # (as in CI) do not share one.
-ifeq ($(ECO),1)
-$(SYNTH_DIR)/design.tcl: $(ECO_SRC)/applied
-endif
 $(SYNTH_DIR)/design.tcl: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@new=$@.$$$$.new; tclsh scripts/design_list.tcl $(DESIGN_JSON) $$new && \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMP_DIR)/synth.stamp: $(SYNTH_DIR)/design.tcl FORCE | $(STAMP_DIR)
-	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS) $(SYNTH_GATE_EXCEPT)" -list $(SYNTH_DIR)/design.tcl \
+	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS)" -list $(SYNTH_DIR)/design.tcl \
 	    $(SYNTHESIS_INPUTS) scripts/design_list.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_1172_func.sdc
 
 $(NETLIST): $(STAMP_DIR)/synth.stamp | $(LOG_DIR)
@@ -98,26 +75,6 @@ $(RESULTS_DIR)/$(2).odb: $(STAMP_DIR)/$(1).stamp | $(5) $(LOG_DIR)
 	@grep -h "^flow .* $(1): " $(LOG_DIR)/$(1).log | tail -4
 endef
 
-ifeq ($(ECO),1)
-# Release 1.2: release 1.1's final layout, built first by a make of its
-# own, then the metal-only change from spare cells (flow/eco_lead_hold.tcl)
-# and the final reports and files (flow/final.tcl). The change's stage
-# reads release 1.1's database and scan chain report; it writes the used
-# spares to spares_used.txt, which the spare check and the layout
-# equivalence read.
-BASE_STAMP = $(BASE_DIR)/stamps/final.stamp
-ECO_ENV = ECO_BASE_DB=$(BASE_DIR)/results/final.odb ECO_BASE_CHAINS=$(BASE_DIR)/reports/scan_chains.rpt FINAL_SOURCE=15_lead_hold
-export SPARES_USED = $(RESULTS_DIR)/spares_used.txt
-# The patched copy is synthesized with release 1.1's clock gates: left
-# free, synthesis gated the grant and accept pointers of the matching core
-# and left its unicast outputs with their multiplexers, the reverse of
-# release 1.1, whose gates the changed layout keeps.
-export SYNTH_GATE_EXCEPT = u_match/grant_pointer u_match/accept_pointer
-$(BASE_STAMP): FORCE
-	@$(MAKE) --no-print-directory ECO=0 final THREADS=$(THREADS)
-$(eval $(call layout_stage,eco_lead_hold,15_lead_hold,$(BASE_STAMP),,))
-$(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco_lead_hold.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/15_lead_hold.odb))
-else
 $(eval $(call layout_stage,floorplan,1_floorplan,$(STAMP_DIR)/synth.stamp,,$(NETLIST)))
 $(eval $(call layout_stage,macros,2_macros,$(STAMP_DIR)/floorplan.stamp,,$(RESULTS_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pins,3_pins,$(STAMP_DIR)/macros.stamp,flow/pin_order.txt,$(RESULTS_DIR)/2_macros.odb))
@@ -134,7 +91,6 @@ $(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/co
 $(eval $(call layout_stage,detail_route,13_route,$(STAMP_DIR)/global_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/12_groute.odb))
 $(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/13_route.odb))
 $(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/14_eco.odb))
-endif
 
 # Write the hand-off views
 # Each corner's SPEF and timing model in a session of its own, the model
@@ -257,7 +213,7 @@ check-fault: $(PLACED).odb
 # MEASURE_DB is the final layout unless given; the starting database is
 # the synthesized netlist in the frozen outline, before any repair.
 MEASURE_DB ?= $(RESULTS_DIR)/final.odb
-MEASURE_START_DB = $(BASE_DIR)/results/1_floorplan.odb
+MEASURE_START_DB = $(RESULTS_DIR)/1_floorplan.odb
 .PHONY: measure measure-fault
 
 # Measure the utilization, SLVT share and hold buffers against their caps
@@ -322,24 +278,6 @@ spares-fault: | $(RESULTS_DIR) $(LOG_DIR)
 	    grep "^spares: FAIL spares.$$kind: " $(LOG_DIR)/spares_damaged_$$kind.log | grep -qF "$$named" \
 	        || { echo "make: the spare check missed the damage under spares.$$kind, or did not name $$named"; exit 1; }; \
 	    echo "make: the copy damaged under $$kind fails spares.$$kind, naming $$named, as it must"; done
-
-# Show that the used-cell item fails on a list that names a free spare
-# Only for a layout changed from spares (ECO=1), whose stage lists the
-# cells it took in SPARES_USED. The item's line must name the free spare's
-# tied pin.
-SPARES_USED_FAULT_CELL = spare_g000_inv_0
-.PHONY: spares-used-fault
-spares-used-fault: | $(RESULTS_DIR) $(LOG_DIR)
-	@[ -n "$(SPARES_USED)" ] && [ -f "$(SPARES_USED)" ] || { echo "make: no list of used spares: run with ECO=1 after the change"; exit 1; }
-	@echo "make: spare cells of $(MEASURE_DB) with the free spare $(SPARES_USED_FAULT_CELL) listed as used, which must fail"
-	@cp $(SPARES_USED) $(RESULTS_DIR)/spares_used_damaged.txt
-	@echo "$(SPARES_USED_FAULT_CELL) $(SPARES_USED_FAULT_CELL)" >> $(RESULTS_DIR)/spares_used_damaged.txt
-	@if $(LAYOUT_ENV) SPARES_USED=$(RESULTS_DIR)/spares_used_damaged.txt MEASURE_DB=$(MEASURE_DB) $(RUN_LAYOUT) scripts/check_spares.tcl \
-	    > $(LOG_DIR)/spares_used_damaged.log 2>&1; then echo "make: the spare check passed a list naming a free spare"; exit 1; fi
-	@grep "^spares: FAIL " $(LOG_DIR)/spares_used_damaged.log | cut -c1-300
-	@grep "^spares: FAIL spares.used: " $(LOG_DIR)/spares_used_damaged.log | grep -qF "$(SPARES_USED_FAULT_CELL)/" \
-	    || { echo "make: spares.used did not name $(SPARES_USED_FAULT_CELL)"; exit 1; }
-	@echo "make: the list naming $(SPARES_USED_FAULT_CELL) fails spares.used, naming it, as it must"
 
 # Draw the placed layout
 picture: $(PLACED).odb | $(REPORTS_DIR)
@@ -478,33 +416,6 @@ views-fault: | $(LOG_DIR)
 	    grep -q "^abstract: FAIL $$item: " $(LOG_DIR)/abstract_damaged_$$item.log \
 	        || { echo "make: the check missed the damage under $$item"; exit 1; }; \
 	    echo "make: the damaged abstract fails $$item, as it must"; done
-
-# Hold the abstract of the changed layout (ECO=1) to release 1.1's
-# A change in metal only keeps the outline and every pin: the abstract's
-# size, origin and each pin's direction, use, layers and shapes must equal
-# those of release 1.1's abstract, which a make of its own builds first.
-BASE_ABSTRACT_LEF = $(BASE_DIR)/views/$(DESIGN_TOP).lef
-.PHONY: views-equal views-equal-fault
-views-equal: | $(LOG_DIR)
-	@$(MAKE) --no-print-directory ECO=0 views THREADS=$(THREADS) > $(LOG_DIR)/views_base.log 2>&1 || { tail -20 $(LOG_DIR)/views_base.log; exit 1; }
-	@echo "make: outline and pins of $(ABSTRACT_LEF) against $(BASE_ABSTRACT_LEF)"
-	@tclsh scripts/compare_abstracts.tcl $(BASE_ABSTRACT_LEF) $(ABSTRACT_LEF)
-
-# Show that the comparison fails on damaged copies: the die resized, and
-# one pin's shape moved (scripts/damage_abstract.tcl)
-views-equal-fault: | $(LOG_DIR)
-	@echo "make: damaged copies of $(ABSTRACT_LEF) against $(BASE_ABSTRACT_LEF), each of which must fail"
-	@rm -rf $(VIEWS_DIR)/damaged_equal
-	@tclsh scripts/damage_abstract.tcl $(ABSTRACT_LEF) $(TECH_LEF) $(VIEWS_DIR)/damaged_equal > $(LOG_DIR)/abstract_equal_damage.log 2>&1 \
-	    || { tail -5 $(LOG_DIR)/abstract_equal_damage.log; exit 1; }
-	@for pair in die:outline pins.shape:pins; do \
-	    damage=$${pair%%:*}; item=$${pair##*:}; \
-	    if tclsh scripts/compare_abstracts.tcl $(BASE_ABSTRACT_LEF) $(VIEWS_DIR)/damaged_equal/$$damage.lef > $(LOG_DIR)/abstract_equal_$$damage.log 2>&1; \
-	    then echo "make: the comparison passed the copy damaged under $$damage"; exit 1; fi; \
-	    grep "^abstract: FAIL equal.$$item: " $(LOG_DIR)/abstract_equal_$$damage.log | cut -c1-200; \
-	    grep -q "^abstract: FAIL equal.$$item: " $(LOG_DIR)/abstract_equal_$$damage.log \
-	        || { echo "make: the comparison missed the damage under $$damage"; exit 1; }; \
-	    echo "make: the copy damaged under $$damage fails equal.$$item, as it must"; done
 
 # Name the database of the clock report
 # CLOCK_DB is the final layout unless given.
@@ -667,27 +578,6 @@ equiv-place-fault: $(PLACED_NETLIST) | $(LOG_DIR)
 	    [ $$status -eq 0 ] || { echo "make: the check missed the $(EQUIV_PLACE_FAULT) fault, see $(LOG_DIR)/equiv_place_fault.log"; exit 1; }
 	@echo "make: the copy with a $(EQUIV_PLACE_FAULT) fault fails the check, as it must"
 
-# ---------------------------------------------------------------- release 1.2 sources
-
-# Apply the change of release 1.2 to a copy of the sources
-# Release 1.1's sources stay as they are, so that make still rebuilds its
-# layout; eco/lead_hold.patch holds the RTL, model and bench changes of
-# CTRL.LEAD_HOLD, and eco/design.json lists the patched copy.
-.PHONY: eco-source
-
-$(ECO_ROOT)/source.stamp: FORCE
-	@mkdir -p $(ECO_ROOT)
-	@tclsh scripts/stamp.tcl $@ $(ECO_PATCH) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/macros/*.sv))
-
-$(ECO_SRC)/applied: $(ECO_ROOT)/source.stamp
-	@echo "make: sources of release 1.2 in $(ECO_SRC): $(ECO_PATCH) applied to a copy"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb $(ECO_SRC)/
-	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH) || { echo "make: $(ECO_PATCH) does not apply"; exit 1; }
-	@touch $@
-
-eco-source: $(ECO_SRC)/applied
-
 # ---------------------------------------------------------------- sign-off
 
 # Judge the design and the bench
@@ -700,30 +590,30 @@ signoff-bench:
 # unrun, and each is then listed as failed. Logs in build/signoff-own.
 SIGNOFF_OWN_DIR = $(OWN_ROOT)/signoff-own
 SIGNOFF_OWN_CHECKS = sim4 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
-    model-check model-fault sdc-views sdc-views-fault
-ifeq ($(ECO),1)
-SIGNOFF_OWN_CHECKS += spares-used-fault views-equal views-equal-fault netlist-bench netlist-bench-fault
-endif
+    model-check model-fault sdc-views sdc-views-fault netlist-bench netlist-bench-fault
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
+SIGNOFF_LOG = $(SIGNOFF_OWN_DIR)/signoff_$(notdir $(basename $(CONFIG))).log
 
-# Sign off release 1.2 (the change from spare cells) and release 1.1
-# Release 1.2's build makes release 1.1's layout first, then the change,
-# and its own checks run first. Its whole sign-off then runs beside release
-# 1.1's hand-off and own checks, which are light; release 1.1's whole
-# sign-off runs last, since two whole sign-offs do not fit the memory side
-# by side. Everything runs to the end; the target fails if anything fails.
+# Sign off release 2.0 at both grades
+# The build, the hand-off and the own checks come first, with release 1.2's
+# floorplan, which the faster grade's frozen pins and outline are held to;
+# then the whole sign-off at 1171.875 MHz and at 976.5625 MHz, one after
+# the other, since two do not fit the memory side by side. Everything runs
+# to the end; the target fails if anything fails.
 signoff:
 	@status=0; \
-	echo "make: release 1.2: build and own checks"; $(MAKE) --no-print-directory ECO=1 signoff-own THREADS=$(THREADS) || status=1; \
-	echo "make: release 1.1: build and own checks, beside release 1.2's whole sign-off"; \
-	$(MAKE) --no-print-directory ECO=0 signoff-own THREADS=$(THREADS) > build/signoff-own-base.log 2>&1 & base=$$!; \
-	echo "make: release 1.2: whole sign-off"; $(MAKE) --no-print-directory ECO=1 signoff-whole THREADS=$(THREADS) || status=1; \
-	wait $$base || status=1; cat build/signoff-own-base.log; \
-	echo "make: release 1.1: whole sign-off"; $(MAKE) --no-print-directory ECO=0 signoff-whole THREADS=$(THREADS) || status=1; \
-	for root in $(ECO_ROOT) build; do echo "make: verdicts in $$root/signoff-own"; cat $$root/signoff-own/verdicts; done; \
+	echo "make: build and own checks"; $(MAKE) --no-print-directory signoff-own THREADS=$(THREADS) || status=1; \
+	echo "make: release 1.2's floorplan for the frozen pins and outline"; \
+	$(MAKE) --no-print-directory release-1.2-pins THREADS=$(THREADS) > $(SIGNOFF_OWN_DIR)/release-1.2-pins.log 2>&1 \
+	    && echo "PASS release-1.2-pins" >> $(SIGNOFF_OWN_DIR)/verdicts \
+	    || { echo "FAIL release-1.2-pins: see $(SIGNOFF_OWN_DIR)/release-1.2-pins.log" >> $(SIGNOFF_OWN_DIR)/verdicts; status=1; }; \
+	for config in $(CONFIG) $(BASE_CONFIG); do \
+	    echo "make: whole sign-off of $$config"; $(MAKE) --no-print-directory signoff-whole CONFIG=$$config THREADS=$(THREADS) || status=1; \
+	done; \
+	echo "make: verdicts in $(SIGNOFF_OWN_DIR)"; cat $(SIGNOFF_OWN_DIR)/verdicts; \
 	exit $$status
 
-# Sign off the build that ECO names: own checks, then the whole sign-off
+# Sign off at the grade that CONFIG names: own checks, then the whole sign-off
 signoff-one:
 	@status=0; $(MAKE) --no-print-directory signoff-own THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-whole THREADS=$(THREADS) || status=1; \
@@ -748,17 +638,17 @@ signoff-own:
 	done; \
 	! grep -q "^FAIL" $(SIGNOFF_OWN_DIR)/verdicts
 
-# Run the whole sign-off of the build that ECO names, after signoff-own
+# Run the whole sign-off at the grade that CONFIG names, after signoff-own
 # Its verdict line joins the verdicts; it is not run if the hand-off
 # failed.
 signoff-whole:
 	@if ! grep -q "^PASS handoff" $(SIGNOFF_OWN_DIR)/verdicts 2>/dev/null; then \
 	    echo "FAIL signoff: not run, the build failed or signoff-own was not run" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1; fi
 	@echo "make: whole sign-off: $(SIGNOFF_RUN)"; \
-	start=$$(date +%s); $(SIGNOFF_RUN) > $(SIGNOFF_OWN_DIR)/signoff.log 2>&1; \
-	verdict=$$(tail -1 $(SIGNOFF_OWN_DIR)/signoff.log); took=$$(( $$(date +%s) - start )); \
-	case "$$verdict" in "SIGNOFF PASS"*) echo "PASS signoff ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts;; \
-	    *) echo "FAIL signoff ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1;; esac
+	start=$$(date +%s); $(SIGNOFF_RUN) > $(SIGNOFF_LOG) 2>&1; \
+	verdict=$$(tail -1 $(SIGNOFF_LOG)); took=$$(( $$(date +%s) - start )); \
+	case "$$verdict" in "SIGNOFF PASS"*) echo "PASS signoff $(CONFIG) ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts;; \
+	    *) echo "FAIL signoff $(CONFIG) ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1;; esac
 
 # Run what CI runs
 ci: signoff-bench sim4 synth place early equiv-place check check-fault equiv-place-fault
@@ -766,24 +656,41 @@ ci: signoff-bench sim4 synth place early equiv-place check check-fault equiv-pla
 clean:
 	rm -rf $(BUILD_DIR) $(EARLY_DIR) $(FLUSH_DIR) $(EQUIV_FINAL_DIR) $(SIGNOFF_OWN_DIR)
 
+# ---------------------------------------------------------------- release 1.2's floorplan
+
+# Build release 1.2's floorplan with pins from its own commit
+# The faster grade's [frozen] table holds the pins, their order and the
+# outline to it. The checkout is a worktree of this repository under
+# build/, made again only when it is missing or at another commit; its own
+# make then rebuilds what its stamps ask for.
+RELEASE_1_2_COMMIT = 4de84c5064d129cbbce4aa4d11c938b675ff4556
+RELEASE_1_2_DIR = build/release-1.2/checkout
+.PHONY: release-1.2-pins
+release-1.2-pins:
+	@if [ "$$(git -C $(RELEASE_1_2_DIR) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_2_COMMIT)" ]; then \
+	    rm -rf $(RELEASE_1_2_DIR); git worktree prune; \
+	    git worktree add --detach $(RELEASE_1_2_DIR) $(RELEASE_1_2_COMMIT) || exit 1; fi
+	@echo "make: release 1.2's floorplan with pins in $(RELEASE_1_2_DIR)"
+	@env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR) ECO=0 build/flow/results/3_pins.odb THREADS=$(THREADS)
+	@ls -l $(RELEASE_1_2_DIR)/build/flow/results/3_pins.def
+
 # ---------------------------------------------------------------- gate-level LEAD_HOLD check
 
 # Run the bench's check L1 (LEAD_HOLD written and read back) on a layout
 # netlist in place of the RTL: a flat netlist of the block written without
 # fill cells, with the kit's cell models, the memory models of tb/macros and
-# the model and bench of the patched copy (make eco-source). The fault check
-# runs it on release 1.1's final netlist, where CTRL[2] reads 0, and must
-# fail there in check L1.
-NETLIST_BENCH ?= $(ECO_ROOT)/flow/results/final.v
-NETLIST_BENCH_FAULT ?= build/flow/results/final.v
+# the model and bench of this checkout. The fault check runs it on a copy
+# of the netlist whose LEAD_HOLD register has its D pin tied low
+# (scripts/damage_netlist.tcl, kind lead_hold), and must fail in check L1.
+NETLIST_BENCH ?= $(RESULTS_DIR)/final.v
 NETLIST_BENCH_ARGS = +test=lead_hold_register +seed=12 +period_ns=1.024
 NETLIST_BENCH_PASS_DIR = $(NETLIST_BENCH_DIR)/pass
 NETLIST_BENCH_FAULT_DIR = $(NETLIST_BENCH_DIR)/fault
 .PHONY: netlist-bench netlist-bench-fault
 
-netlist-bench: $(ECO_SRC)/applied
+netlist-bench:
 	@echo "make: bench check L1 on $(NETLIST_BENCH)"
-	@tclsh scripts/netlist_bench_inputs.tcl $(NETLIST_BENCH) $(ECO_SRC) $(NETLIST_BENCH_PASS_DIR) $(FLUSH_CELLS)
+	@tclsh scripts/netlist_bench_inputs.tcl $(NETLIST_BENCH) . $(NETLIST_BENCH_PASS_DIR) $(FLUSH_CELLS)
 	@start=$$(date +%s); $(RUN_NETLIST_BENCH) -f $(NETLIST_BENCH_PASS_DIR)/files.f $(NETLIST_BENCH_ARGS) \
 	    > $(NETLIST_BENCH_PASS_DIR)/bench.log 2>&1; status=$$?; \
 	    grep "^BENCH\|^CHECK" $(NETLIST_BENCH_PASS_DIR)/bench.log; \
@@ -794,14 +701,18 @@ netlist-bench: $(ECO_SRC)/applied
 	        || { echo "make: check L1 failed on $(NETLIST_BENCH) (status $$status), see $(NETLIST_BENCH_PASS_DIR)/bench.log"; exit 1; }
 	@echo "make: check L1 passes on $(NETLIST_BENCH)"
 
-netlist-bench-fault: $(ECO_SRC)/applied
-	@echo "make: bench check L1 on release 1.1's netlist $(NETLIST_BENCH_FAULT), which must fail"
-	@tclsh scripts/netlist_bench_inputs.tcl $(NETLIST_BENCH_FAULT) $(ECO_SRC) $(NETLIST_BENCH_FAULT_DIR) $(FLUSH_CELLS)
+netlist-bench-fault:
+	@mkdir -p $(NETLIST_BENCH_FAULT_DIR)
+	@tclsh scripts/damage_netlist.tcl $(NETLIST_BENCH) lead_hold $(NETLIST_BENCH_FAULT_DIR)/damaged.v $(NETLIST_BENCH_FAULT_DIR)/damaged.txt \
+	    > $(NETLIST_BENCH_FAULT_DIR)/damage.log 2>&1 || { tail -5 $(NETLIST_BENCH_FAULT_DIR)/damage.log; exit 1; }
+	@grep "^damage: " $(NETLIST_BENCH_FAULT_DIR)/damage.log
+	@echo "make: bench check L1 on $(NETLIST_BENCH_FAULT_DIR)/damaged.v, which must fail"
+	@tclsh scripts/netlist_bench_inputs.tcl $(NETLIST_BENCH_FAULT_DIR)/damaged.v . $(NETLIST_BENCH_FAULT_DIR) $(FLUSH_CELLS)
 	@start=$$(date +%s); if $(RUN_NETLIST_BENCH) -f $(NETLIST_BENCH_FAULT_DIR)/files.f $(NETLIST_BENCH_ARGS) \
 	    > $(NETLIST_BENCH_FAULT_DIR)/bench.log 2>&1; then echo "make: the run ended without error"; fi; \
 	    grep "^BENCH\|^CHECK" $(NETLIST_BENCH_FAULT_DIR)/bench.log; \
 	    echo "make: the run took $$(( $$(date +%s) - start )) s"
-	@if grep -q "BENCH PASS" $(NETLIST_BENCH_FAULT_DIR)/bench.log; then echo "make: check L1 passed on a netlist without LEAD_HOLD"; exit 1; fi
+	@if grep -q "BENCH PASS" $(NETLIST_BENCH_FAULT_DIR)/bench.log; then echo "make: check L1 passed with the LEAD_HOLD register tied low"; exit 1; fi
 	@grep -q "^BENCH FAIL .*during check L1" $(NETLIST_BENCH_FAULT_DIR)/bench.log \
 	    || { echo "make: the run did not fail in check L1, see $(NETLIST_BENCH_FAULT_DIR)/bench.log"; exit 1; }
-	@echo "make: check L1 fails on release 1.1's netlist, as it must"
+	@echo "make: check L1 fails with the LEAD_HOLD register tied low, as it must"

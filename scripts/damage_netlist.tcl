@@ -7,8 +7,8 @@
 # picked. Either changes what the registers hold, so the equivalence check
 # of the copy must fail. REGISTERS gets the names of the flops whose D pin
 # sees the fault, one a line.
-if {[llength $argv] != 4 || [lindex $argv 1] ni {gate flops}} {
-    puts stderr "usage: tclsh scripts/damage_netlist.tcl NETLIST gate|flops DAMAGED REGISTERS"
+if {[llength $argv] != 4 || [lindex $argv 1] ni {gate flops lead_hold}} {
+    puts stderr "usage: tclsh scripts/damage_netlist.tcl NETLIST gate|flops|lead_hold DAMAGED REGISTERS"
     exit 2
 }
 lassign $argv netlist kind damaged registers_file
@@ -131,6 +131,19 @@ if {$kind eq "flops"} {
         set done 1
         break
     }
+}
+# Tie low the D pin of the LEAD_HOLD flop
+if {$kind eq "lead_hold"} {
+    set matches [lsearch -all -inline -glob -index 1 $flops {\\u_ahb.ctrl_lead_hold*}]
+    if {[llength $matches] != 1} {
+        puts stderr "damage: [llength $matches] flops named u_ahb.ctrl_lead_hold*, not one"
+        exit 1
+    }
+    lassign [lindex $matches 0] flop_index flop_name data_net
+    lset statements $flop_index [set_pin_net [lindex $statements $flop_index] D "1'b0"]
+    puts "damage: D pin of $flop_name tied low, was $data_net"
+    set damaged_flops [list $flop_name]
+    set done 1
 }
 if {!$done} {
     puts stderr "damage: no place for a $kind fault in $netlist"

@@ -2,8 +2,8 @@
 
 # Read the arguments
 # The netlist is a flat layout netlist of bellis_xsch without fill cells; the
-# source folder holds the model and the bench to run (the patched copy of
-# make eco-source); the cell models are the kit's Verilog files. The memory
+# source folder holds the model and the bench to run (model/ and tb/ of a
+# checkout); the cell models are the kit's Verilog files. The memory
 # models are those of tb/macros.
 if {[llength $argv] < 4} {
     puts stderr "usage: tclsh scripts/netlist_bench_inputs.tcl NETLIST SOURCE_DIR OUT_DIR CELL_MODEL..."
