@@ -107,7 +107,9 @@ dict set flow_config SCAN_CHAINS 16
 # design's scan flop, the inverters, NAND2, NOR2, AND2, AND-OR and OR-AND
 # types that the synthesized netlist uses most, buffers for hold and slew
 # repair by metal, and its own tie-high and tie-low cells. The groups
-# stand on a grid of SPARE_PITCH over the standard-cell rows, with a
+# stand on a grid of SPARE_PITCH over the standard-cell rows, each point
+# moved to the median place of the logic within half a pitch of it and
+# dropped where no register stands there (the core's empty corners), with a
 # second grid offset by half a pitch in x and y where the logic is
 # densest: the matching core's region and the box of the request
 # builder's cells; one more group stands beside the bus unit's registers

@@ -212,19 +212,79 @@ if {![llength $ahb_flops] || ![llength $south_flops]} {
 }
 flow_note "[llength $ahb_flops] bus unit registers, [llength $south_flops] south port registers"
 
+# Collect the centres of the logic cells by square of the grid
+# The squares are a pitch wide, centred on the base grid's points, so that
+# the square of a point holds the cells that its group serves.
+set cell_squares [dict create]
+foreach inst [$block getInsts] {
+    if {![is_logic $inst]} {
+        continue
+    }
+    lassign [inst_centre $inst] x y
+    set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
+    dict lappend cell_squares $key [list $x $y [[$inst getMaster] isSequential]]
+}
+
+# Move a grid point to the median place of the logic around it
+# The logic counted is that of the cells whose centres lie within half a
+# pitch of the point in x and in y. A point with no register among them
+# stands where no change could need a spare flop, and is dropped; otherwise
+# it moves to the median of their centres, so that its group stands among
+# the cells it serves. Returns {x y} or an empty list.
+proc logic_point {x y} {
+    set reach [expr {$::pitch / 2}]
+    set first_i [expr {($x - $reach - [$::core xMin]) / $::pitch}]
+    set first_j [expr {($y - $reach - [$::core yMin]) / $::pitch}]
+    set xs {}
+    set ys {}
+    set registers 0
+    for {set i $first_i} {$i <= $first_i + 1} {incr i} {
+        for {set j $first_j} {$j <= $first_j + 1} {incr j} {
+            if {![dict exists $::cell_squares [list $i $j]]} {
+                continue
+            }
+            foreach centre [dict get $::cell_squares [list $i $j]] {
+                lassign $centre cell_x cell_y sequential
+                if {abs($cell_x - $x) <= $reach && abs($cell_y - $y) <= $reach} {
+                    lappend xs $cell_x
+                    lappend ys $cell_y
+                    incr registers $sequential
+                }
+            }
+        }
+    }
+    if {$registers == 0} {
+        return {}
+    }
+    set middle [expr {[llength $xs] / 2}]
+    list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+}
+
 # Lay out the grid points
 # The base grid covers the core at the pitch, half a pitch in from its
 # edges; the offset grid adds the points halfway between inside a dense box.
+# Each point then moves to the median place of the logic around it, and a
+# point without logic around it is dropped.
 set points {}
+set empty {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-        lappend points [list base $x $y]
+        set grid_points [list [list base $x $y]]
         set offset_x [expr {$x + $pitch / 2}]
         set offset_y [expr {$y + $pitch / 2}]
         foreach entry $dense_boxes {
             if {[inside [lindex $entry 1] $offset_x $offset_y]} {
-                lappend points [list [lindex $entry 0] $offset_x $offset_y]
+                lappend grid_points [list [lindex $entry 0] $offset_x $offset_y]
                 break
+            }
+        }
+        foreach point $grid_points {
+            lassign $point grid grid_x grid_y
+            set place [logic_point $grid_x $grid_y]
+            if {$place eq ""} {
+                lappend empty $grid
+            } else {
+                lappend points [list $grid {*}$place]
             }
         }
     }
@@ -295,9 +355,9 @@ global_connect
 
 # Report the groups against the cell area
 set logic_area [instance_area {apply {{inst} {expr {[is_logic $inst] && ![string match $::prefix* [$inst getName]]}}}}]
-set summary [format "spares: %d groups of %d cells, %d cells, %.1f um2, %.2f%% of the %.1f um2 of logic; %d grid points without a free place (%s)" \
+set summary [format "spares: %d groups of %d cells, %d cells, %.1f um2, %.2f%% of the %.1f um2 of logic; %d grid points without a register around them (%s), %d without a free place (%s)" \
     $group_count [llength $members] $cell_count $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area \
-    [llength $dropped] [join [lsort -unique $dropped] ", "]]
+    [llength $empty] [join [lsort -unique $empty] ", "] [llength $dropped] [join [lsort -unique $dropped] ", "]]
 puts $report $summary
 close $report
 flow_note $summary
