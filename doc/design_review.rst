@@ -35,6 +35,8 @@ E4 to E17 come from the review of release 1.2's change (Plan of
 bellis_xsch, section Release 1.2), read from the requirements and the
 changed plan alone; row E5 was found before it, when the plan was
 written. Their results are those of Run 12 (runs/12_release_1_2.rst).
+Rows GS1 to GS5 and GR1 to GR11, in the last section, come from the
+reviews of release 2.0, the speed grade at 1171.875 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -729,3 +731,201 @@ them or changes their last result (runs/09_closure.rst).
      - This table and the plan.
      - Done with this table and the plan's sections Internal interfaces and
        Release 1.2.
+
+Review of the speed grade at 1171.875 MHz (release 2.0)
+-------------------------------------------------------
+
+Two reviews read the grade's plan. The first, before the limits were
+locked, read the requirements, the plan of the grade and the proposed
+limits, and found cases S1 to S5; they stand here as GS1 to GS5, apart
+from S1 to S4 of the first review above. The second read the changed plan
+(Plan of bellis_xsch, section Release 2.0, with the Interface of
+bellis_xsch) and the requirements alone, with no part in writing the plan,
+and ran nothing; its findings stand as GR1 to GR11, and its twelfth entry
+checked the budget arithmetic, the slot schedule, the die area, the
+utilization and the SLVT share and found them right. Results name the run
+that gave them: Run 13 (the release 1.2 RTL with the patch folded in, laid
+out at 0.853 ns by the flow of release 1.2), Run 14 (the layout of release
+2.0: port registers at their pins, spare groups among the logic) and the
+sign-off runs of release 2.0 (runs/14_release_2_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 20 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last result
+   * - GS1
+     - Port budgets scaled with the period gave the chip's time to the
+       block: 45 to 55% of 853 ps outside would have passed the ``gnt_``
+       and ``ahb_`` outputs that the specification's absolute budgets fail.
+     - high
+     - The locked limits keep 460, 410, 512 and 560 ps outside; the output
+       stage is a path class with its own lever (GR2).
+     - The grade's constraints (``constraints/bellis_xsch_1172_func.sdc``
+       through ``bellis_xsch.sdc``); sign-off ``sdc`` and ``slack``; the
+       flow's ``final_outputs.rpt``.
+     - Run 14, routed at SS: ``gnt_`` outputs +107.9 ps, ``ahb_`` outputs
+       +76.5 ps (Run 13: +46.6 and +42.5 ps).
+   * - GS2
+     - The path classes left out units as short as the matching core, and
+       the per-cycle budget was stated from the middle of the flop's range.
+     - medium
+     - Every unit with less than 171 ps of base slack is a class; the budget
+       is 626 ps (Plan of bellis_xsch, section Release 2.0).
+     - ``scripts/path_classes.tcl`` on the placed layout: worst slack,
+       endpoints within 50 ps and depth by class.
+     - Run 13: 19 classes, worst -205.4 ps before repair (the groups) and
+       +25.1 ps placed (the ``u_match`` loop, 720 endpoints within 50 ps).
+   * - GS3
+     - The limits did not hold the outline or the pin order: another die of
+       the same area, or the frozen die with lanes moved, passes a goal of
+       area alone.
+     - medium
+     - die_area_um2 between 62,934 and 62,935 um2; a ``[frozen]`` table of
+       pins, pin order and outline against release 1.2's floorplan with
+       pins, built from its commit (``make release-1.2-pins``).
+     - Sign-off ``goals`` and ``frozen``; ``make check``.
+     - Run 14: ``frozen`` and ``goals`` in the sign-off runs of release 2.0
+       (runs/14_release_2_0.rst).
+   * - GS4
+     - The locked pending row ``*`` lets any failing check land.
+     - not a fault
+     - A failing check stays in, listed; a listed item is open and the
+       release bars reject it. Open items stand in ``signoff/pending``.
+     - Sign-off ``--release``.
+     - ``signoff/pending`` is empty; the bench passes all twelve runs
+       (the function sign-off of release 2.0).
+   * - GS5
+     - Three-cycle unicast iterations would break U = 4 at D = 2, which the
+       interface allows, and leave no cycle at D = 3.
+     - low
+     - The grade is built and supported at D = 2 and U = 3 only (Interface
+       of bellis_xsch, section Conventions); release 2.0 makes no
+       three-cycle iteration, so every allowed value keeps the base
+       schedule.
+     - Elaboration by the simulator at D = 3, U = 3 and at D = 2, U = 4.
+     - Run 13: both elaborate, with the one schedule of the RTL (result at
+       +15 and +14). See GR4 for values outside the interface.
+   * - GR1
+     - For most classes repair with SLVT is the only lever that closes
+       them, against the plan of the grade's rule that SLVT repair alone is
+       no plan: the groups are the worst class before repair (-205.4 ps),
+       the matching core's region dates from Run 09, and no RTL lever is
+       made.
+     - high
+     - Open. The plan states per class the lever used and the one held in
+       reserve (three-cycle unicast iterations, the column pointer
+       selected a cycle ahead, the free-list search over two cycles), and
+       that the rule is not met. The layout closes without the RTL levers;
+       they would change internal schedules that the locked bench checks
+       only at the ports.
+     - The placed and routed timing by class; sign-off ``slack``.
+     - Run 14: routed +4.3 ps at SS (``u_match`` loop), SLVT 11.8% of
+       cells. Not run: a placement with SLVT barred from repair.
+   * - GR2
+     - The output stage was not applied: the worst ``ahb_`` output ran
+       through four repair buffers from a register far from its pin, and
+       the ``ahb_`` inputs had the same fault.
+     - high
+     - Global placement fixes each register that drives a ``gnt_`` or
+       ``ahb_`` output alone, and each register that is the one load of an
+       ``ahb_`` input, at its pin, then releases it to repair and detailed
+       placement (``flow/global_place.tcl``): 210 registers.
+     - The flow's ``final_outputs.rpt``; the class report; sign-off
+       ``slack`` and ``clocks`` (port registers near the mean).
+     - Run 14: placed ``gnt_`` +145.6, ``ahb_`` outputs +117.3, ``ahb_``
+       inputs +178.4 ps (Run 13: +73.6, +39.8, +43.9); routed +107.9 and
+       +76.5 ps; port registers -20.9 to +10.4 ps from the flop mean at SS.
+   * - GR3
+     - The reserve lever for ``u_enqueue`` (the destination decoded before
+       the notification register) would put logic before a port register
+       or move the admission and drop edges; the plan called the per-input
+       counts per-output.
+     - medium
+     - The lever is withdrawn; the plan names the counts per input and
+       holds no RTL lever for ``u_enqueue``.
+     - The plan, section Release 2.0.
+     - Done in the plan; no RTL change.
+   * - GR4
+     - D = 3 with U = 4 (18 cycles) and D = 2 with U = 5 lie outside the
+       interface yet elaborate without a message, and would give wrong
+       grants; nothing enforces the grade's D = 2, U = 3.
+     - medium
+     - Open. The RTL holds no parameter check; one at elaboration would be
+       new logic for the mutant runs to sample, and the bench and every
+       layout use the defaults. Listed as open in the README.
+     - Elaboration at D = 2, U = 5 and at D = 4, U = 1.
+     - Run 13: both elaborate (exit 0), as the finding says.
+   * - GR5
+     - The memory clock lead of 20 ps was set at 1.024 ns; at 0.853 ns the
+       setup into the memories may not hold it.
+     - medium
+     - The lead stays; the routed layout's memory paths show it holds.
+     - ``final_memory_paths.rpt`` at SS and FF.
+     - Run 14: worst setup into a memory +114.0 ps at SS and worst hold
+       into one +9.7 ps at FF (both the register files); out of them +192.3
+       ps setup at SS; memory pins 8.3 to 26.4 ps before the flop mean at
+       SS.
+   * - GR6
+     - Dropping spare grid points by a count of cells empties the rows
+       between the memory tiles and the centre gap, and the reach bounds
+       and count of release 1.1 are not restated.
+     - medium
+     - A point is dropped only where no register stands within half a pitch
+       of it; the two groups beside the bus unit's and the south port
+       registers stay; the check's count and bounds are restated from the
+       final layout.
+     - ``make spares`` and ``make spares-fault``.
+     - Run 14: 169 groups; farthest register 20.90 um from a free spare
+       flop (bound 23), farthest free flop 33.56 um from a clock leaf
+       (bound 37); 8 of 8 items; the three damaged copies fail.
+   * - GR7
+     - No timing model or constraints for each mode and grade; the model
+       check's period and tolerance were the base grade's.
+     - medium
+     - Liberty models at SS, TT and FF for the functional and the shift
+       mode, constraints of each mode at each grade, the model check at
+       both periods and in both modes.
+     - ``make views``, ``make model-check`` and ``make model-fault``.
+     - See runs/14_release_2_0.rst.
+   * - GR8
+     - Power and drop at the grade were not stated, nor which memory power
+       the drop takes.
+     - medium
+     - The plan states the limits' memory powers (1.8 and 1.2 mW) and the
+       expected figures (about 179 mW, about 2% drop).
+     - Sign-off ``power`` and ``ir`` under both configurations.
+     - See runs/14_release_2_0.rst.
+   * - GR9
+     - ``scan_out`` is timed in the functional mode against a budget that
+       the interface does not give, and repair spends buffers on it.
+     - low
+     - Kept: the functional constraints time the scan ports with the
+       560 ps of the control ports, which costs a few buffers; no
+       exception is added, since an exception inside the clock needs a
+       proof that the chip never reads ``scan_out`` in the functional mode.
+     - The class report (scan and reset ports).
+     - Run 14: +41.8 ps placed.
+   * - GR10
+     - The plan called the synthesized logic release 1.2's, yet the grade's
+       netlist has 2,873 more cells; the gating setting and the locked
+       pending list were not stated.
+     - low
+     - The plan gives the counts at both periods, the gating and the list.
+     - A synthesis of the same RTL at 1.024 ns.
+     - Run 14: 123,071 cells at 1.024 ns and 125,115 at 0.853 ns, 29,446
+       registers, 217 inferred gates, banks of 8 to 64 bits.
+   * - GR11
+     - The pin freeze is held to a rebuild of release 1.2, not to what it
+       delivered.
+     - low
+     - The rebuild is shown to be release 1.2's own: the whole flow from a
+       clean checkout of its commit gives its delivered final DEF.
+     - SHA-256 of the rebuilt final DEF against the delivered one.
+     - Run 13: equal (8ff5a57b...7716); the floorplan with pins is the
+       same file on 4 and on 8 threads.

@@ -697,65 +697,112 @@ chip:
 * Software: a write of CTRL with bit 2 set holds every lead pointer; on
   release 1.1 the bit reads 0.
 
+Release 2.0: the speed grade at 1171.875 MHz
+--------------------------------------------
+
+Release 2.0 is one layout that serves two grades: 1171.875 MHz (0.853 ns,
+a fabric speedup of 1.5) and 976.5625 MHz (1.024 ns), signed off under
+``signoff/bellis_xsch_1172.toml`` and ``signoff/bellis_xsch.toml``. It
+drops into release 1.2's place (Plan of bellis_xsch, section Release 2.0):
+
+* Outline, pins and pin order are release 1.2's: sign-off ``frozen`` holds
+  pins, pin order and outline to release 1.2's floorplan with pins, built
+  from its commit, and passes with 0 changes (Run 14). The cells, the
+  clock tree, the routing and the spare groups are new; the hand-off
+  netlist, SPEF, models, constraints, GDS and clock report are this
+  layout's.
+* Function: every port and register edge is unchanged; CTRL.LEAD_HOLD is
+  part of the RTL. The grade is supported at ``LA_DEPTH`` 2 and
+  ``UC_ITERS`` 3 only, the values the block is built with.
+* Budgets: outside the block the functional budgets are the same
+  picoseconds at both grades (460, 410, 512 and 560 ps); inside, at
+  0.853 ns, 363 ps are left for ``enq_``, 413 ps for ``egr_``, 311 ps for
+  ``gnt_`` and 263 ps for ``ahb_`` (section Port budgets). The shift mode
+  is the same at both grades.
+* Port registers: each register that drives a ``gnt_`` or ``ahb_`` output
+  alone, and each that is the one load of an ``ahb_`` input, stands at its
+  pin (210 registers), so the wire to the chip's neighbour starts at the
+  block's edge.
+* Scan: 16 chains, restitched on this placement (section Test modes and
+  scan chains gives the lengths of ``scan_chains.rpt``).
+* Spare cells: 169 groups, each among the logic it serves (section Spare
+  cells).
+* Views: the constraints of each mode at each grade
+  (``bellis_xsch_func_1172.sdc``, ``bellis_xsch_func_976.sdc``,
+  ``bellis_xsch_shift.sdc``) and Liberty models at SS, TT and FF of each
+  mode (``bellis_xsch_func_<corner>.lib``,
+  ``bellis_xsch_shift_<corner>.lib``); a model holds no period, so one
+  functional model serves both grades (section Timing models).
+* Power and drop at each grade: section Power.
+
 Port budgets
 ------------
 
 The budgets come from the locked sign-off limits and the constraints of each
 mode. "Outside" is the time that the chip may take, counted from the mean
-clock arrival at the block's registers. The last column is what that leaves
-inside the block after the 30 ps setup uncertainty.
+clock arrival at the block's registers, the same picoseconds at both
+grades. The last two columns are what that leaves inside the block after
+the 30 ps setup uncertainty at 1.024 ns and at 0.853 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 14 18 18 10
+   :widths: 28 8 12 16 14 11 11
 
    * - Ports
      - Mode
      - Direction
      - Outside, at most
      - Outside, at least
-     - Left inside
+     - Inside, 1.024 ns
+     - Inside, 0.853 ns
    * - ``enq_*``
      - func
      - in
      - 460 ps
      - 0 ps
      - 534 ps
+     - 363 ps
    * - ``egr_ready``
      - func
      - in
      - 410 ps
      - 0 ps
      - 584 ps
+     - 413 ps
    * - ``gnt_*`` (beats and drop lanes)
      - func
      - out
      - 512 ps
      - 0 ps
      - 482 ps
+     - 311 ps
    * - ``ahb_*`` inputs, ``rst_n``, ``scan_in``
      - func
      - in
      - 560 ps
      - 0 ps
      - 434 ps
+     - 263 ps
    * - ``ahb_*`` outputs, ``scan_out``
      - func
      - out
      - 560 ps
      - 0 ps
      - 434 ps
+     - 263 ps
    * - ``scan_en``, ``test_mode``
      - func
      - in
      - held by case analysis
      - held by case analysis
      -
+     -
    * - every port
      - shift
      - in, out
      - 4.0 ns of 10 ns
      - 0 ps
+     - 5.97 ns
      - 5.97 ns
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the constraints, and every

@@ -21,7 +21,10 @@ Lane l of a packed bus of lane width W is bits ``[l*W +: W]``.
 
 ``D`` is the parameter ``LA_DEPTH`` (multicast cells per input window, default
 2, supported values 2 and 3). ``U`` is the parameter ``UC_ITERS`` (unicast
-iterations, default 3, at least 3, with 1 + 3D + 2U at most 16).
+iterations, default 3, at least 3, with 1 + 3D + 2U at most 16). The
+1171.875 MHz grade is built and supported at D = 2 and U = 3 only; the
+other values belong to the 976.5625 MHz grade, and every value keeps the
+one slot schedule that this document gives.
 
 Ports
 -----
@@ -36,7 +39,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Fabric clock, 1.024 ns (976.5625 MHz). AHB uses it too.
+     - Fabric clock, 1.024 ns (976.5625 MHz), or 0.853 ns (1171.875 MHz)
+       in the faster grade. AHB uses it too.
    * - ``rst_n``
      - in
      - 1
@@ -128,7 +132,8 @@ Port timing
 
 Budgets in the functional mode count from the mean clock arrival at the
 port registers, so the clock's insertion delay cancels in them. The time
-given is what the outside uses of the 1.024 ns cycle; the block has the rest.
+given is what the outside uses of the cycle, the same in picoseconds at both
+grades (1.024 ns and 0.853 ns); the block has the rest.
 
 .. list-table::
    :header-rows: 1

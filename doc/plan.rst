@@ -1479,6 +1479,314 @@ not close a path, the change would be made with the fewest base-layer
 changes and every other cell's placement frozen, and listed as a miss;
 release 1.2 needed neither (Run 12, runs/12_release_1_2.rst).
 
+Release 2.0: the speed grade at 1171.875 MHz
+--------------------------------------------
+
+Release 2.0 is the same pipe at a fabric speedup of 1.5 instead of 1.25.
+A 256-byte cell at 150 Gb/s takes 13.653 ns, still 16 cycles, so the clock
+rises to 1171.875 MHz (0.8533 ns; the constraints and limits take 0.853
+ns). The block drops into the same place in the chip: the same die
+(354.780 x 177.390 um), pins and pin order, the same 24 memories, ports and
+registers, and every edge of the Interface of bellis_xsch unchanged.
+CTRL.LEAD_HOLD (release 1.2) is part of the RTL now. One layout, built at
+1171.875 MHz, is signed off at both grades: under
+``signoff/bellis_xsch_1172.toml`` and under ``signoff/bellis_xsch.toml``
+(976.5625 MHz).
+
+Sources. Release 1.2's patch is folded into the RTL (``xsch_ahb``,
+``xsch_match``, ``bellis_xsch``), the reference model and the bench, which
+are locked as they stand; ``design.json`` keeps release 1.2's twelve bench
+runs and seeds. No RTL change was made for the grade (Run 13 below), so the
+RTL and the slot schedule are release 1.2's. Synthesis works at 0.853 ns
+with release 1.1's clock gating (banks of 8 to 64 bits, no exception): the
+folded RTL gives 125,115 cells and 29,446 registers at 0.853 ns, against
+123,071 cells for the same RTL at 1.024 ns (Run 14, a synthesis alone) and
+122,242 for release 1.1's RTL (Run 11); the faster clock adds 2,044 cells.
+The locked pending list of the bench (``tb/pending``, the one row ``*``)
+stays; open items stand in ``signoff/pending`` alone.
+
+Parameters. The grade is built and supported at D = 2 and U = 3 only; the
+other values of the Interface of bellis_xsch (section Conventions) belong
+to the base grade. Since this release moves no phase, the RTL has one slot
+schedule at every value: elaborated by the simulator at D = 3, U = 3 and at
+D = 2, U = 4 (Run 13), both build, with the schedule of section Slot
+schedule (the result loads at +3D+2U, +15 and +14, before ``u_grant``
+copies it at +16). The RTL holds no check of its parameters: D = 2, U = 5
+(1 + 3D + 2U = 17) and D = 4 elaborate too, though the interface does not
+allow them. That gap is older than this release and is listed as open in
+the README.
+
+Budget per cycle at SS. 853 ps less 30 ps of uncertainty, the slowest
+``SDFH`` clock-to-output (125 ps) and setup (41 ps) leave 657 ps, and over
+1.05 for the OCV derate 626 ps of logic and wire (789 ps at 1,024 ps).
+Uncertainty, flop figures and derate do not scale with the period, so every
+single-cycle path loses 171 ps against its slack at the base grade. Hold,
+skew (80 ps), insertion (350 ps), hold buffers (10%), OCV (5%) and
+uncertainty (30 and 8 ps) are absolute and unchanged.
+
+Ports. The functional budgets outside the block stay the specification's
+picoseconds: 460 ps for ``enq_``, 410 ps for ``egr_``, 512 ps for ``gnt_``
+and 560 ps for ``ahb_``, since the neighbours' registers and wires do not
+get faster with the block's clock. Inside the block that leaves, less the
+uncertainty, 363 ps for ``enq_``, 413 ps for ``egr_``, 311 ps for ``gnt_``
+and 263 ps for ``ahb_`` (Interface of bellis_xsch, section Port timing).
+The scan shift mode is unchanged at 100 MHz.
+
+Path classes. Run 13 placed release 1.2's RTL, with the patch folded in,
+at 0.853 ns: scan flops, clock gates, 5% OCV and 30 ps of uncertainty, SS,
+placement parasitics (``scripts/path_classes.tcl``, which sorts every setup
+endpoint into a class by the first rule that its start and end match). The
+table gives each class before placement repair (``8_spares``) and after
+repair and detailed placement (``10_placed``): worst slack, endpoints within
+50 ps of it and the logic depth of the worst path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 10 8 36
+
+   * - Class
+     - Before repair (ps)
+     - Placed (ps)
+     - Within 50 ps
+     - Depth
+     - Worst placed path
+   * - ``u_match`` grant-accept-mask loop
+     - -119.0
+     - +25.1
+     - 720
+     - 24
+     - ``column_index`` to ``work_input``
+   * - ``u_match`` column arbiter and lead
+     - -140.6
+     - +30.7
+     - 143
+     - 19
+     - ``row_position`` to ``column_index``
+   * - ``u_enqueue``
+     - -92.1
+     - +45.7
+     - 85
+     - 23
+     - ``port_dest`` to ``mc_count``
+   * - ``u_grant``
+     - -48.4
+     - +37.0
+     - 12
+     - 16
+     - ``entry_valid`` to ``count_uc``
+   * - windows
+     - -43.8
+     - +68.1
+     - 320
+     - 17
+     - ``u_request.snap_run`` to a window's ``pointer``
+   * - ``u_request``
+     - -78.1
+     - +56.7
+     - 39
+     - 17
+     - ``u_budget.frame_count`` to ``snap_mreq``
+   * - groups
+     - -205.4
+     - +61.2
+     - 188
+     - 18
+     - ``stage1_voq`` to ``stage_head_ptr``
+   * - ``u_budget``
+     - +7.0
+     - +112.0
+     - 34
+     - 11
+     - ``u_match.budget_take`` to ``budget``
+   * - bus unit (``u_ahb``)
+     - -66.5
+     - +94.9
+     - 29
+     - 16
+     - ``bus_address`` to ``ahb_hrdata``
+   * - memory writes
+     - +25.6
+     - +83.1
+     - 3
+     - 9
+     - ``stage0_voq`` to a register file's read enable
+   * - memory reads
+     - +479.7
+     - +479.6
+     - 168
+     - 1
+     - a memory's output to ``mc_read_held``
+   * - ``gnt_`` outputs
+     - +76.5
+     - +73.6
+     - 69
+     - 4
+     - ``u_grant.gnt_ptr`` to its port
+   * - ``ahb_`` outputs
+     - -19.6
+     - +39.8
+     - 32
+     - 6
+     - ``u_ahb.ahb_hrdata`` to its port
+   * - ``enq_`` inputs
+     - +246.5
+     - +236.0
+     - 66
+     - 1
+     - ``enq_dest`` to ``u_enqueue.port_dest``
+   * - ``egr_`` inputs
+     - +275.1
+     - +291.3
+     - 17
+     - 1
+     - ``egr_ready`` to ``u_request.ready``
+   * - ``ahb_`` inputs
+     - -4.6
+     - +43.9
+     - 37
+     - 3
+     - ``ahb_hwdata`` to ``u_ahb.bus_write_data``
+   * - scan and reset ports
+     - -132.5
+     - +35.5
+     - 18
+     - 6
+     - a group's ``uc_write_data`` to ``scan_out``
+
+Other endpoints (the matching core's inputs from outside it, the slot
+counter) are +102.0 ps and more after repair. Before repair the worst path
+is 205 ps short (24% of the period); repair by sizing, buffering and SLVT
+cells, with SLVT at 7.6% of the cells against the 28% allowed, brings every
+class positive: the placed layout is at +25.1 ps, inside the period, which
+is the first judgement's aim (within about 5% of 0.853 ns). The cells rise
+from 125,115 synthesized to 140,077 placed (spares, scan flops and repair
+buffers among them), 20,803.3 um2.
+
+Levers. The order of the levers is: RTL restructuring that keeps every port
+and register edge; the slot's spare cycles; the output stage; the
+floorplan; SLVT in repair. This release applies the output stage (new in
+Run 14) and otherwise closes on repair with SLVT, inside the floorplan of
+release 1.1, whose matching core region (density 0.45) stands since Run 09
+and was in place for the figures above. Section 12 of the plan of the
+grade asks a lever of its own for each class and holds SLVT repair alone
+to be no plan; for the classes inside the units that rule is not met, and
+the RTL levers below are held in reserve, not made: the layout closes
+without them (section Results, release 2.0), and each would change the
+matching core's or a group's internal schedule, which the locked bench
+checks only at the ports and registers, with its bench, coverage and
+mutant runs to repeat. This is listed as open in the README. For each
+class the lever that this release uses, and the one held in reserve:
+
+* ``u_match`` loop and column arbiter (the two classes with the most
+  endpoints near their worst, 720 and 143): the matching core's own region
+  at density 0.45 (section Floorplan) keeps the 32 column arbiters and the
+  accept logic together, and repair sizes the loop. In reserve, the slot's
+  spare cycles: at D = 2 and U = 3 the result loads at +12 and may load as
+  late as +15, since ``u_grant`` copies it at +16, so each unicast
+  iteration may take three cycles (grant, accept, mask update) with no port
+  or register edge moving, giving the loop a whole cycle more; and, for the
+  column arbiter, the multicast/unicast pointer select registered a cycle
+  ahead (the phase is known) and the one-hot grant encoded a cycle later.
+  Neither is made: placement repair closed both classes, and each would
+  change the matching core's internal schedule, which the locked bench
+  checks only at the ports and registers.
+* ``u_enqueue`` (the per-input counts ``uc_count`` and ``mc_count``
+  behind the notification registers ``port_dest`` and ``port_input``):
+  sizing in repair; no RTL lever is held, since the notification must
+  land in a register at the port before any logic and its admission and
+  drop edges (Interface of bellis_xsch, section Enqueue) leave no cycle
+  to move.
+* ``u_grant``, the windows, ``u_request``, the groups (the free-list search
+  ``free_bits``, depth 16 before repair and the worst class at -205.4 ps),
+  ``u_budget`` and the bus unit: sizing and SLVT in repair; after repair
+  each has 37 ps or more (Run 13). In reserve for the groups: the free-list
+  search split over two cycles of the group pipeline.
+* ``gnt_`` and ``ahb_`` ports: the output stage. Each output comes
+  straight from its register (Interface of bellis_xsch, section Port
+  timing), and each ``ahb_`` input goes straight into one. In Run 13 the
+  placer had left them where their logic pulled: the bus unit's read data
+  registers 216 to 248 um from their pins behind up to four repair
+  buffers, the ``gnt_`` registers up to 117 um (median 60 um). From Run 14
+  global placement first fixes each register that drives a ``gnt_`` or
+  ``ahb_`` output alone (with the inverter behind its ``QN`` pin), and each
+  register that is the one load of an ``ahb_`` input, at its pin, lets the
+  placer place the rest towards them, and releases them to repair, which
+  sizes them for the pin's load (4 fF), and to detailed placement: 210
+  registers; the 6 ports left out (``ahb_hready``, ``ahb_hreadyout``,
+  ``ahb_hresp``, ``ahb_hsel``, ``ahb_htrans``) drive or load more than
+  one cell and already stood within 5 um of their pins. Placed (Run 14), the
+  ``gnt_`` outputs have +145.6 ps, the ``ahb_`` outputs +117.3 ps and the
+  ``ahb_`` inputs +178.4 ps, against +73.6, +39.8 and +43.9 ps in Run 13;
+  the bus unit's inner paths, which now carry the wire, have +65.2 ps. The
+  clock report holds the port registers within the flops' spread. The
+  base grade's routed +118.9 and +121.6 ps (Run 11), less 171 ps, would
+  have been about -50 ps.
+* ``enq_`` and ``egr_`` inputs: each lands in a register (depth 1), with
+  229 and 280 ps placed (Run 14); no lever.
+* Memory paths: the memories are clocked 20 ps before the flop mean
+  (section Clock and scan), a lead chosen at 1.024 ns. The placed figures
+  take no clock tree and so leave the lead out; at 0.853 ns the lead
+  still takes its 20 ps from the setup into the memories, which the
+  routed layout reports (``final_memory_paths.rpt``): at SS the worst
+  setup into a memory was +114.0 ps and at FF the worst hold into one
+  +9.7 ps, both at the register files (Run 14, routed). The register files' read
+  paths run from their output pins, and the class memory reads holds them
+  with the other memories' (+472 ps and more placed).
+
+Slot schedule. Unchanged: no phase moves. At D = 2 and U = 3 the
+multicast positions take +1 to +6, the window commit is at +7, the unicast
+grants at +7, +9 and +11 and the accepts at +8, +10 and +12, the result
+loads at +12 and ``u_grant`` copies it at +16 (section Slot schedule).
+
+Utilization. The synthesized netlist (125,115 cells, 17,478.4 um2, and the
+24 memories, 10,674.0 um2) fills the frozen core (350.460 x 173.070 um,
+60,654.1 um2) to 46.41% at the start, against 46.02% for release 1.1; the
+spare groups, scan flops and repair bring it to 52.2% placed (Run 13).
+
+SLVT budget. At most 28% of the cells. Synthesis maps to LVT and RVT with
+SLVT barred; only repair and the clock tree use SLVT. Run 13 used 7.6% at
+placement; the clock tree and the repairs after it raise the share, which
+the final layout reports (section Results, release 2.0).
+
+Spare cells. Release 1.1's plan (section Spare cells) is made again in
+this layout, with its check and damaged copies. Release 1.1 put each group
+at its grid point, and the groups in the core's corners stood in rows with
+no logic, up to 51.06 um from a leaf of the ungated clock. From release 2.0
+each grid point moves to the median place of the logic cells within half a
+pitch of it after global placement, and a point with no register within
+half a pitch is dropped (the core's empty corners, and the rows over the
+memory tiles that hold none), so that every group stands among the cells
+it serves; the two groups beside the bus unit's and the south port
+registers stand at their registers' median as before. Moving a point by up
+to half a pitch can widen the gap between two groups, so the reach figures
+of the spare check are measured again on the final layout and its count
+and bounds restated (section Results, release 2.0).
+
+Outline and pins. The die, the pins and their order are held by the
+locked goal (die area between 62,934 and 62,935 um2), by the ``[frozen]``
+table of ``signoff/bellis_xsch_1172.toml`` (pins, pin order and outline)
+against release 1.2's floorplan with pins, which ``make release-1.2-pins``
+builds from that release's commit, and by the own layout check (``make
+check``). That rebuild is release 1.2's own: from a clean checkout of its
+commit the whole flow gave a final DEF equal, byte for byte, to the one
+release 1.2 delivered (SHA-256 8ff5a57b...7716, Run 13), and its floorplan
+with pins is the same file on 4 threads and on 8.
+
+Power. The locked limits of the grade scale the memory estimates with the
+clock, to 1.8 mW for each 256x64 SRAM and 1.2 mW for each other SRAM, and
+keep the static drop at most 3% per rail. Scaling release 1.2's sign-off
+figures by 1171.875 / 976.5625 = 1.2 gives about 179 mW at the workload
+and about 2.0% of drop, before the leakage of the added SLVT cells; the
+same layout under the base grade's limits keeps the base figures. The
+sign-off runs of release 2.0 measure both (section Results, release 2.0).
+
+Hand-off. The views of release 2.0 add the shift mode and the grade: a
+Liberty model at SS, TT and FF for each mode, one functional model for
+both grades (a model holds no period), the constraints of each mode at
+each grade, and the model check at both periods and in both modes
+(section Timing models; Integration of bellis_xsch, section Timing
+models).
+
 Power grid
 ----------
 

@@ -12,16 +12,3 @@ bellis_xsch,setup_slack_ns,0.069193
 bellis_xsch,synth_cells,122242
 bellis_xsch,timed_endpoints,121282
 bellis_xsch,wire_length_um,1.37729e+06
-bellis_xsch_eco1,bench_slot_cycles,16
-bellis_xsch_eco1,cell_area_um2,21740.5
-bellis_xsch_eco1,core_area_um2,60654.1
-bellis_xsch_eco1,die_area_um2,62934.4
-bellis_xsch_eco1,excepted_endpoints,0
-bellis_xsch_eco1,exceptions,2
-bellis_xsch_eco1,hold_slack_ns,0.005632
-bellis_xsch_eco1,period_ns,1.024
-bellis_xsch_eco1,power_mw,149.352
-bellis_xsch_eco1,setup_slack_ns,0.069193
-bellis_xsch_eco1,synth_cells,122380
-bellis_xsch_eco1,timed_endpoints,121286
-bellis_xsch_eco1,wire_length_um,1.37757e+06
