@@ -93,36 +93,50 @@ $(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corne
 $(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/14_eco.odb))
 
 # Write the hand-off views
-# Each corner's SPEF and timing model in a session of its own, the model
-# then corrected for the top's drivers in another (flow/views_pins.tcl), the
-# abstract and the netlist with the slow corner, and each mode's
-# constraints resolved on the final netlist; files.txt lists them last.
+# Each corner's timing views in sessions of their own (flow/views.tcl): the
+# functional mode's session extracts the wires, writes the corner's SPEF
+# and the functional model under the layout's own constraints (1171.875
+# MHz), and at SS the abstract and the netlist; the shift mode's session
+# reads that SPEF and writes the shift model under the shift constraints.
+# Each model is then corrected for the top's drivers in another session
+# (flow/views_pins.tcl). A Liberty model holds no clock period, so one
+# functional model serves both grades (make model-check times it at both).
+# The constraints are written for each mode at each grade (VIEW_SDCS: the
+# view's name and its source), resolved on the final netlist. The old
+# timing views go first, so that none of an earlier naming stays beside
+# the new; files.txt lists the views last.
 VIEWS_DIR = $(BUILD_DIR)/views
 DESIGN_TOP = bellis_xsch
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
+VIEW_SDCS = func_1172:constraints/bellis_xsch_1172_func.sdc func_976:constraints/bellis_xsch_func.sdc shift:constraints/bellis_xsch_shift.sdc
 $(STAMP_DIR)/views.stamp: $(STAMP_DIR)/final.stamp FORCE | $(STAMP_DIR)
-	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS)" $(STAMP_DIR)/final.stamp flow/views.tcl flow/views_sdc.tcl \
+	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS) $(VIEW_SDCS)" $(STAMP_DIR)/final.stamp flow/views.tcl flow/views_sdc.tcl \
 	    flow/views_pins.tcl flow/views_common.tcl flow/liberty_tables.tcl constraints/bellis_xsch_top_check.sdc \
-	    constraints/bellis_xsch_shift.sdc $(FLOW_COMMON)
+	    constraints/bellis_xsch_func.sdc constraints/bellis_xsch_shift.sdc $(FLOW_COMMON)
 
 $(VIEWS_DIR)/files.txt: $(STAMP_DIR)/views.stamp | $(RESULTS_DIR)/final.odb $(LOG_DIR)
-	@rm -f $@
+	@rm -f $@ $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.spef $(VIEWS_DIR)/*.sdc && rm -rf $(VIEWS_DIR)/work
 	@for corner in $(VIEW_CORNERS); do \
-	    echo "make: parasitics and timing view at $$corner"; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	    grep -h "^flow .* views: wrote" $(LOG_DIR)/views_$$corner.log | cut -c1-160; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views_pins.tcl > $(LOG_DIR)/views_pins_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_pins_$$corner.log; exit 1; }; \
-	    grep -h "^flow .* views_pins: wrote" $(LOG_DIR)/views_pins_$$corner.log | cut -c1-200; done
-	@for mode in $(VIEW_MODES); do \
-	    echo "make: constraints of the $$mode mode"; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views_sdc.tcl > $(LOG_DIR)/views_sdc_$$mode.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_sdc_$$mode.log; exit 1; }; \
-	    grep -h "^flow .* views_sdc: wrote" $(LOG_DIR)/views_sdc_$$mode.log; done
-	@cd $(VIEWS_DIR) && ls -l $(DESIGN_TOP).lef $(DESIGN_TOP).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef) \
-	    $(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode).sdc) > files.txt.new && mv files.txt.new files.txt
+	    for mode in $(VIEW_MODES); do \
+	        echo "make: $$([ $$mode = func ] && echo "parasitics and ")timing view of the $$mode mode at $$corner"; \
+	        $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOG_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	        grep -h "^flow .* views: wrote" $(LOG_DIR)/views_$${mode}_$$corner.log | cut -c1-160; done; \
+	    for mode in $(VIEW_MODES); do \
+	        $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views_pins.tcl > $(LOG_DIR)/views_pins_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOG_DIR)/views_pins_$${mode}_$$corner.log; exit 1; }; \
+	        grep -h "^flow .* views_pins: wrote" $(LOG_DIR)/views_pins_$${mode}_$$corner.log | cut -c1-200; done; done
+	@for entry in $(VIEW_SDCS); do \
+	    view=$${entry%%:*}; source=$${entry#*:}; \
+	    echo "make: constraints of the view $$view ($$source)"; \
+	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_NAME=$$view VIEW_SOURCE=$$source $(RUN_LAYOUT) flow/views_sdc.tcl > $(LOG_DIR)/views_sdc_$$view.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_sdc_$$view.log; exit 1; }; \
+	    grep -h "^flow .* views_sdc: wrote" $(LOG_DIR)/views_sdc_$$view.log; done
+	@cd $(VIEWS_DIR) && ls -l $(DESIGN_TOP).lef $(DESIGN_TOP).v \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).lib)) \
+	    $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).spef) \
+	    $(foreach entry,$(VIEW_SDCS),$(DESIGN_TOP)_$(firstword $(subst :, ,$(entry))).sdc) > files.txt.new && mv files.txt.new files.txt
 
 views: $(VIEWS_DIR)/files.txt
 

@@ -1,5 +1,5 @@
-# Hand-off timing model of one corner: the written model brought to the
-# flat netlist's margins at its pins
+# Hand-off timing model of one corner and mode: the written model brought
+# to the flat netlist's port margins at its pins
 
 # The top times the model with each input pin a lumped capacitance, while
 # the routed net's resistance shields part of it from the top's driver,
@@ -7,16 +7,18 @@
 # the limits' port driver the model read up to 3.6 ps better hold at some
 # inputs than flat timing, and a tenth of a picosecond at outputs (Plan of
 # bellis_xsch, section Timing models). flow/views.tcl wrote the raw model
-# and the flat netlist's port margins with that driver at every input,
-# derated, without uncertainty (the margins file), both in the folder
-# work/ of the views. This session times the raw model as the top's only
-# cell under the top's constraints without uncertainty (drivers, loads and
-# derates as constraints/bellis_xsch_top_check.sdc sets them), and where
-# the model reads the more optimistic, moves its arcs by the difference:
+# of the mode and the flat netlist's port margins with that driver at every
+# input, derated, without uncertainty (the margins file), both in the
+# folder work/ of the views. This session times the raw model as the top's
+# only cell under the top's constraints of the same mode and period
+# without uncertainty (drivers, loads and derates as
+# constraints/bellis_xsch_top_check.sdc sets them; the margins file names
+# the mode and period), and where the model reads the more optimistic,
+# moves its arcs by the difference:
 #   - an input's hold or setup checks of a rising or falling input rise,
 #   - an output's early clock-to-output arcs fall, its late ones rise.
 # Where the model reads the more pessimistic it stays as it is. Each corner
-# runs in a session of its own.
+# and mode runs in a session of its own (VIEW_CORNER, VIEW_MODE).
 set flow_stage views_pins
 source flow/common.tcl
 source flow/views_common.tcl
@@ -25,19 +27,30 @@ set corner [string toupper [flow_setting VIEW_CORNER]]
 if {$corner ni {SS TT FF}} {
     error "flow: VIEW_CORNER is '$corner', not SS, TT or FF"
 }
+set mode [flow_setting VIEW_MODE]
+if {$mode ni {func shift}} {
+    error "flow: VIEW_MODE is '$mode', not func or shift"
+}
 set lower [string tolower $corner]
 set views_dir [flow_setting VIEWS_DIR]
-set lib $views_dir/${design_top}_$lower.lib
+set name ${design_top}_${mode}_$lower
+set lib $views_dir/$name.lib
 set work_dir $views_dir/work
-set raw $work_dir/${design_top}_$lower.lib.raw
-set margins_file $work_dir/${design_top}_${lower}_margins.txt
+set raw $work_dir/$name.lib.raw
+set margins_file $work_dir/${name}_margins.txt
 set driver BUFx2_ASAP7_75t_R
 
-# Read port margins: {PORT {KIND FIGURES}}
+# Read port margins: {PORT {KIND FIGURES}}, and the mode and period
+# that the first line names into the caller's margins_mode and
+# margins_period
 proc read_margins {file} {
+    upvar margins_mode margins_mode margins_period margins_period
     set found {}
     set channel [open $file r]
     while {[gets $channel line] >= 0} {
+        if {[regexp {^# mode (\S+) period (\S+)$} $line -> margins_mode margins_period]} {
+            continue
+        }
         if {[string match "#*" $line]} {
             continue
         }
@@ -50,22 +63,30 @@ proc read_margins {file} {
     if {![dict size $found]} {
         error "flow: $file holds no port"
     }
+    if {![info exists margins_mode]} {
+        error "flow: $file names no mode and period"
+    }
     return $found
 }
 set flat [read_margins $margins_file]
+if {$margins_mode ne $mode} {
+    error "flow: $margins_file holds the margins of the $margins_mode mode, not $mode"
+}
 
 # Time the raw model as the top's only cell, driven at every input
 read_views
 read_lef $views_dir/$design_top.lef
 read_corner_libraries $corner
 read_liberty -corner $lower $raw
-set top [write_block_top $views_dir/$design_top.v $design_top $work_dir/${design_top}_${lower}_top.v]
-read_verilog $work_dir/${design_top}_${lower}_top.v
+set top [write_block_top $views_dir/$design_top.v $design_top $work_dir/${name}_top.v]
+read_verilog $work_dir/${name}_top.v
 link_design $top
+set model_check_mode $mode
+set model_check_period $margins_period
 set model_check_parts {drivers derate memory_derate}
 set model_check_arrival 0.0
 source constraints/bellis_xsch_top_check.sdc
-flow_note "timing $raw in $top under the top's constraints without uncertainty, at $corner"
+flow_note "timing $raw in $top under the top's constraints of the $mode mode at $margins_period ps without uncertainty, at $corner"
 
 # Name the top's derates of the model's delay arcs
 # constraints/bellis_xsch_top_check.sdc derates cell delays by 0.95 early
@@ -172,7 +193,7 @@ if {$moved != $expected} {
 
 # Write the hand-off model with a note of the moves
 set summary [join [lmap check {setup hold early late} { format "%s %.3f ps (%s)" $check {*}[dict get $largest $check] }] ", "]
-set note "/* Brought by flow/views_pins.tcl to the flat netlist's port margins with $driver at every input, derated, without uncertainty, where the model read the more optimistic: $moved tables moved, at most $summary. */"
+set note "/* Brought by flow/views_pins.tcl to the flat netlist's port margins in the $mode mode with $driver at every input, derated, without uncertainty, where the model read the more optimistic: $moved tables moved, at most $summary. */"
 if {![regexp -indices {\n} $text first_line]} {
     error "flow: $raw has one line"
 }
