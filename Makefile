@@ -467,56 +467,74 @@ clock-fault: | $(RESULTS_DIR) $(LOG_DIR)
 # ---------------------------------------------------------------- timing models
 
 # Name the figures of the model check and its tolerance
-# The Liberty model of each corner is timed inside a top whose only cell it
-# is, and the hand-off netlist with the corner's SPEF in its place, under
-# the top's constraints (constraints/bellis_xsch_top_check.sdc); the
-# tolerance is the plan's (Plan of bellis_xsch, section Timing models).
+# The Liberty model of each mode and corner is timed inside a top whose
+# only cell it is, and the hand-off netlist with the corner's SPEF in its
+# place, under the top's constraints of the mode at a period
+# (constraints/bellis_xsch_top_check.sdc); the tolerance is the plan's
+# (Plan of bellis_xsch, section Timing models). MODEL_CHECKS names each
+# check as mode:period in ps: the functional model at both grades' periods,
+# the shift model at the shift period.
 MODEL_DIR = $(BUILD_DIR)/model_check
 MODEL_TOLERANCE = 5
 MODEL_CORNERS = ss tt ff
+MODEL_CHECKS = func:853 func:1024 shift:10000
 MODEL_PARTS_ALL = drivers derate memory_derate uncertainty
 MODEL_DAMAGE_CORNER = ss
+MODEL_DAMAGES = func:* shift:scan_out*
 .PHONY: model-check model-fault model-parts sdc-views sdc-views-fault
 
-# Time one side at one corner: side, corner, figures file, parts, extra settings
+# Time one side of one check at one corner: side, corner, figures file, parts, extra settings
+# The shell variables mode and period give the check.
 define model_side
-	$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_OUT=$(3) MODEL_PARTS="$(4)" $(5) \
+	$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_MODE=$$mode MODEL_PERIOD=$$period MODEL_OUT=$(3) MODEL_PARTS="$(4)" $(5) \
 	    $(RUN_LAYOUT) scripts/check_model.tcl > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
 endef
 
-# Compare the models with flat timing at SS, TT and FF
+# Compare the models with flat timing at SS, TT and FF, for each check
 model-check: | $(LOG_DIR)
 	@mkdir -p $(MODEL_DIR)
-	@for corner in $(MODEL_CORNERS); do \
-	    echo "make: port timing at $$corner, flat and by the model"; \
-	    rm -f $(MODEL_DIR)/flat_$$corner.txt $(MODEL_DIR)/model_$$corner.txt; \
-	    $(call model_side,flat,$$corner,$(MODEL_DIR)/flat_$$corner.txt,$(MODEL_PARTS_ALL),); \
-	    arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$$corner.txt); \
-	    $(call model_side,model,$$corner,$(MODEL_DIR)/model_$$corner.txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival); \
+	@for check in $(MODEL_CHECKS); do \
+	    mode=$${check%%:*}; period=$${check#*:}; \
+	    for corner in $(MODEL_CORNERS); do \
+	        echo "make: port timing of the $$mode mode at $$period ps at $$corner, flat and by the model"; \
+	        rm -f $(MODEL_DIR)/flat_$${mode}_$${period}_$$corner.txt $(MODEL_DIR)/model_$${mode}_$${period}_$$corner.txt; \
+	        $(call model_side,flat,$$corner,$(MODEL_DIR)/flat_$${mode}_$${period}_$$corner.txt,$(MODEL_PARTS_ALL),); \
+	        arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$${mode}_$${period}_$$corner.txt); \
+	        $(call model_side,model,$$corner,$(MODEL_DIR)/model_$${mode}_$${period}_$$corner.txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival); \
+	    done; \
 	done
 	@tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
-	    $(foreach corner,$(MODEL_CORNERS),$(shell echo $(corner) | tr a-z A-Z) $(MODEL_DIR)/flat_$(corner).txt $(MODEL_DIR)/model_$(corner).txt) \
+	    $(foreach check,$(MODEL_CHECKS),$(foreach corner,$(MODEL_CORNERS),$(shell echo $(corner) | tr a-z A-Z) \
+	        $(MODEL_DIR)/flat_$(subst :,_,$(check))_$(corner).txt $(MODEL_DIR)/model_$(subst :,_,$(check))_$(corner).txt)) \
 	    > $(MODEL_DIR)/compare.log 2>&1; status=$$?; cat $(MODEL_DIR)/compare.log; exit $$status
 
-# Show that the comparison fails on a damaged copy of a model
-# One clock-to-output arc of the slow model is made 20 ps faster; the check
-# must fail at that port's group and name the port.
+# Show that the comparison fails on damaged copies of the models
+# For each mode of MODEL_DAMAGES (mode:ports), one clock-to-output arc of
+# the slow model, at the first output that the pattern matches, is made 20
+# ps faster: any output of the functional model, a scan output of the shift
+# model. The functional model is timed at the faster grade's period. Each
+# check must fail at that port's group and name the port.
 model-fault: | $(LOG_DIR)
-	@echo "make: port timing by a damaged copy of the $(MODEL_DAMAGE_CORNER) model, which must fail"
-	@[ -f $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt ] || { echo "make: no flat figures in $(MODEL_DIR): run make model-check first"; exit 1; }
-	@tclsh scripts/damage_model.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_$(MODEL_DAMAGE_CORNER).lib 20 $(MODEL_DIR)/damaged.lib \
-	    > $(MODEL_DIR)/damage.log 2>&1 || { tail -5 $(MODEL_DIR)/damage.log; exit 1; }
-	@grep "^damage: " $(MODEL_DIR)/damage.log
-	@arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt); \
-	$(call model_side,model,$(MODEL_DAMAGE_CORNER),$(MODEL_DIR)/damaged_$(MODEL_DAMAGE_CORNER).txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival MODEL_LIB=$(MODEL_DIR)/damaged.lib)
-	@if tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
-	    $(shell echo $(MODEL_DAMAGE_CORNER) | tr a-z A-Z) $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt $(MODEL_DIR)/damaged_$(MODEL_DAMAGE_CORNER).txt \
-	    > $(MODEL_DIR)/compare_damaged.log 2>&1; then echo "make: the comparison passed a damaged model"; exit 1; fi
-	@grep "^model: FAIL" $(MODEL_DIR)/compare_damaged.log
-	@port=$$(sed -n 's/^damage: .* arc of \([^ ]*\) .*/\1/p' $(MODEL_DIR)/damage.log); \
-	grep "^model: FAIL " $(MODEL_DIR)/compare_damaged.log | grep -qF "$$port " \
-	    || { echo "make: the comparison did not name the damaged port $$port"; exit 1; }; \
-	echo "make: the damaged model fails at $$port, as it must"
+	@set -f; for damage in $(MODEL_DAMAGES); do \
+	    mode=$${damage%%:*}; ports=$${damage#*:}; \
+	    period=$$(echo $(MODEL_CHECKS) | tr ' ' '\n' | sed -n "s/^$$mode://p" | head -1); \
+	    flat=$(MODEL_DIR)/flat_$${mode}_$${period}_$(MODEL_DAMAGE_CORNER).txt; \
+	    echo "make: port timing by a damaged copy of the $$mode model at $(MODEL_DAMAGE_CORNER) ($$period ps), which must fail"; \
+	    [ -f $$flat ] || { echo "make: no flat figures $$flat: run make model-check first"; exit 1; }; \
+	    tclsh scripts/damage_model.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_$(MODEL_DAMAGE_CORNER).lib 20 $(MODEL_DIR)/damaged_$$mode.lib "$$ports" \
+	        > $(MODEL_DIR)/damage_$$mode.log 2>&1 || { tail -5 $(MODEL_DIR)/damage_$$mode.log; exit 1; }; \
+	    grep "^damage: " $(MODEL_DIR)/damage_$$mode.log; \
+	    arrival=$$(sed -n 's/^arrival //p' $$flat); \
+	    $(call model_side,model,$(MODEL_DAMAGE_CORNER),$(MODEL_DIR)/damaged_$${mode}_$(MODEL_DAMAGE_CORNER).txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival MODEL_LIB=$(MODEL_DIR)/damaged_$$mode.lib); \
+	    if tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
+	        $(shell echo $(MODEL_DAMAGE_CORNER) | tr a-z A-Z) $$flat $(MODEL_DIR)/damaged_$${mode}_$(MODEL_DAMAGE_CORNER).txt \
+	        > $(MODEL_DIR)/compare_damaged_$$mode.log 2>&1; then echo "make: the comparison passed a damaged $$mode model"; exit 1; fi; \
+	    grep "^model: FAIL" $(MODEL_DIR)/compare_damaged_$$mode.log; \
+	    port=$$(sed -n 's/^damage: .* arc of \([^ ]*\) .*/\1/p' $(MODEL_DIR)/damage_$$mode.log); \
+	    grep "^model: FAIL " $(MODEL_DIR)/compare_damaged_$$mode.log | grep -qF "$$port " \
+	        || { echo "make: the comparison did not name the damaged port $$port of the $$mode model"; exit 1; }; \
+	    echo "make: the damaged $$mode model fails at $$port, as it must"; \
+	done
 
 # Read each mode's hand-off constraints back on the hand-off netlist
 sdc-views: | $(LOG_DIR)
@@ -540,19 +558,24 @@ sdc-views-fault: | $(LOG_DIR)
 	@echo "make: the damaged constraints fail the reading, as they must"
 
 # Account for a difference: each part of the top's constraints left out in turn
+# MODEL_PARTS_CHECKS names the checks (as MODEL_CHECKS) to account for.
+MODEL_PARTS_CHECKS ?= $(MODEL_CHECKS)
 model-parts: | $(LOG_DIR)
 	@mkdir -p $(MODEL_DIR)/parts
-	@for corner in $(MODEL_CORNERS); do \
-	    for left in none $(MODEL_PARTS_ALL); do \
-	        parts=$$(echo $(MODEL_PARTS_ALL) | tr ' ' '\n' | grep -vx "$$left" | tr '\n' ' '); \
-	        echo "make: port timing at $$corner without $$left"; \
-	        $(call model_side,flat,$$corner,$(MODEL_DIR)/parts/flat_$${corner}_$$left.txt,$$parts,); \
-	        arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/parts/flat_$${corner}_$$left.txt); \
-	        $(call model_side,model,$$corner,$(MODEL_DIR)/parts/model_$${corner}_$$left.txt,$$parts,MODEL_ARRIVAL=$$arrival); \
-	        tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
-	            $$(echo $$corner | tr a-z A-Z) $(MODEL_DIR)/parts/flat_$${corner}_$$left.txt $(MODEL_DIR)/parts/model_$${corner}_$$left.txt \
-	            > $(MODEL_DIR)/parts/compare_$${corner}_$$left.log 2>&1; \
-	        sed "s/^/without $$left: /" $(MODEL_DIR)/parts/compare_$${corner}_$$left.log | grep -v "passed, "; \
+	@for check in $(MODEL_PARTS_CHECKS); do \
+	    mode=$${check%%:*}; period=$${check#*:}; name=$${mode}_$${period}; \
+	    for corner in $(MODEL_CORNERS); do \
+	        for left in none $(MODEL_PARTS_ALL); do \
+	            parts=$$(echo $(MODEL_PARTS_ALL) | tr ' ' '\n' | grep -vx "$$left" | tr '\n' ' '); \
+	            echo "make: port timing of $$name at $$corner without $$left"; \
+	            $(call model_side,flat,$$corner,$(MODEL_DIR)/parts/flat_$${name}_$${corner}_$$left.txt,$$parts,); \
+	            arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/parts/flat_$${name}_$${corner}_$$left.txt); \
+	            $(call model_side,model,$$corner,$(MODEL_DIR)/parts/model_$${name}_$${corner}_$$left.txt,$$parts,MODEL_ARRIVAL=$$arrival); \
+	            tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
+	                $$(echo $$corner | tr a-z A-Z) $(MODEL_DIR)/parts/flat_$${name}_$${corner}_$$left.txt $(MODEL_DIR)/parts/model_$${name}_$${corner}_$$left.txt \
+	                > $(MODEL_DIR)/parts/compare_$${name}_$${corner}_$$left.log 2>&1; \
+	            sed "s/^/without $$left: /" $(MODEL_DIR)/parts/compare_$${name}_$${corner}_$$left.log | grep -v "passed, "; \
+	        done; \
 	    done; \
 	done
 

@@ -2,14 +2,19 @@
 
 # usage: tclsh scripts/compare_model.tcl TOLERANCE CLOCK_REPORT CORNER FLAT MODEL ?CORNER FLAT MODEL ...?
 # FLAT and MODEL are the figures files of scripts/check_model.tcl for one
-# corner; CLOCK_REPORT is the hand-off clock report. For each corner, port
-# group and check (setup, hold) an item passes when at every port of the
-# group the model's slack is at most the flat slack (the model is never
-# the more optimistic) and at least the flat slack less TOLERANCE ps. A
-# port timed on one side and not on the other fails. One more item a
-# corner holds the mean clock arrival at the port registers of the flat
-# side to the clock report's, within TOLERANCE. Prints one line an item,
-# then 'N passed, M failed'; exits 1 if any item failed or cannot be read.
+# corner, mode and period, which both files name and must agree on; the
+# check is named by them, as func_853, func_1024 or shift_10000.
+# CLOCK_REPORT is the hand-off clock report. For each check, corner, port
+# group and timing check (setup, hold) an item passes when at every port of
+# the group the model's slack is at most the flat slack (the model is never
+# the more optimistic) and at least the flat slack less TOLERANCE ps, and
+# the group holds the timed ports that its mode asks for (see the groups
+# below). A port timed on one side and not on the other fails, and so does
+# a group without a timed port. One more item a
+# corner, from the first functional check of the corner, holds the mean
+# clock arrival at the port registers of the flat side to the clock
+# report's, within TOLERANCE. Prints one line an item, then 'N passed, M
+# failed'; exits 1 if any item failed or cannot be read.
 set usage "usage: tclsh scripts/compare_model.tcl TOLERANCE CLOCK_REPORT CORNER FLAT MODEL ?CORNER FLAT MODEL ...?"
 if {[llength $argv] < 5 || ([llength $argv] - 2) % 3 != 0} {
     puts stderr $usage
@@ -21,21 +26,53 @@ if {![string is double -strict $tolerance] || $tolerance <= 0} {
     exit 2
 }
 
-# The slacks are compared at 0.001 ps: the figures carry four decimals and
-# the model's tables four, so a difference below that is no difference.
-set rounding 0.001
+# Find the resolution at which the slacks of a check are compared
+# The figures carry four decimals and the model's tables four, so a
+# difference below 0.001 ps is no difference. The timer also keeps times
+# in single precision, whose step at the period's magnitude is 2^-23 of the
+# power of two below it: 0.0001 ps at 1024 ps, but 0.0009 ps at 10000 ps,
+# where flat and model slacks of the same path were seen 0.0010 ps apart.
+# A slack comes of a few such sums, so the resolution is the larger of
+# 0.001 ps and two steps at the period: 0.001 ps in func, 0.0018 ps in
+# shift.
+proc resolution {period} {
+    set step [expr {2.0 ** (floor(log($period * 1e-12) / log(2.0)) - 23) * 1e12}]
+    return [expr {max(0.001, 2 * $step)}]
+}
 
-# Name the port groups
-# Each port falls in the first group whose pattern matches its name; a port
-# in no group fails.
+# Name the port groups of each mode
+# Each port falls in the first group of its mode whose pattern matches its
+# name; a port in no group fails. What a group needs of its ports, at each
+# of setup and hold:
+#   some: at least one port timed; ports with no path on either side pass
+#         (scan_en and test_mode, held by case analysis);
+#   all:  every port timed, on both sides.
+# The groups follow what flat timing of the hand-off netlist times in each
+# mode (Integration of bellis_xsch, section Timing models). In the shift
+# mode the scan ports carry the chains and must all be timed; the other
+# inputs are timed too, since the timer keeps the data pin checks of the
+# scan flops with scan_en at 1, and the outputs still leave their
+# registers.
 set groups {
-    enq_inputs     input  {enq_*}
-    egr_inputs     input  {egr_*}
-    ahb_inputs     input  {ahb_*}
-    control_inputs input  {rst_n scan_en test_mode scan_in*}
-    gnt_outputs    output {gnt_*}
-    ahb_outputs    output {ahb_*}
-    scan_outputs   output {scan_out*}
+    func {
+        enq_inputs     input  {enq_*}                              some
+        egr_inputs     input  {egr_*}                              some
+        ahb_inputs     input  {ahb_*}                              some
+        control_inputs input  {rst_n scan_en test_mode scan_in*}   some
+        gnt_outputs    output {gnt_*}                              some
+        ahb_outputs    output {ahb_*}                              some
+        scan_outputs   output {scan_out*}                          some
+    }
+    shift {
+        scan_inputs    input  {scan_in*}                           all
+        scan_outputs   output {scan_out*}                          all
+        enq_inputs     input  {enq_*}                              some
+        egr_inputs     input  {egr_*}                              some
+        ahb_inputs     input  {ahb_*}                              some
+        control_inputs input  {rst_n scan_en test_mode}            some
+        gnt_outputs    output {gnt_*}                              some
+        ahb_outputs    output {ahb_*}                              some
+    }
 }
 
 set passed 0
@@ -51,7 +88,7 @@ proc verdict {ok text} {
     }
 }
 
-# Read a figures file: {arrival A ports {NAME {DIRECTION SETUP HOLD}} clock {KIND {COUNT LEAST LARGEST MEAN}}}
+# Read a figures file: {mode M period P arrival A ports {NAME {DIRECTION SETUP HOLD}} clock {KIND {COUNT LEAST LARGEST MEAN}}}
 proc read_figures {file} {
     if {![file isfile $file]} {
         error "no figures file $file"
@@ -61,7 +98,10 @@ proc read_figures {file} {
     set line_number 0
     while {[gets $channel line] >= 0} {
         incr line_number
-        if {[regexp {^arrival (\S+)$} $line -> arrival] && [string is double -strict $arrival]} {
+        if {[regexp {^mode (func|shift) period (\d+)$} $line -> mode period]} {
+            dict set figures mode $mode
+            dict set figures period $period
+        } elseif {[regexp {^arrival (\S+)$} $line -> arrival] && [string is double -strict $arrival]} {
             dict set figures arrival $arrival
         } elseif {[regexp {^port (\S+) (input|output) (\S+) (\S+)$} $line -> name direction setup hold]} {
             foreach value [list $setup $hold] {
@@ -77,8 +117,8 @@ proc read_figures {file} {
         }
     }
     close $channel
-    if {![dict exists $figures arrival] || ![dict size [dict get $figures ports]]} {
-        error "$file holds no arrival or no port"
+    if {![dict exists $figures mode] || ![dict exists $figures arrival] || ![dict size [dict get $figures ports]]} {
+        error "$file holds no mode and period, no arrival or no port"
     }
     return $figures
 }
@@ -109,6 +149,7 @@ if {[catch {read_clock_report $clock_report} report_means]} {
     incr failed
 }
 
+set clock_judged {}
 foreach {corner flat_file model_file} $argv {
     if {[catch {read_figures $flat_file} flat] || [catch {read_figures $model_file} model]} {
         verdict 0 "$corner: [expr {[info exists model] ? $model : $flat}]"
@@ -116,12 +157,23 @@ foreach {corner flat_file model_file} $argv {
         continue
     }
 
+    # Name the check by its mode and period, which both sides must share
+    set mode [dict get $flat mode]
+    set label ${mode}_[dict get $flat period]
+    if {[dict get $model mode] ne $mode || [dict get $model period] ne [dict get $flat period]} {
+        verdict 0 "$label ports.$corner: the model side was timed as [dict get $model mode]_[dict get $model period] ($model_file)"
+        unset flat model
+        continue
+    }
+    set mode_groups [dict get $groups $mode]
+    set rounding [resolution [dict get $flat period]]
+
     # Sort the ports into their groups; both sides must hold the same ports
     set members [dict create]
     set stray {}
     dict for {name entry} [dict get $flat ports] {
         set found ""
-        foreach {group direction patterns} $groups {
+        foreach {group direction patterns need} $mode_groups {
             if {$direction ne [lindex $entry 0]} {
                 continue
             }
@@ -144,14 +196,15 @@ foreach {corner flat_file model_file} $argv {
     set flat_names [lsort [dict keys [dict get $flat ports]]]
     set model_names [lsort [dict keys [dict get $model ports]]]
     verdict [expr {![llength $stray] && $flat_names eq $model_names}] \
-        "ports.$corner: [llength $flat_names] ports flat, [llength $model_names] in the model[expr {[llength $stray] ? ", in no group: [join $stray { }]" : ""}]"
+        "$label ports.$corner: [llength $flat_names] ports flat, [llength $model_names] in the model[expr {[llength $stray] ? ", in no group: [join $stray { }]" : ""}]"
 
     # Judge each group and check
-    foreach {group direction patterns} $groups {
+    foreach {group direction patterns need} $mode_groups {
         if {![dict exists $members $group]} {
-            verdict 0 "$group.$corner: no port of the group"
+            verdict 0 "$label $group.$corner: no port of the group"
             continue
         }
+        set count [llength [dict get $members $group]]
         foreach check {setup hold} index {1 2} {
             set worst_flat ""
             set worst_model ""
@@ -159,6 +212,7 @@ foreach {corner flat_file model_file} $argv {
             set most_pessimistic ""
             set bad {}
             set timed 0
+            set untimed {}
             foreach name [dict get $members $group] {
                 set flat_slack [lindex [dict get $flat ports $name] $index]
                 if {![dict exists $model ports $name]} {
@@ -169,6 +223,8 @@ foreach {corner flat_file model_file} $argv {
                 if {$flat_slack eq "none" || $model_slack eq "none"} {
                     if {$flat_slack ne $model_slack} {
                         lappend bad "$name timed on one side only (flat $flat_slack, model $model_slack)"
+                    } else {
+                        lappend untimed $name
                     }
                     continue
                 }
@@ -187,34 +243,41 @@ foreach {corner flat_file model_file} $argv {
                     set most_pessimistic [list $difference $name]
                 }
                 if {$difference > $rounding} {
-                    lappend bad [format "%s %.1f ps optimistic" $name $difference]
+                    lappend bad [format "%s %.3f ps optimistic" $name $difference]
                 } elseif {$difference < -$tolerance - $rounding} {
                     lappend bad [format "%s %.1f ps pessimistic" $name [expr {-$difference}]]
                 }
             }
+            if {$need eq "all"} {
+                foreach name $untimed {
+                    lappend bad "$name timed on neither side"
+                }
+            }
+            set outside [expr {[llength $bad] ? "; [llength $bad] ports outside: [join [lrange $bad 0 3] {; }][expr {[llength $bad] > 4 ? "; ..." : ""}]" : ""}]
             if {!$timed} {
-                verdict [expr {![llength $bad]}] "$group.$check.$corner: no timed path at [llength [dict get $members $group]] ports[expr {[llength $bad] ? ", [join [lrange $bad 0 3] {; }]" : ""}]"
+                verdict 0 "$label $group.$check.$corner: no timed port of $count, where the $mode mode times the group$outside"
                 continue
             }
-            set text [format "%s.%s.%s: %d ports, worst slack flat %.1f, model %.1f; model less flat from %+.1f (%s) to %+.1f (%s) ps, within 0 and -%s" \
-                $group $check $corner $timed $worst_flat $worst_model \
+            set text [format "%s %s.%s.%s: %d of %d ports timed, worst slack flat %.1f, model %.1f; model less flat from %+.1f (%s) to %+.1f (%s) ps, within 0 and -%s" \
+                $label $group $check $corner $timed $count $worst_flat $worst_model \
                 [lindex $most_pessimistic 0] [lindex $most_pessimistic 1] [lindex $most_optimistic 0] [lindex $most_optimistic 1] $tolerance]
-            if {[llength $bad]} {
-                append text "; [llength $bad] ports outside: [join [lrange $bad 0 3] {; }][expr {[llength $bad] > 4 ? "; ..." : ""}]"
-            }
+            append text $outside
             verdict [expr {![llength $bad]}] $text
         }
     }
 
-    # Hold the clock at the port registers to the clock report
-    if {![dict exists $flat clock ports] || ![dict exists $report_means $corner]} {
-        verdict 0 "clock.$corner: no mean arrival at the port registers in [expr {[dict exists $flat clock ports] ? $clock_report : $flat_file}]"
-    } else {
-        lassign [dict get $flat clock ports] count least largest mean
-        set report_mean [dict get $report_means $corner]
-        verdict [expr {abs($mean - $report_mean) <= $tolerance}] [format \
-            "clock.%s: %d port registers at %.1f to %.1f ps, mean %.1f, clock report mean %.1f, within %s" \
-            $corner $count $least $largest $mean $report_mean $tolerance]
+    # Hold the clock at the port registers to the clock report, once a corner
+    if {$mode eq "func" && $corner ni $clock_judged} {
+        lappend clock_judged $corner
+        if {![dict exists $flat clock ports] || ![dict exists $report_means $corner]} {
+            verdict 0 "clock.$corner: no mean arrival at the port registers in [expr {[dict exists $flat clock ports] ? $clock_report : $flat_file}]"
+        } else {
+            lassign [dict get $flat clock ports] count least largest mean
+            set report_mean [dict get $report_means $corner]
+            verdict [expr {abs($mean - $report_mean) <= $tolerance}] [format \
+                "clock.%s: %d port registers at %.1f to %.1f ps, mean %.1f, clock report mean %.1f, within %s (%s)" \
+                $corner $count $least $largest $mean $report_mean $tolerance $label]
+        }
     }
     unset flat model
 }

@@ -1,17 +1,21 @@
 # Write a damaged copy of a Liberty model: one clock-to-output arc faster
 
-# usage: tclsh scripts/damage_model.tcl MODEL_LIB PS DAMAGED_LIB
-# The first output pin, in the order of the file, with a rising_edge arc
-# from clk gets every value of the cell_rise and cell_fall tables of its
-# arcs from clk, early and late, lowered by PS. Prints 'damage:
+# usage: tclsh scripts/damage_model.tcl MODEL_LIB PS DAMAGED_LIB ?PORTS?
+# The first output pin, in the order of the file, whose name matches the
+# glob pattern PORTS (any output unless given) and that has a rising_edge
+# arc from clk gets every value of the cell_rise and cell_fall tables of
+# its arcs from clk, early and late, lowered by PS. Prints 'damage:
 # clock-to-output arc of PORT made PS ps faster (N values)', which make
 # model-fault reads to find the port.
-set usage "usage: tclsh scripts/damage_model.tcl MODEL_LIB PS DAMAGED_LIB"
-if {[llength $argv] != 3} {
+set usage "usage: tclsh scripts/damage_model.tcl MODEL_LIB PS DAMAGED_LIB ?PORTS?"
+if {[llength $argv] ni {3 4}} {
     puts stderr $usage
     exit 2
 }
-lassign $argv source faster target
+lassign $argv source faster target ports
+if {$ports eq ""} {
+    set ports *
+}
 if {![string is double -strict $faster] || $faster <= 0} {
     puts stderr "damage: '$faster' is not a positive number of ps"
     exit 2
@@ -21,12 +25,12 @@ set channel [open $source r]
 set text [read $channel]
 close $channel
 
-# Walk the pin groups to the first output with a clock-to-output arc
+# Walk the pin groups to the first output of the pattern with a clock-to-output arc
 set damaged ""
 foreach pin [liberty_groups $text {\mpin\s*\(\s*"?([^")]+)"?\s*\)}] {
     lassign $pin open close name
     set group [string range $text $open $close]
-    if {![regexp {direction\s*:\s*output\s*;} $group]} {
+    if {![string match $ports $name] || ![regexp {direction\s*:\s*output\s*;} $group]} {
         continue
     }
     set count 0
@@ -51,7 +55,7 @@ foreach pin [liberty_groups $text {\mpin\s*\(\s*"?([^")]+)"?\s*\)}] {
     }
 }
 if {$damaged eq ""} {
-    puts stderr "damage: no output pin with a rising_edge arc from clk in $source"
+    puts stderr "damage: no output pin matching $ports with a rising_edge arc from clk in $source"
     exit 1
 }
 file mkdir [file dirname $target]
