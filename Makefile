@@ -536,25 +536,30 @@ model-fault: | $(LOG_DIR)
 	    echo "make: the damaged $$mode model fails at $$port, as it must"; \
 	done
 
-# Read each mode's hand-off constraints back on the hand-off netlist
+# Read each view's hand-off constraints back on the hand-off netlist
 sdc-views: | $(LOG_DIR)
-	@echo "make: constraints of each mode read back on $(VIEWS_DIR)/$(DESIGN_TOP).v"
+	@echo "make: constraints of each view read back on $(VIEWS_DIR)/$(DESIGN_TOP).v"
 	@$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) scripts/read_sdc_views.tcl > $(LOG_DIR)/sdc_views.log 2>&1; status=$$?; \
 	    grep "^sdc: \|passed, " $(LOG_DIR)/sdc_views.log; exit $$status
 
-# Show that the reading fails on a copy of the functional constraints
-# that lacks the budgets of one port
+# Show that the reading fails on a copy of the functional constraints of
+# the faster grade that lacks the budgets of one port; the other views are
+# copied as they are and must still pass
 SDC_DAMAGE_PORT = enq_valid[0]
+SDC_DAMAGE_VIEW = func_1172
 sdc-views-fault: | $(LOG_DIR)
-	@echo "make: constraints without the budgets of $(SDC_DAMAGE_PORT), which must fail"
+	@echo "make: constraints of $(SDC_DAMAGE_VIEW) without the budgets of $(SDC_DAMAGE_PORT), which must fail"
 	@rm -rf $(MODEL_DIR)/sdc_damaged && mkdir -p $(MODEL_DIR)/sdc_damaged
-	@grep -vF "[get_ports {$(SDC_DAMAGE_PORT)}]" $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc | grep -v "^set_\(input\|output\)_delay .*$(SDC_DAMAGE_PORT)" \
-	    > $(MODEL_DIR)/sdc_damaged/$(DESIGN_TOP)_func.sdc; cp $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc $(MODEL_DIR)/sdc_damaged/
+	@cp $(foreach entry,$(VIEW_SDCS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(firstword $(subst :, ,$(entry))).sdc) $(MODEL_DIR)/sdc_damaged/
+	@grep -vF "[get_ports {$(SDC_DAMAGE_PORT)}]" $(VIEWS_DIR)/$(DESIGN_TOP)_$(SDC_DAMAGE_VIEW).sdc | grep -v "^set_\(input\|output\)_delay .*$(SDC_DAMAGE_PORT)" \
+	    > $(MODEL_DIR)/sdc_damaged/$(DESIGN_TOP)_$(SDC_DAMAGE_VIEW).sdc
 	@if $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) SDC_VIEW_DIR=$(MODEL_DIR)/sdc_damaged $(RUN_LAYOUT) scripts/read_sdc_views.tcl \
 	    > $(LOG_DIR)/sdc_views_damaged.log 2>&1; then echo "make: the reading passed the damaged constraints"; exit 1; fi
-	@grep "^sdc: " $(LOG_DIR)/sdc_views_damaged.log
-	@grep -q "^sdc: FAIL func: .* 396 of 397 ports" $(LOG_DIR)/sdc_views_damaged.log \
+	@grep "^sdc: \|passed, " $(LOG_DIR)/sdc_views_damaged.log
+	@grep -q "^sdc: FAIL $(SDC_DAMAGE_VIEW): .* 396 of 397 ports" $(LOG_DIR)/sdc_views_damaged.log \
 	    || { echo "make: the reading did not find the missing budgets"; exit 1; }
+	@grep -q "^2 passed, 1 failed$$" $(LOG_DIR)/sdc_views_damaged.log \
+	    || { echo "make: the reading failed another view than $(SDC_DAMAGE_VIEW)"; exit 1; }
 	@echo "make: the damaged constraints fail the reading, as they must"
 
 # Account for a difference: each part of the top's constraints left out in turn

@@ -1,16 +1,19 @@
-# Read the hand-off constraints of each mode back on the hand-off netlist
+# Read the hand-off constraints of each view back on the hand-off netlist
 
 # Read the inputs
-# VIEWS_DIR: the hand-off views; SDC_VIEW_DIR: the folder of the mode
+# VIEWS_DIR: the hand-off views; SDC_VIEW_DIR: the folder of the view
 # files, VIEWS_DIR unless given; SDC_VIEW_CORNER: the corner whose
-# libraries and SPEF are read (SS unless given). Each mode's file is read
-# alone, in a session of its own (a second run of this script with
-# SDC_VIEW_MODE set), with the clock propagated after it, as a top that
-# times the block flat would read it. For each mode the script prints the
-# clocks, how many ports hold a minimum and a maximum budget, and the
-# timer's own check of the constraints; it fails if a file cannot be read,
-# if a port but clk lacks a budget, or if the timer finds an unconstrained
-# or unclocked endpoint, a loop or a port with several clocks.
+# libraries and SPEF are read (SS unless given). The views are the
+# functional mode at each grade (func_1172 at 853 ps, func_976 at 1024 ps)
+# and the shift mode (shift, 10000 ps at both grades). Each view's file is
+# read alone, in a session of its own (a second run of this script with
+# SDC_VIEW_NAME set), with the clock propagated after it, as a top that
+# times the block flat would read it. For each view the script prints the
+# clocks and the period, how many ports hold a minimum and a maximum
+# budget, and the timer's own check of the constraints; it fails if a file
+# cannot be read, if its clock has another period than its view's, if a
+# port but clk lacks a budget, or if the timer finds an unconstrained or
+# unclocked endpoint, a loop or a port with several clocks.
 # The pins of spare cells are left out of the unclocked register pins and
 # the unconstrained endpoints, and counted: see leave_out_spares.
 set flow_stage sdc_views
@@ -20,7 +23,7 @@ set views_dir [flow_setting VIEWS_DIR]
 set sdc_dir [flow_setting SDC_VIEW_DIR $views_dir]
 set corner [string toupper [flow_setting SDC_VIEW_CORNER SS]]
 set lower [string tolower $corner]
-set modes {func shift}
+set views {func_1172 853 func_976 1024 shift 10000}
 
 # Leave the pins of spare cells out of the timer's check
 # Spare flops have their clock pin, like every other input, on their
@@ -77,17 +80,17 @@ proc leave_out_spares {text prefix} {
     return [list [join $kept "\n"] $left_out]
 }
 
-if {[info exists ::env(SDC_VIEW_MODE)] && $::env(SDC_VIEW_MODE) ne ""} {
-    set mode $::env(SDC_VIEW_MODE)
+if {[info exists ::env(SDC_VIEW_NAME)] && $::env(SDC_VIEW_NAME) ne ""} {
+    set view $::env(SDC_VIEW_NAME)
     read_views
     read_corner_libraries $corner
     read_verilog $views_dir/$design_top.v
     link_design $design_top
     read_spef $views_dir/${design_top}_$lower.spef
-    read_sdc $sdc_dir/${design_top}_$mode.sdc
+    read_sdc $sdc_dir/${design_top}_$view.sdc
     set_propagated_clock [all_clocks]
     set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-    set channel [open $sdc_dir/${design_top}_$mode.sdc r]
+    set channel [open $sdc_dir/${design_top}_$view.sdc r]
     set budgeted {}
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{clk\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} $line -> side port]} {
@@ -104,42 +107,44 @@ if {[info exists ::env(SDC_VIEW_MODE)] && $::env(SDC_VIEW_MODE) ne ""} {
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
     lassign [leave_out_spares $text $spare_prefix] text spare_pins
     set issues [llength [lsearch -all -regexp [split $text "\n"] {\S}]]
-    puts [format "figure %s clocks %d ports %d budgets %d issues %d spare_pins %d" $mode \
-        [llength [all_clocks]] [llength [concat $inputs [all_outputs]]] $budgets $issues $spare_pins]
+    set period [expr {[llength [get_clocks -quiet clk]] ? [format %g [get_property [get_clocks clk] period]] : "none"}]
+    puts [format "figure %s clocks %d period %s ports %d budgets %d issues %d spare_pins %d" $view \
+        [llength [all_clocks]] $period [llength [concat $inputs [all_outputs]]] $budgets $issues $spare_pins]
     if {$issues} {
-        puts "issues $mode: [string map {\n { | }} [string trim $text]]"
+        puts "issues $view: [string map {\n { | }} [string trim $text]]"
     }
     exit 0
 }
 
 set failed 0
-foreach mode $modes {
-    set log [file join $sdc_dir work sdc_$mode.log]
+foreach {view expected} $views {
+    set log [file join $sdc_dir work sdc_$view.log]
     file mkdir [file dirname $log]
-    set command [list env SDC_VIEW_MODE=$mode [info nameofexecutable] -threads $thread_count -exit [info script] > $log 2>@1]
+    set command [list env SDC_VIEW_NAME=$view [info nameofexecutable] -threads $thread_count -exit [info script] > $log 2>@1]
     if {[catch {exec {*}$command} message]} {
-        puts "sdc: FAIL $mode: the file did not read back ([lindex [split $message \n] end]), see $log"
+        puts "sdc: FAIL $view: the file did not read back ([lindex [split $message \n] end]), see $log"
         incr failed
         continue
     }
     set channel [open $log r]
     set text [read $channel]
     close $channel
-    if {![regexp -line {^figure (\S+) clocks (\d+) ports (\d+) budgets (\d+) issues (\d+) spare_pins (\d+)$} $text -> name clocks ports budgets issues spare_pins]} {
-        puts "sdc: FAIL $mode: no figures in $log"
+    if {![regexp -line {^figure (\S+) clocks (\d+) period (\S+) ports (\d+) budgets (\d+) issues (\d+) spare_pins (\d+)$} $text -> name clocks period ports budgets issues spare_pins]} {
+        puts "sdc: FAIL $view: no figures in $log"
         incr failed
         continue
     }
-    set ok [expr {$clocks == 1 && $budgets == $ports && $issues == 0}]
-    puts [format "sdc: %s %s: read back alone on the hand-off netlist with the %s SPEF; %d clock, %d of %d ports with a minimum and a maximum budget, %d issues from the timer's check, %d pins of spare cells left out" \
-        [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $clocks $budgets $ports $issues $spare_pins]
+    set ok [expr {$clocks == 1 && $period eq $expected && $budgets == $ports && $issues == 0}]
+    puts [format "sdc: %s %s: read back alone on the hand-off netlist with the %s SPEF; %d clock of %s ps (%s ps for the view), %d of %d ports with a minimum and a maximum budget, %d issues from the timer's check, %d pins of spare cells left out" \
+        [expr {$ok ? "PASS" : "FAIL"}] $view $corner $clocks $period $expected $budgets $ports $issues $spare_pins]
     if {!$ok} {
         incr failed
         regexp -line {^issues .*$} $text issue_line
         if {[info exists issue_line]} {
             puts "sdc: $issue_line"
         }
+        unset -nocomplain issue_line
     }
 }
-puts "[expr {[llength $modes] - $failed}] passed, $failed failed"
+puts "[expr {[dict size $views] - $failed}] passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
