@@ -974,7 +974,14 @@ Hand-off views
 ``make views`` writes the views below into ``build/flow/views`` from the
 final layout; ``make handoff`` also builds the GDS and the clock report and
 gathers them there with the views. ``files.txt`` lists the views as
-written. The release layout's views are those of Run 11 (release 1.1).
+written. The release layout's views are those of Run 11 (release 1.1),
+but for the timing models, the SPEF and the constraints, which are named
+by mode and grade since release 2.0: their rows give Run 14, ``make
+views`` on Run 13's final layout, built at 0.853 ns (1171.875 MHz), and
+the checks of those views. ``make views`` took 139 s with 4 threads in Run
+14: about 20 s for each corner's functional session with the extraction,
+15 s for its shift session, and about 1 s for each correction and each
+constraints view.
 
 .. list-table::
    :header-rows: 1
@@ -1004,23 +1011,36 @@ written. The release layout's views are those of Run 11 (release 1.1).
        its 8 items on Run 11; both run in ``make signoff``, whose recorded
        run passed both: 8 of 8 items, and each of the 8
        damaged copies failed under its item (runs/11_own_checks.txt)
-   * - Liberty timing models ``bellis_xsch_ss.lib``, ``_tt.lib``,
-       ``_ff.lib``
+   * - Liberty timing models of the functional mode,
+       ``bellis_xsch_func_ss.lib``, ``_tt.lib``, ``_ff.lib``, for both
+       grades, and of the scan shift mode, ``bellis_xsch_shift_ss.lib``,
+       ``_tt.lib``, ``_ff.lib``
      - ``make views``; judged by ``make model-check``
-     - Built (Run 11), each corner in a session of its own, on the
+     - Built (Run 14), each corner and mode in a session of its own, on the
        corner's SPEF below, from the constraints without the input driving
        cell, so that the top adds its own, and corrected at the pins for
-       the limits' port driver (section Timing models)
+       the limits' port driver (section Timing models). The functional
+       models are written under the 1171.875 MHz constraints; a model
+       holds no clock period, and the model check holds them to flat
+       timing at 0.853 and at 1.024 ns
    * - SPEF ``bellis_xsch_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - ``make views``
-     - Built (Run 11), of the routed wires with coupling. The three files
-       carry the same resistances and capacitances: the kit's extraction
-       rules hold one RC model, which serves every corner
-   * - Constraints ``bellis_xsch_func.sdc``, ``bellis_xsch_shift.sdc``
-     - ``make views``
-     - Built (Run 11): each mode self-contained, as the timer holds it on
+     - Built (Run 14) by each corner's functional session, of the routed
+       wires with coupling; the corner's shift session reads the written
+       file. The three files carry the same resistances and capacitances:
+       the kit's extraction rules hold one RC model, which serves every
+       corner
+   * - Constraints ``bellis_xsch_func_1172.sdc`` (functional mode, 0.853
+       ns), ``bellis_xsch_func_976.sdc`` (functional mode, 1.024 ns),
+       ``bellis_xsch_shift.sdc`` (scan shift, 10 ns, the same at both
+       grades)
+     - ``make views``; judged by ``make sdc-views``
+     - Built (Run 14): each view self-contained, as the timer holds it on
        the final netlist, every port budget a number against ``clk``
-       (sources ``constraints/bellis_xsch_func.sdc`` and ``_shift.sdc``)
+       (sources ``constraints/bellis_xsch_1172_func.sdc``,
+       ``constraints/bellis_xsch_func.sdc`` and
+       ``constraints/bellis_xsch_shift.sdc``); each header names its mode,
+       period and grade
    * - Clock report ``bellis_xsch_clock.rpt``
      - ``make handoff``; judged by ``make clock``
      - Built (Run 11): insertion and skew at SS, TT and FF for the flops,
@@ -1058,11 +1078,31 @@ written. The release layout's views are those of Run 11 (release 1.1).
 Timing models
 -------------
 
-The Liberty models ``bellis_xsch_ss.lib``, ``_tt.lib`` and ``_ff.lib`` hold
-the block's ports, their capacitance, setup and hold checks of every input
-against the rising edge of ``clk``, and early and late clock-to-output arcs
-of every output, each over the slew at ``clk`` and the load. The models are
-of the functional mode (``scan_en`` and ``test_mode`` at 0).
+The Liberty models hold the block's ports, their capacitance, setup and
+hold checks of every input against the rising edge of ``clk``, and early
+and late clock-to-output arcs of every output, each over the slew at
+``clk`` and the load. There is one set of models for each mode, each at
+SS, TT and FF:
+
+* ``bellis_xsch_func_ss.lib``, ``_tt.lib`` and ``_ff.lib`` (libraries
+  ``bellis_xsch_func_ss`` and so on): the functional mode, ``scan_en`` and
+  ``test_mode`` at 0, for both grades. A Liberty model holds no clock
+  period, so the one functional model serves 1171.875 and 976.5625 MHz; it
+  is written under the 1171.875 MHz constraints, and the same model was
+  written byte for byte under the 976.5625 MHz ones (Run 14, trial sessions
+  outside ``make``, at each corner).
+* ``bellis_xsch_shift_ss.lib``, ``_tt.lib`` and ``_ff.lib``: the scan shift
+  mode, ``scan_en`` and ``test_mode`` at 1, the same at both grades. Time
+  the scan connections with it: ``scan_in`` to the chains and the chains to
+  ``scan_out``. Its other inputs hold checks too, as flat timing does: with
+  ``scan_en`` held at 1 the timer still checks the data pins of the scan
+  flops, which the kit's library conditions on ``scan_en``; they are the
+  functional mode's checks, and at the shift budgets they hold with more
+  than 5.7 ns of setup slack.
+
+A model is of its mode alone: its arcs were computed with ``scan_en`` and
+``test_mode`` held, so time each mode with its own model, with the same
+two ports held as the model's mode holds them.
 
 What the model carries: the block's cells and wires, its clock tree from
 the ``clk`` pin (no latency has to be added for it), the derates of the
@@ -1076,39 +1116,51 @@ does:
   (``set_timing_derate -cell_delay``); no ``-cell_check`` derate on the
   model, whose checks already hold the block's;
 * its clock uncertainty (the block's constraints use 30 ps for setup and
-  8 ps for hold);
+  8 ps for hold, in both modes);
 * a ``BUFx2_ASAP7_75t_R`` or its equal at every input and at ``clk``, and
   at most 4 fF on each output, as the limits' port driver and load;
-* the budgets of section Port budgets, counted from the clock edge at the
+* the mode's clock period (0.853 or 1.024 ns in the functional mode, 10 ns
+  in the shift mode) and its case analysis on ``scan_en`` and
+  ``test_mode``;
+* the budgets of section Port budgets in the functional mode, 4,000 ps at
+  every port in the shift mode, counted from the clock edge at the
   block's ``clk`` pin plus the block's mean clock arrival at its flops
-  (the clock report of Run 11: 253.6, 194.8 and 163.7 ps at SS, TT and
+  (the clock report of Run 14: 251.6, 194.5 and 164.2 ps at SS, TT and
   FF).
 
 The top's timer sees each input pin as a lumped capacitance, while inside
 the block the wire's resistance shields part of it from the driver; with a
 ``BUFx2_ASAP7_75t_R`` that made the model read up to 3.6 ps better hold at
 the longest input net than flat timing on Run 10's views. The views step
-measures this with that driver at every port and moves the model's arcs
-where the model read the more optimistic (Plan of bellis_xsch, section
-Timing models). On Run 11's views it moved hold checks up by at most 2.7,
-3.3 and 3.1 ps at SS, TT and FF (``ahb_haddr[8]``), early clock-to-output
-tables down by at most 0.07, 0.07 and 0.10 ps, and at FF setup checks up
-by at most 0.04 ps (``enq_input[2]``); 549, 74 and 454 tables in all
-(``views_pins_ss.log``, ``_tt.log``, ``_ff.log``), 361 of FF's 454 at the
-setup checks of 186 inputs. Under the conditions above, on the release
-layout's views (Run 11, ``make model-check``, 48 of 48 items), the models
-agree with flat timing of ``bellis_xsch.v`` with the corner's SPEF at every
-port group and corner, never more optimistic (at most 0.0006 ps, at the
-hold check of ``gnt_drop_ptr[0]`` at SS, below the 0.001 ps of the
-comparison) and at most 3.3 ps more pessimistic (the setup check of
-``ahb_haddr[8]``: 3.04, 3.08 and 3.30 ps at SS, TT and FF), against the
-plan's tolerance of 5 ps:
+measures this with that driver at every port, in each mode at the mode's
+period, and moves the model's arcs where the model read the more
+optimistic (Plan of bellis_xsch, section Timing models). On Run 14's views
+it moved hold checks up by at most 1.35, 1.58 and 1.71 ps at SS, TT and FF
+(``ahb_haddr[6]``), early clock-to-output tables down by at most 0.08,
+0.08 and 0.10 ps, and setup checks up by at most 0.06 ps (``scan_in[15]``
+at FF); 513, 245 and 545 tables in the functional models, 513, 244 and 546
+in the shift models (``views_pins_func_ss.log``, ``views_pins_shift_ss.log``
+and so on).
+
+Under the conditions above (Run 14, ``make model-check``, 144 of 144 items
+in 68 s with 4 threads), the models agree with flat timing of
+``bellis_xsch.v`` with the corner's SPEF at every port group and corner:
+the functional models at 853 ps and at 1024 ps, the shift models at 10 ns.
+They are never more optimistic (at most 0.0006 ps in the functional mode
+and 0.0010 ps in the shift mode, below the comparison's resolution of
+0.001 and 0.0018 ps) and at most 1.2 ps more pessimistic (the setup check
+of ``ahb_haddr[6]``: 0.9, 1.2 and 1.2 ps at SS, TT and FF, in each mode),
+against the plan's tolerance of 5 ps. In the shift mode every scan port is
+timed on both sides, and every other port but ``scan_en``, ``test_mode``
+and the unread ``ahb_htrans[0]`` is timed too. At 1024 ps every functional
+setup slack is 171.0 ps above the one at 853 ps, flat and by the model
+alike, and every hold slack is the same:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Worst slack, flat / model (ps), Run 11
+   * - Functional mode at 853 ps: worst slack, flat / model (ps), Run 14
      - Setup, SS
      - Hold, SS
      - Setup, TT
@@ -1116,67 +1168,101 @@ plan's tolerance of 5 ps:
      - Setup, FF
      - Hold, FF
    * - ``enq_`` inputs
-     - 198.6 / 198.5
-     - 90.6 / 90.6
-     - 300.6 / 300.6
-     - 55.9 / 55.9
-     - 357.7 / 357.7
-     - 35.0 / 35.0
+     - 170.9 / 170.8
+     - 46.7 / 46.7
+     - 234.7 / 234.7
+     - 27.5 / 27.5
+     - 269.1 / 269.1
+     - 14.7 / 14.6
    * - ``egr_`` inputs
-     - 365.4 / 365.4
-     - 92.9 / 92.9
-     - 438.8 / 438.8
-     - 52.9 / 52.9
-     - 477.0 / 477.0
-     - 33.9 / 33.8
+     - 234.0 / 233.9
+     - 51.4 / 51.4
+     - 294.1 / 294.0
+     - 30.1 / 30.1
+     - 324.6 / 324.6
+     - 17.7 / 17.7
    * - ``ahb_`` inputs
-     - 159.0 / 155.9
-     - 72.3 / 72.3
-     - 249.8 / 246.7
-     - 48.6 / 48.6
-     - 298.5 / 295.2
-     - 33.4 / 33.3
+     - 85.4 / 85.3
+     - 43.1 / 43.1
+     - 134.0 / 133.9
+     - 32.6 / 32.6
+     - 160.5 / 160.4
+     - 20.0 / 19.9
    * - ``rst_n``, ``scan_in``
-     - 187.2 / 187.1
-     - 74.5 / 74.5
-     - 266.8 / 266.8
-     - 50.2 / 50.1
-     - 311.1 / 311.1
-     - 34.2 / 34.2
+     - 78.1 / 78.0
+     - 27.9 / 27.9
+     - 130.7 / 130.7
+     - 22.6 / 22.6
+     - 157.2 / 157.2
+     - 16.6 / 16.6
    * - ``gnt_`` outputs
-     - 130.4 / 129.8
-     - 103.4 / 103.4
-     - 241.6 / 241.2
-     - 65.0 / 65.0
-     - 306.0 / 305.7
-     - 42.8 / 42.8
+     - 58.9 / 58.4
+     - 97.6 / 97.6
+     - 138.0 / 137.6
+     - 60.6 / 60.6
+     - 179.0 / 178.9
+     - 39.0 / 39.0
    * - ``ahb_`` outputs
-     - 133.0 / 132.5
-     - 95.5 / 95.5
-     - 222.7 / 222.1
-     - 58.4 / 58.4
-     - 267.9 / 267.6
-     - 37.3 / 37.3
+     - 54.8 / 54.2
+     - 92.5 / 92.5
+     - 111.1 / 110.7
+     - 59.5 / 59.5
+     - 142.4 / 142.0
+     - 38.9 / 38.9
    * - ``scan_out``
-     - 165.7 / 165.2
-     - 83.9 / 83.9
-     - 249.7 / 249.3
-     - 51.5 / 51.4
-     - 297.4 / 297.2
-     - 32.2 / 32.2
+     - 57.1 / 56.6
+     - 93.1 / 93.1
+     - 116.4 / 116.0
+     - 59.6 / 59.6
+     - 149.6 / 149.3
+     - 38.8 / 38.8
 
-These slacks are under the top's constraints above, whose budgets count
-from the mean arrival at the flops; sign-off's own port timing counts them
-from a register at that mean and reads a little differently. The mean clock
-arrival at the 392 port registers, from the top's ``clk`` port through its
-driver, is 253.9, 195.1 and 163.9 ps (Run 11), as the clock report gives.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Shift mode at 10 ns: worst slack, flat / model (ps), Run 14
+     - Setup, SS
+     - Hold, SS
+     - Setup, TT
+     - Hold, TT
+     - Setup, FF
+     - Hold, FF
+   * - ``scan_in``
+     - 5785.1 / 5785.0
+     - 27.9 / 27.9
+     - 5837.7 / 5837.7
+     - 22.6 / 22.6
+     - 5864.2 / 5864.2
+     - 16.6 / 16.6
+   * - ``scan_out``
+     - 5764.1 / 5763.6
+     - 93.1 / 93.1
+     - 5823.4 / 5823.0
+     - 59.6 / 59.6
+     - 5856.6 / 5856.3
+     - 38.8 / 38.8
+
+In the shift mode the other ports read as in the functional mode in hold
+(the same checks; ``rst_n`` 60.2 ps at SS in both) and above 5.7 ns in
+setup, flat and model within the same bounds. These slacks are under the top's constraints above, whose
+budgets count from the mean arrival at the flops; sign-off's own port
+timing counts them from a register at that mean and reads a little
+differently. The mean clock arrival at the 390 port registers, from the
+top's ``clk`` port through its driver, is 248.5, 192.3 and 162.6 ps (Run
+14, the same in both modes), as the clock report gives (248.5, 192.2 and
+162.6 ps). ``make model-fault`` (Run 14, 3 s) damages one clock-to-output
+arc of each mode's SS model by 20 ps: the check failed the functional
+model at ``ahb_hreadyout`` and the shift model at ``scan_out[15]``, 20.5
+ps optimistic in setup and 19.0 and 19.2 ps pessimistic in hold, naming
+the port each time.
 
 With a stronger driver the correction is not exact: with a
 ``BUFx4f_ASAP7_75t_R`` at every input the models read up to 0.6 ps better
 hold and 0.1 ps better setup than flat timing (Run 10's views; not repeated
-on Run 11's). Where a top drives the block's inputs otherwise, add 1 ps to
-its hold uncertainty at the block's inputs, or time the block flat with
-``bellis_xsch.v`` and the SPEF.
+on Run 11's or Run 14's). Where a top drives the block's inputs otherwise,
+add 1 ps to its hold uncertainty at the block's inputs, or time the block
+flat with ``bellis_xsch.v`` and the SPEF.
 
 The 1.0 release notes said that the models read up to 58 ps optimistic
 (``clk`` to ``gnt_input[5]``: 562.3 ps in the model against 599.4 ps flat,
@@ -1186,20 +1272,24 @@ Timed as above, the 1.0 models of release 1.0's layout read ``clk`` to
 ``gnt_input[5]`` at 543.2 ps late against 542.7 ps flat at SS, and agreed
 within -3.2 and +3.6 ps at every port group.
 
-The constraints of each mode, ``bellis_xsch_func.sdc`` and
-``bellis_xsch_shift.sdc``, are the block's own as the timer holds them: the
-block's clock, uncertainty, derates, driver and loads, and every port
-budget as a number against ``clk``. They serve to time the block flat; they
-are not the top's constraints for the model. ``make sdc-views`` read each
-of them back alone on ``bellis_xsch.v`` with the SS SPEF (Run 11): one
-clock, all 397 ports but ``clk`` with a minimum and a maximum budget
-(``enq_`` 460 ps, ``egr_`` 410 ps, ``gnt_`` 512 ps, ``ahb_``, control and
-scan ports 560 ps in func; 4,000 ps on every port in shift; 0 ps minimum),
-and no unconstrained or unclocked endpoint but the 348 pins of the spare
-flops (section Spare cells). A copy without the budgets of ``enq_valid[0]``
-failed that reading on Run 10's views (``make sdc-views-fault``); on Run
-11's, in the recorded run of ``make signoff``: failed, with 396 of 397
-ports budgeted and ``u_enqueue.port_valid[0]`` unconstrained.
+The constraints views, ``bellis_xsch_func_1172.sdc`` (functional mode at
+0.853 ns), ``bellis_xsch_func_976.sdc`` (functional mode at 1.024 ns) and
+``bellis_xsch_shift.sdc`` (shift mode at 10 ns, the same at both grades),
+are the block's own as the timer holds them: the block's clock,
+uncertainty, derates, driver and loads, and every port budget as a number
+against ``clk``. They serve to time the block flat; they are not the top's
+constraints for the model. ``make sdc-views`` read each of them back alone
+on ``bellis_xsch.v`` with the SS SPEF (Run 14, 13 s): one clock, of 853,
+1024 and 10,000 ps as each view's grade asks, all 397 ports but ``clk``
+with a minimum and a maximum budget (``enq_`` 460 ps, ``egr_`` 410 ps,
+``gnt_`` 512 ps, ``ahb_``, control and scan ports 560 ps in both
+functional views; 4,000 ps on every port in shift; 0 ps minimum), and no
+unconstrained or unclocked endpoint but the 356 pins of the spare flops
+(section Spare cells). A copy of ``bellis_xsch_func_1172.sdc`` without the
+budgets of ``enq_valid[0]`` failed that reading, with 396 of 397 ports
+budgeted and ``u_enqueue.port_valid[0]`` unconstrained, while the other
+two views passed beside it (Run 14, ``make sdc-views-fault``; Run 11 and
+Run 10 failed the copy of their one functional view alike).
 
 Not built yet
 -------------

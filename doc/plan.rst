@@ -1699,11 +1699,37 @@ use SLVT.
 Timing models
 -------------
 
-The hand-off holds a Liberty model of the block at SS, TT and FF, written
-from the final layout with the corner's SPEF, each corner in a session of
-its own (``make views``). The top times the block by it, so the model must
-carry what belongs to the block and leave out only what the top applies
-itself:
+The hand-off holds Liberty models of the block for each mode at SS, TT and
+FF, written from the final layout with the corner's SPEF (``make views``):
+
+* ``bellis_xsch_func_ss.lib``, ``_tt.lib``, ``_ff.lib``: the functional
+  mode (``scan_en`` and ``test_mode`` at 0), for both grades;
+* ``bellis_xsch_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``: the scan shift
+  mode (``scan_en`` and ``test_mode`` at 1), where chip integration times
+  its scan connections, ``scan_in`` to the chains and the chains to
+  ``scan_out``;
+* beside them the constraints of each mode at each grade,
+  ``bellis_xsch_func_1172.sdc`` (0.853 ns), ``bellis_xsch_func_976.sdc``
+  (1.024 ns) and ``bellis_xsch_shift.sdc`` (10 ns, the same at both
+  grades), and each corner's SPEF, the netlist and the abstract;
+  ``files.txt`` lists them all.
+
+Each corner's models come from sessions of their own, since with several
+corners loaded a fast view took the slow corner's clock-to-output. The
+functional session extracts the routed wires, writes the corner's SPEF,
+reads it back and times the model, under the layout's own constraints
+(1171.875 MHz); the shift session reads that SPEF and times the model under
+the shift constraints. A Liberty model holds no clock period: its checks
+and arcs count from the ``clk`` pin. So one functional model serves both
+grades. Run 14 is ``make views`` and the checks below on Run 13's final
+layout, built at 0.853 ns. In trial sessions of Run 14 (outside ``make``)
+that read each corner's SPEF and wrote the functional model, the model
+written under the 976.5625 MHz constraints was the same file, byte for
+byte, as under the 1171.875 MHz ones at SS, TT and FF; ``make
+model-check`` holds the handed-off model to flat timing at both periods.
+
+The top times the block by a model, so the model must carry what belongs
+to the block and leave out only what the top applies itself:
 
 * The block's part: its cells and wires, its clock tree from the ``clk``
   pin (the clock-to-output arcs and the setup and hold checks count from
@@ -1713,11 +1739,13 @@ itself:
   puts these derates into the checks and none into the delay arcs.
 * The top's part: its driver at each input and the clock pin, its loads,
   its 5% derate of cell and wire delays, which it applies to the model's
-  clock-to-output arcs as to its own cells, and its clock uncertainty.
-  constraints/bellis_xsch_top_check.sdc states this part for the check
-  below; Integration of bellis_xsch, section Timing models, tells the top.
+  clock-to-output arcs as to its own cells, its clock uncertainty, and the
+  mode's period and case analysis. constraints/bellis_xsch_top_check.sdc
+  states this part for the check below, for the functional mode at 853 or
+  1024 ps and for the shift mode at 10 ns with the shift budgets of 4,000
+  ps; Integration of bellis_xsch, section Timing models, tells the top.
 
-Measured on the release layout's views (Run 10, ``make model-parts``): with
+Measured on release 1.0.1's views (Run 10, ``make model-parts``): with
 the top's derate and driver applied, the models as the writer leaves them
 agreed with flat timing of the hand-off netlist with its SPEF within -3.2
 and +3.6 ps at every port group and corner; leaving the derate out of both
@@ -1732,29 +1760,65 @@ along the net. At the longest input net (``ahb_hwdata[2]``, 10.8 fF) a
 the routed net at TT (a falling input, early, derated), so the model read up to 3.6 ps better hold there, and
 a tenth of a picosecond better output hold through the clock pin.
 
-The views step therefore times the flat netlist at each corner with the
-limits' port driver at every input, derated, without uncertainty, and the
-written model alike inside a top of its own, and moves each arc by which the
+The views step therefore times the flat netlist at each corner and mode
+with the limits' port driver at every input, derated, without uncertainty,
+and the written model alike inside a top of its own under the top's
+constraints of the same mode and period, and moves each arc by which the
 model reads the more optimistic: the hold checks of an input up by its
-difference (at most 3.0, 3.6 and 3.4 ps at SS, TT and FF, at
-``ahb_hwdata[2]``), a clock-to-output arc's early tables down (at most
-0.09 ps). An arc where the model reads the more pessimistic stays as it is
-(flow/views.tcl, flow/views_pins.tcl). The model is thus exact for the
-limits' driver in hold and pessimistic in setup, at most by the shielding
-at the longest input net.
+difference, a clock-to-output arc's early tables down. An arc where the
+model reads the more pessimistic stays as it is (flow/views.tcl,
+flow/views_pins.tcl). The model is thus exact for the limits' driver in
+hold and pessimistic in setup, at most by the shielding at the longest
+input net. A setup margin holds the period, so the flat margins name the
+mode and period they were taken at and the model is timed at the same: the
+views step of commit f7d047e took the margins at 0.853 ns and timed the
+model at 1.024 ns, and on Run 13's layout raised the setup checks of every
+timed input by up to 171.0 ps (its SS sessions, run in Run 14). On Run 14's
+views the step moved the hold checks up by at most 1.35, 1.58 and 1.71 ps
+at SS, TT and FF (``ahb_haddr[6]``), early clock-to-output tables down by at
+most 0.08, 0.08 and 0.10 ps, and setup checks up by at most 0.06 ps (at
+``scan_in[15]``, FF), alike in both modes: 513, 245 and 545 tables in the
+functional models, 513, 244 and 546 in the shift models.
 
 Tolerance: 5 ps. Under the top's constraints with the limits' driver the
-model may be at most as optimistic as flat timing (compared at 0.001 ps,
-the resolution of the figures and tables) and at most 5 ps more
-pessimistic. The largest pessimism is the setup check of ``ahb_hwdata[2]``
-(2.8, 3.1 and 3.2 ps at SS, TT and FF), which is the driver's delay into the
-lumped pin; 5 ps leaves that margin and about 2 ps more for a pin whose net
-grows, and stays small against the port margins (the least is 29.9 ps, input
-hold at FF). ``make model-check`` compares the models with flat timing by
-port group at each corner against this tolerance, and also holds the mean
-clock arrival at the port registers to the clock report; ``make
-model-fault`` shows it failing on a model with one clock-to-output arc 20 ps
-faster. Both run in ``make signoff``.
+model may be at most as optimistic as flat timing and at most 5 ps more
+pessimistic. The comparison resolution is 0.001 ps, that of the figures and
+tables, or two steps of the timer's single-precision times at the period
+where that is larger: 0.0018 ps at 10 ns, where flat and model slacks of
+the same path were seen 0.0010 ps apart. On Run 13's layout (Run 14) the
+largest pessimism is the setup check of ``ahb_haddr[6]`` (0.9, 1.2 and 1.2
+ps at SS, TT and FF, in each mode), the driver's delay into the lumped pin;
+5 ps leaves that margin and about 4 ps more for a pin whose net grows, and
+stays small against the port margins (the least is 14.7 ps, input hold of
+``enq_`` at FF). ``make model-check`` compares the models with flat timing
+by port group at each corner against this tolerance: the functional models
+at 853 and at 1024 ps, the shift models at 10 ns with ``scan_en`` and
+``test_mode`` at 1, each mode with its own groups. A port timed on one
+side and not on the other fails, and so does a group without a timed port;
+in the shift mode every scan port must be timed. The functional inputs are
+timed in the shift mode too, on both sides: with ``scan_en`` held at 1 the
+timer still checks the data pins of the scan flops, whose checks the
+kit's library conditions on ``scan_en``. The check also holds the mean
+clock arrival at the port registers to the clock report, once a corner.
+``make model-fault`` shows it failing, and naming the port, on a
+functional model with one clock-to-output arc 20 ps faster and on a shift
+model with one ``scan_out`` arc 20 ps faster. Both run in ``make signoff``.
+
+Run 14 (``make model-check``, 144 of 144 items): every port group agreed
+at every corner, in each mode and at each period, never more optimistic
+than 0.0006 ps in the functional mode and 0.0010 ps in the shift mode
+(both below the resolution) and at most 1.2 ps more pessimistic. The
+functional setup slacks at 1024 ps are those at 853 ps plus 171.0 ps on
+both sides, and the hold slacks are the same. ``make model-fault`` failed
+the damaged functional model at ``ahb_hreadyout`` (20.5 ps optimistic in
+setup) and the damaged shift model at ``scan_out[15]`` (20.5 ps optimistic
+in setup). Each compare rule was also seen to fail once on an edited copy
+of Run 14's figures: a scan input untimed on the model side, a scan input
+untimed on both sides, a group untimed on both sides, and a model timed at
+another period than the flat side. The model side refuses a Liberty file
+whose library is of another mode or corner, and ``make sdc-views`` a view
+whose clock has another period than its name's grade; both were seen to
+fail once (Run 14).
 
 The correction is measured under the same top constraints that the check
 applies (without the uncertainty, which falls alike on both sides), so for
@@ -1764,6 +1828,14 @@ when an arc changes. With another driver the correction does not hold exactly: w
 ``BUFx4f_ASAP7_75t_R`` at every input the model read up to 0.6 ps better
 hold and 0.1 ps better setup than flat timing (Run 10), and the port
 registers' mean clock arrival moves with the driver of the clock pin.
+
+The functional session times its model on the parasitics it extracted and
+then read back from the SPEF, and the shift session, like the check, on
+the SPEF alone. The two differ at the last digit of the file: a functional
+model written in a session that read the SPEF alone differed from the
+handed-off one in the sixth decimal of pin capacitances, in the second
+decimal of some table values, and in some index points of the load tables
+(Run 14, SS). Both pass the check.
 
 Results
 -------
