@@ -93,36 +93,50 @@ $(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corne
 $(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/14_eco.odb))
 
 # Write the hand-off views
-# Each corner's SPEF and timing model in a session of its own, the model
-# then corrected for the top's drivers in another (flow/views_pins.tcl), the
-# abstract and the netlist with the slow corner, and each mode's
-# constraints resolved on the final netlist; files.txt lists them last.
+# Each corner's timing views in sessions of their own (flow/views.tcl): the
+# functional mode's session extracts the wires, writes the corner's SPEF
+# and the functional model under the layout's own constraints (1171.875
+# MHz), and at SS the abstract and the netlist; the shift mode's session
+# reads that SPEF and writes the shift model under the shift constraints.
+# Each model is then corrected for the top's drivers in another session
+# (flow/views_pins.tcl). A Liberty model holds no clock period, so one
+# functional model serves both grades (make model-check times it at both).
+# The constraints are written for each mode at each grade (VIEW_SDCS: the
+# view's name and its source), resolved on the final netlist. The old
+# timing views go first, so that none of an earlier naming stays beside
+# the new; files.txt lists the views last.
 VIEWS_DIR = $(BUILD_DIR)/views
 DESIGN_TOP = bellis_xsch
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
+VIEW_SDCS = func_1172:constraints/bellis_xsch_1172_func.sdc func_976:constraints/bellis_xsch_func.sdc shift:constraints/bellis_xsch_shift.sdc
 $(STAMP_DIR)/views.stamp: $(STAMP_DIR)/final.stamp FORCE | $(STAMP_DIR)
-	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS)" $(STAMP_DIR)/final.stamp flow/views.tcl flow/views_sdc.tcl \
+	@tclsh scripts/stamp.tcl $@ -text "$(THREADS) $(TOOL_VERSIONS) $(VIEW_SDCS)" $(STAMP_DIR)/final.stamp flow/views.tcl flow/views_sdc.tcl \
 	    flow/views_pins.tcl flow/views_common.tcl flow/liberty_tables.tcl constraints/bellis_xsch_top_check.sdc \
-	    constraints/bellis_xsch_shift.sdc $(FLOW_COMMON)
+	    constraints/bellis_xsch_func.sdc constraints/bellis_xsch_shift.sdc $(FLOW_COMMON)
 
 $(VIEWS_DIR)/files.txt: $(STAMP_DIR)/views.stamp | $(RESULTS_DIR)/final.odb $(LOG_DIR)
-	@rm -f $@
+	@rm -f $@ $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.spef $(VIEWS_DIR)/*.sdc && rm -rf $(VIEWS_DIR)/work
 	@for corner in $(VIEW_CORNERS); do \
-	    echo "make: parasitics and timing view at $$corner"; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	    grep -h "^flow .* views: wrote" $(LOG_DIR)/views_$$corner.log | cut -c1-160; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views_pins.tcl > $(LOG_DIR)/views_pins_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_pins_$$corner.log; exit 1; }; \
-	    grep -h "^flow .* views_pins: wrote" $(LOG_DIR)/views_pins_$$corner.log | cut -c1-200; done
-	@for mode in $(VIEW_MODES); do \
-	    echo "make: constraints of the $$mode mode"; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views_sdc.tcl > $(LOG_DIR)/views_sdc_$$mode.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_sdc_$$mode.log; exit 1; }; \
-	    grep -h "^flow .* views_sdc: wrote" $(LOG_DIR)/views_sdc_$$mode.log; done
-	@cd $(VIEWS_DIR) && ls -l $(DESIGN_TOP).lef $(DESIGN_TOP).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef) \
-	    $(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode).sdc) > files.txt.new && mv files.txt.new files.txt
+	    for mode in $(VIEW_MODES); do \
+	        echo "make: $$([ $$mode = func ] && echo "parasitics and ")timing view of the $$mode mode at $$corner"; \
+	        $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOG_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	        grep -h "^flow .* views: wrote" $(LOG_DIR)/views_$${mode}_$$corner.log | cut -c1-160; done; \
+	    for mode in $(VIEW_MODES); do \
+	        $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(RUN_LAYOUT) flow/views_pins.tcl > $(LOG_DIR)/views_pins_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOG_DIR)/views_pins_$${mode}_$$corner.log; exit 1; }; \
+	        grep -h "^flow .* views_pins: wrote" $(LOG_DIR)/views_pins_$${mode}_$$corner.log | cut -c1-200; done; done
+	@for entry in $(VIEW_SDCS); do \
+	    view=$${entry%%:*}; source=$${entry#*:}; \
+	    echo "make: constraints of the view $$view ($$source)"; \
+	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_NAME=$$view VIEW_SOURCE=$$source $(RUN_LAYOUT) flow/views_sdc.tcl > $(LOG_DIR)/views_sdc_$$view.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_sdc_$$view.log; exit 1; }; \
+	    grep -h "^flow .* views_sdc: wrote" $(LOG_DIR)/views_sdc_$$view.log; done
+	@cd $(VIEWS_DIR) && ls -l $(DESIGN_TOP).lef $(DESIGN_TOP).v \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).lib)) \
+	    $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).spef) \
+	    $(foreach entry,$(VIEW_SDCS),$(DESIGN_TOP)_$(firstword $(subst :, ,$(entry))).sdc) > files.txt.new && mv files.txt.new files.txt
 
 views: $(VIEWS_DIR)/files.txt
 
@@ -453,92 +467,120 @@ clock-fault: | $(RESULTS_DIR) $(LOG_DIR)
 # ---------------------------------------------------------------- timing models
 
 # Name the figures of the model check and its tolerance
-# The Liberty model of each corner is timed inside a top whose only cell it
-# is, and the hand-off netlist with the corner's SPEF in its place, under
-# the top's constraints (constraints/bellis_xsch_top_check.sdc); the
-# tolerance is the plan's (Plan of bellis_xsch, section Timing models).
+# The Liberty model of each mode and corner is timed inside a top whose
+# only cell it is, and the hand-off netlist with the corner's SPEF in its
+# place, under the top's constraints of the mode at a period
+# (constraints/bellis_xsch_top_check.sdc); the tolerance is the plan's
+# (Plan of bellis_xsch, section Timing models). MODEL_CHECKS names each
+# check as mode:period in ps: the functional model at both grades' periods,
+# the shift model at the shift period.
 MODEL_DIR = $(BUILD_DIR)/model_check
 MODEL_TOLERANCE = 5
 MODEL_CORNERS = ss tt ff
+MODEL_CHECKS = func:853 func:1024 shift:10000
 MODEL_PARTS_ALL = drivers derate memory_derate uncertainty
 MODEL_DAMAGE_CORNER = ss
+MODEL_DAMAGES = func:* shift:scan_out*
 .PHONY: model-check model-fault model-parts sdc-views sdc-views-fault
 
-# Time one side at one corner: side, corner, figures file, parts, extra settings
+# Time one side of one check at one corner: side, corner, figures file, parts, extra settings
+# The shell variables mode and period give the check.
 define model_side
-	$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_OUT=$(3) MODEL_PARTS="$(4)" $(5) \
+	$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_MODE=$$mode MODEL_PERIOD=$$period MODEL_OUT=$(3) MODEL_PARTS="$(4)" $(5) \
 	    $(RUN_LAYOUT) scripts/check_model.tcl > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
 endef
 
-# Compare the models with flat timing at SS, TT and FF
+# Compare the models with flat timing at SS, TT and FF, for each check
 model-check: | $(LOG_DIR)
 	@mkdir -p $(MODEL_DIR)
-	@for corner in $(MODEL_CORNERS); do \
-	    echo "make: port timing at $$corner, flat and by the model"; \
-	    rm -f $(MODEL_DIR)/flat_$$corner.txt $(MODEL_DIR)/model_$$corner.txt; \
-	    $(call model_side,flat,$$corner,$(MODEL_DIR)/flat_$$corner.txt,$(MODEL_PARTS_ALL),); \
-	    arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$$corner.txt); \
-	    $(call model_side,model,$$corner,$(MODEL_DIR)/model_$$corner.txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival); \
+	@for check in $(MODEL_CHECKS); do \
+	    mode=$${check%%:*}; period=$${check#*:}; \
+	    for corner in $(MODEL_CORNERS); do \
+	        echo "make: port timing of the $$mode mode at $$period ps at $$corner, flat and by the model"; \
+	        rm -f $(MODEL_DIR)/flat_$${mode}_$${period}_$$corner.txt $(MODEL_DIR)/model_$${mode}_$${period}_$$corner.txt; \
+	        $(call model_side,flat,$$corner,$(MODEL_DIR)/flat_$${mode}_$${period}_$$corner.txt,$(MODEL_PARTS_ALL),); \
+	        arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$${mode}_$${period}_$$corner.txt); \
+	        $(call model_side,model,$$corner,$(MODEL_DIR)/model_$${mode}_$${period}_$$corner.txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival); \
+	    done; \
 	done
 	@tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
-	    $(foreach corner,$(MODEL_CORNERS),$(shell echo $(corner) | tr a-z A-Z) $(MODEL_DIR)/flat_$(corner).txt $(MODEL_DIR)/model_$(corner).txt) \
+	    $(foreach check,$(MODEL_CHECKS),$(foreach corner,$(MODEL_CORNERS),$(shell echo $(corner) | tr a-z A-Z) \
+	        $(MODEL_DIR)/flat_$(subst :,_,$(check))_$(corner).txt $(MODEL_DIR)/model_$(subst :,_,$(check))_$(corner).txt)) \
 	    > $(MODEL_DIR)/compare.log 2>&1; status=$$?; cat $(MODEL_DIR)/compare.log; exit $$status
 
-# Show that the comparison fails on a damaged copy of a model
-# One clock-to-output arc of the slow model is made 20 ps faster; the check
-# must fail at that port's group and name the port.
+# Show that the comparison fails on damaged copies of the models
+# For each mode of MODEL_DAMAGES (mode:ports), one clock-to-output arc of
+# the slow model, at the first output that the pattern matches, is made 20
+# ps faster: any output of the functional model, a scan output of the shift
+# model. The functional model is timed at the faster grade's period. Each
+# check must fail at that port's group and name the port.
 model-fault: | $(LOG_DIR)
-	@echo "make: port timing by a damaged copy of the $(MODEL_DAMAGE_CORNER) model, which must fail"
-	@[ -f $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt ] || { echo "make: no flat figures in $(MODEL_DIR): run make model-check first"; exit 1; }
-	@tclsh scripts/damage_model.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_$(MODEL_DAMAGE_CORNER).lib 20 $(MODEL_DIR)/damaged.lib \
-	    > $(MODEL_DIR)/damage.log 2>&1 || { tail -5 $(MODEL_DIR)/damage.log; exit 1; }
-	@grep "^damage: " $(MODEL_DIR)/damage.log
-	@arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt); \
-	$(call model_side,model,$(MODEL_DAMAGE_CORNER),$(MODEL_DIR)/damaged_$(MODEL_DAMAGE_CORNER).txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival MODEL_LIB=$(MODEL_DIR)/damaged.lib)
-	@if tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
-	    $(shell echo $(MODEL_DAMAGE_CORNER) | tr a-z A-Z) $(MODEL_DIR)/flat_$(MODEL_DAMAGE_CORNER).txt $(MODEL_DIR)/damaged_$(MODEL_DAMAGE_CORNER).txt \
-	    > $(MODEL_DIR)/compare_damaged.log 2>&1; then echo "make: the comparison passed a damaged model"; exit 1; fi
-	@grep "^model: FAIL" $(MODEL_DIR)/compare_damaged.log
-	@port=$$(sed -n 's/^damage: .* arc of \([^ ]*\) .*/\1/p' $(MODEL_DIR)/damage.log); \
-	grep "^model: FAIL " $(MODEL_DIR)/compare_damaged.log | grep -qF "$$port " \
-	    || { echo "make: the comparison did not name the damaged port $$port"; exit 1; }; \
-	echo "make: the damaged model fails at $$port, as it must"
+	@set -f; for damage in $(MODEL_DAMAGES); do \
+	    mode=$${damage%%:*}; ports=$${damage#*:}; \
+	    period=$$(echo $(MODEL_CHECKS) | tr ' ' '\n' | sed -n "s/^$$mode://p" | head -1); \
+	    flat=$(MODEL_DIR)/flat_$${mode}_$${period}_$(MODEL_DAMAGE_CORNER).txt; \
+	    echo "make: port timing by a damaged copy of the $$mode model at $(MODEL_DAMAGE_CORNER) ($$period ps), which must fail"; \
+	    [ -f $$flat ] || { echo "make: no flat figures $$flat: run make model-check first"; exit 1; }; \
+	    tclsh scripts/damage_model.tcl $(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_$(MODEL_DAMAGE_CORNER).lib 20 $(MODEL_DIR)/damaged_$$mode.lib "$$ports" \
+	        > $(MODEL_DIR)/damage_$$mode.log 2>&1 || { tail -5 $(MODEL_DIR)/damage_$$mode.log; exit 1; }; \
+	    grep "^damage: " $(MODEL_DIR)/damage_$$mode.log; \
+	    arrival=$$(sed -n 's/^arrival //p' $$flat); \
+	    $(call model_side,model,$(MODEL_DAMAGE_CORNER),$(MODEL_DIR)/damaged_$${mode}_$(MODEL_DAMAGE_CORNER).txt,$(MODEL_PARTS_ALL),MODEL_ARRIVAL=$$arrival MODEL_LIB=$(MODEL_DIR)/damaged_$$mode.lib); \
+	    if tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
+	        $(shell echo $(MODEL_DAMAGE_CORNER) | tr a-z A-Z) $$flat $(MODEL_DIR)/damaged_$${mode}_$(MODEL_DAMAGE_CORNER).txt \
+	        > $(MODEL_DIR)/compare_damaged_$$mode.log 2>&1; then echo "make: the comparison passed a damaged $$mode model"; exit 1; fi; \
+	    grep "^model: FAIL" $(MODEL_DIR)/compare_damaged_$$mode.log; \
+	    port=$$(sed -n 's/^damage: .* arc of \([^ ]*\) .*/\1/p' $(MODEL_DIR)/damage_$$mode.log); \
+	    grep "^model: FAIL " $(MODEL_DIR)/compare_damaged_$$mode.log | grep -qF "$$port " \
+	        || { echo "make: the comparison did not name the damaged port $$port of the $$mode model"; exit 1; }; \
+	    echo "make: the damaged $$mode model fails at $$port, as it must"; \
+	done
 
-# Read each mode's hand-off constraints back on the hand-off netlist
+# Read each view's hand-off constraints back on the hand-off netlist
 sdc-views: | $(LOG_DIR)
-	@echo "make: constraints of each mode read back on $(VIEWS_DIR)/$(DESIGN_TOP).v"
+	@echo "make: constraints of each view read back on $(VIEWS_DIR)/$(DESIGN_TOP).v"
 	@$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) scripts/read_sdc_views.tcl > $(LOG_DIR)/sdc_views.log 2>&1; status=$$?; \
 	    grep "^sdc: \|passed, " $(LOG_DIR)/sdc_views.log; exit $$status
 
-# Show that the reading fails on a copy of the functional constraints
-# that lacks the budgets of one port
+# Show that the reading fails on a copy of the functional constraints of
+# the faster grade that lacks the budgets of one port; the other views are
+# copied as they are and must still pass
 SDC_DAMAGE_PORT = enq_valid[0]
+SDC_DAMAGE_VIEW = func_1172
 sdc-views-fault: | $(LOG_DIR)
-	@echo "make: constraints without the budgets of $(SDC_DAMAGE_PORT), which must fail"
+	@echo "make: constraints of $(SDC_DAMAGE_VIEW) without the budgets of $(SDC_DAMAGE_PORT), which must fail"
 	@rm -rf $(MODEL_DIR)/sdc_damaged && mkdir -p $(MODEL_DIR)/sdc_damaged
-	@grep -vF "[get_ports {$(SDC_DAMAGE_PORT)}]" $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc | grep -v "^set_\(input\|output\)_delay .*$(SDC_DAMAGE_PORT)" \
-	    > $(MODEL_DIR)/sdc_damaged/$(DESIGN_TOP)_func.sdc; cp $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc $(MODEL_DIR)/sdc_damaged/
+	@cp $(foreach entry,$(VIEW_SDCS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(firstword $(subst :, ,$(entry))).sdc) $(MODEL_DIR)/sdc_damaged/
+	@grep -vF "[get_ports {$(SDC_DAMAGE_PORT)}]" $(VIEWS_DIR)/$(DESIGN_TOP)_$(SDC_DAMAGE_VIEW).sdc | grep -v "^set_\(input\|output\)_delay .*$(SDC_DAMAGE_PORT)" \
+	    > $(MODEL_DIR)/sdc_damaged/$(DESIGN_TOP)_$(SDC_DAMAGE_VIEW).sdc
 	@if $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) SDC_VIEW_DIR=$(MODEL_DIR)/sdc_damaged $(RUN_LAYOUT) scripts/read_sdc_views.tcl \
 	    > $(LOG_DIR)/sdc_views_damaged.log 2>&1; then echo "make: the reading passed the damaged constraints"; exit 1; fi
-	@grep "^sdc: " $(LOG_DIR)/sdc_views_damaged.log
-	@grep -q "^sdc: FAIL func: .* 396 of 397 ports" $(LOG_DIR)/sdc_views_damaged.log \
+	@grep "^sdc: \|passed, " $(LOG_DIR)/sdc_views_damaged.log
+	@grep -q "^sdc: FAIL $(SDC_DAMAGE_VIEW): .* 396 of 397 ports" $(LOG_DIR)/sdc_views_damaged.log \
 	    || { echo "make: the reading did not find the missing budgets"; exit 1; }
+	@grep -q "^2 passed, 1 failed$$" $(LOG_DIR)/sdc_views_damaged.log \
+	    || { echo "make: the reading failed another view than $(SDC_DAMAGE_VIEW)"; exit 1; }
 	@echo "make: the damaged constraints fail the reading, as they must"
 
 # Account for a difference: each part of the top's constraints left out in turn
+# MODEL_PARTS_CHECKS names the checks (as MODEL_CHECKS) to account for.
+MODEL_PARTS_CHECKS ?= $(MODEL_CHECKS)
 model-parts: | $(LOG_DIR)
 	@mkdir -p $(MODEL_DIR)/parts
-	@for corner in $(MODEL_CORNERS); do \
-	    for left in none $(MODEL_PARTS_ALL); do \
-	        parts=$$(echo $(MODEL_PARTS_ALL) | tr ' ' '\n' | grep -vx "$$left" | tr '\n' ' '); \
-	        echo "make: port timing at $$corner without $$left"; \
-	        $(call model_side,flat,$$corner,$(MODEL_DIR)/parts/flat_$${corner}_$$left.txt,$$parts,); \
-	        arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/parts/flat_$${corner}_$$left.txt); \
-	        $(call model_side,model,$$corner,$(MODEL_DIR)/parts/model_$${corner}_$$left.txt,$$parts,MODEL_ARRIVAL=$$arrival); \
-	        tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
-	            $$(echo $$corner | tr a-z A-Z) $(MODEL_DIR)/parts/flat_$${corner}_$$left.txt $(MODEL_DIR)/parts/model_$${corner}_$$left.txt \
-	            > $(MODEL_DIR)/parts/compare_$${corner}_$$left.log 2>&1; \
-	        sed "s/^/without $$left: /" $(MODEL_DIR)/parts/compare_$${corner}_$$left.log | grep -v "passed, "; \
+	@for check in $(MODEL_PARTS_CHECKS); do \
+	    mode=$${check%%:*}; period=$${check#*:}; name=$${mode}_$${period}; \
+	    for corner in $(MODEL_CORNERS); do \
+	        for left in none $(MODEL_PARTS_ALL); do \
+	            parts=$$(echo $(MODEL_PARTS_ALL) | tr ' ' '\n' | grep -vx "$$left" | tr '\n' ' '); \
+	            echo "make: port timing of $$name at $$corner without $$left"; \
+	            $(call model_side,flat,$$corner,$(MODEL_DIR)/parts/flat_$${name}_$${corner}_$$left.txt,$$parts,); \
+	            arrival=$$(sed -n 's/^arrival //p' $(MODEL_DIR)/parts/flat_$${name}_$${corner}_$$left.txt); \
+	            $(call model_side,model,$$corner,$(MODEL_DIR)/parts/model_$${name}_$${corner}_$$left.txt,$$parts,MODEL_ARRIVAL=$$arrival); \
+	            tclsh scripts/compare_model.tcl $(MODEL_TOLERANCE) $(VIEWS_DIR)/$(DESIGN_TOP)_clock.rpt \
+	                $$(echo $$corner | tr a-z A-Z) $(MODEL_DIR)/parts/flat_$${name}_$${corner}_$$left.txt $(MODEL_DIR)/parts/model_$${name}_$${corner}_$$left.txt \
+	                > $(MODEL_DIR)/parts/compare_$${name}_$${corner}_$$left.log 2>&1; \
+	            sed "s/^/without $$left: /" $(MODEL_DIR)/parts/compare_$${name}_$${corner}_$$left.log | grep -v "passed, "; \
+	        done; \
 	    done; \
 	done
 
