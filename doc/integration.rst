@@ -1005,8 +1005,9 @@ layout. These figures rest on them and are estimates:
   into the 256 x 32 stores (``fakeram7_256x32``) and into the register
   files at FF; on release 1.0's layout (Run 09) they were +203.8 ps and
   +14.6 ps, the latter into the 256 x 32 stores.
-* The same arcs in the block's Liberty views (``bellis_xsch_ss.lib``,
-  ``_tt.lib``, ``_ff.lib``).
+* The same arcs in the block's Liberty views of both modes
+  (``bellis_xsch_func_ss.lib``, ``bellis_xsch_shift_ss.lib`` and their TT
+  and FF files).
 * The memory power of 115.3 mW and the total of 148.1 mW (Run 08), and every
   static drop figure, which takes that power.
 * The GDS and the LVS of the memories: the GDS holds them as empty cells of
@@ -1023,8 +1024,8 @@ final layout; ``make handoff`` also builds the GDS and the clock report and
 gathers them there with the views. ``files.txt`` lists the views as
 written. The release layout's views are those of Run 11 (release 1.1),
 but for the timing models, the SPEF and the constraints, which are named
-by mode and grade since release 2.0: their rows give Run 14, ``make
-views`` on Run 13's final layout, built at 0.853 ns (1171.875 MHz), and
+by mode and grade since release 2.0: their rows give Run 13, ``make
+views`` on its final layout, built at 0.853 ns (1171.875 MHz), and
 the checks of those views. ``make views`` took 139 s with 4 threads in Run
 14: about 20 s for each corner's functional session with the extraction,
 15 s for its shift session, and about 1 s for each correction and each
@@ -1063,7 +1064,7 @@ constraints view.
        grades, and of the scan shift mode, ``bellis_xsch_shift_ss.lib``,
        ``_tt.lib``, ``_ff.lib``
      - ``make views``; judged by ``make model-check``
-     - Built (Run 14), each corner and mode in a session of its own, on the
+     - Built (Run 13), each corner and mode in a session of its own, on the
        corner's SPEF below, from the constraints without the input driving
        cell, so that the top adds its own, and corrected at the pins for
        the limits' port driver (section Timing models). The functional
@@ -1072,7 +1073,7 @@ constraints view.
        timing at 0.853 and at 1.024 ns
    * - SPEF ``bellis_xsch_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - ``make views``
-     - Built (Run 14) by each corner's functional session, of the routed
+     - Built (Run 13) by each corner's functional session, of the routed
        wires with coupling; the corner's shift session reads the written
        file. The three files carry the same resistances and capacitances:
        the kit's extraction rules hold one RC model, which serves every
@@ -1082,7 +1083,7 @@ constraints view.
        ``bellis_xsch_shift.sdc`` (scan shift, 10 ns, the same at both
        grades)
      - ``make views``; judged by ``make sdc-views``
-     - Built (Run 14): each view self-contained, as the timer holds it on
+     - Built (Run 13): each view self-contained, as the timer holds it on
        the final netlist, every port budget a number against ``clk``
        (sources ``constraints/bellis_xsch_1172_func.sdc``,
        ``constraints/bellis_xsch_func.sdc`` and
@@ -1136,7 +1137,7 @@ SS, TT and FF:
   ``test_mode`` at 0, for both grades. A Liberty model holds no clock
   period, so the one functional model serves 1171.875 and 976.5625 MHz; it
   is written under the 1171.875 MHz constraints, and the same model was
-  written byte for byte under the 976.5625 MHz ones (Run 14, trial sessions
+  written byte for byte under the 976.5625 MHz ones (Run 13, trial sessions
   outside ``make``, at each corner).
 * ``bellis_xsch_shift_ss.lib``, ``_tt.lib`` and ``_ff.lib``: the scan shift
   mode, ``scan_en`` and ``test_mode`` at 1, the same at both grades. Time
@@ -1172,7 +1173,7 @@ does:
 * the budgets of section Port budgets in the functional mode, 4,000 ps at
   every port in the shift mode, counted from the clock edge at the
   block's ``clk`` pin plus the block's mean clock arrival at its flops
-  (the clock report of Run 14: 251.6, 194.5 and 164.2 ps at SS, TT and
+  (the clock report of Run 13: 251.6, 194.5 and 164.2 ps at SS, TT and
   FF).
 
 The top's timer sees each input pin as a lumped capacitance, while inside
@@ -1181,7 +1182,7 @@ the block the wire's resistance shields part of it from the driver; with a
 the longest input net than flat timing on Run 10's views. The views step
 measures this with that driver at every port, in each mode at the mode's
 period, and moves the model's arcs where the model read the more
-optimistic (Plan of bellis_xsch, section Timing models). On Run 14's views
+optimistic (Plan of bellis_xsch, section Timing models). On Run 13's views
 it moved hold checks up by at most 1.35, 1.58 and 1.71 ps at SS, TT and FF
 (``ahb_haddr[6]``), early clock-to-output tables down by at most 0.08,
 0.08 and 0.10 ps, and setup checks up by at most 0.06 ps (``scan_in[15]``
@@ -1189,7 +1190,7 @@ at FF); 513, 245 and 545 tables in the functional models, 513, 244 and 546
 in the shift models (``views_pins_func_ss.log``, ``views_pins_shift_ss.log``
 and so on).
 
-Under the conditions above (Run 14, ``make model-check``, 144 of 144 items
+Under the conditions above (Run 13, ``make model-check``, 144 of 144 items
 in 68 s with 4 threads), the models agree with flat timing of
 ``bellis_xsch.v`` with the corner's SPEF at every port group and corner:
 the functional models at 853 ps and at 1024 ps, the shift models at 10 ns.
@@ -1207,7 +1208,7 @@ alike, and every hold slack is the same:
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Functional mode at 853 ps: worst slack, flat / model (ps), Run 14
+   * - Functional mode at 853 ps: worst slack, flat / model (ps), Run 13
      - Setup, SS
      - Hold, SS
      - Setup, TT
@@ -1268,7 +1269,7 @@ alike, and every hold slack is the same:
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Shift mode at 10 ns: worst slack, flat / model (ps), Run 14
+   * - Shift mode at 10 ns: worst slack, flat / model (ps), Run 13
      - Setup, SS
      - Hold, SS
      - Setup, TT
@@ -1298,7 +1299,7 @@ timing counts them from a register at that mean and reads a little
 differently. The mean clock arrival at the 390 port registers, from the
 top's ``clk`` port through its driver, is 248.5, 192.3 and 162.6 ps (Run
 14, the same in both modes), as the clock report gives (248.5, 192.2 and
-162.6 ps). ``make model-fault`` (Run 14, 3 s) damages one clock-to-output
+162.6 ps). ``make model-fault`` (Run 13, 3 s) damages one clock-to-output
 arc of each mode's SS model by 20 ps: the check failed the functional
 model at ``ahb_hreadyout`` and the shift model at ``scan_out[15]``, 20.5
 ps optimistic in setup and 19.0 and 19.2 ps pessimistic in hold, naming
@@ -1307,7 +1308,7 @@ the port each time.
 With a stronger driver the correction is not exact: with a
 ``BUFx4f_ASAP7_75t_R`` at every input the models read up to 0.6 ps better
 hold and 0.1 ps better setup than flat timing (Run 10's views; not repeated
-on Run 11's or Run 14's). Where a top drives the block's inputs otherwise,
+on Run 11's or Run 13's). Where a top drives the block's inputs otherwise,
 add 1 ps to its hold uncertainty at the block's inputs, or time the block
 flat with ``bellis_xsch.v`` and the SPEF.
 
@@ -1326,7 +1327,7 @@ are the block's own as the timer holds them: the block's clock,
 uncertainty, derates, driver and loads, and every port budget as a number
 against ``clk``. They serve to time the block flat; they are not the top's
 constraints for the model. ``make sdc-views`` read each of them back alone
-on ``bellis_xsch.v`` with the SS SPEF (Run 14, 13 s): one clock, of 853,
+on ``bellis_xsch.v`` with the SS SPEF (Run 13, 13 s): one clock, of 853,
 1024 and 10,000 ps as each view's grade asks, all 397 ports but ``clk``
 with a minimum and a maximum budget (``enq_`` 460 ps, ``egr_`` 410 ps,
 ``gnt_`` 512 ps, ``ahb_``, control and scan ports 560 ps in both
@@ -1335,7 +1336,7 @@ unconstrained or unclocked endpoint but the 356 pins of the spare flops
 (section Spare cells). A copy of ``bellis_xsch_func_1172.sdc`` without the
 budgets of ``enq_valid[0]`` failed that reading, with 396 of 397 ports
 budgeted and ``u_enqueue.port_valid[0]`` unconstrained, while the other
-two views passed beside it (Run 14, ``make sdc-views-fault``; Run 11 and
+two views passed beside it (Run 13, ``make sdc-views-fault``; Run 11 and
 Run 10 failed the copy of their one functional view alike).
 
 Not built yet

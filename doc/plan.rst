@@ -2029,8 +2029,8 @@ reads it back and times the model, under the layout's own constraints
 (1171.875 MHz); the shift session reads that SPEF and times the model under
 the shift constraints. A Liberty model holds no clock period: its checks
 and arcs count from the ``clk`` pin. So one functional model serves both
-grades. Run 14 is ``make views`` and the checks below on Run 13's final
-layout, built at 0.853 ns. In trial sessions of Run 14 (outside ``make``)
+grades. The figures below are Run 13's: ``make views`` and the checks below
+on its final layout, built at 0.853 ns. In trial sessions of Run 13 (outside ``make``)
 that read each corner's SPEF and wrote the functional model, the model
 written under the 976.5625 MHz constraints was the same file, byte for
 byte, as under the 1171.875 MHz ones at SS, TT and FF; ``make
@@ -2081,7 +2081,7 @@ input net. A setup margin holds the period, so the flat margins name the
 mode and period they were taken at and the model is timed at the same: the
 views step of commit f7d047e took the margins at 0.853 ns and timed the
 model at 1.024 ns, and on Run 13's layout raised the setup checks of every
-timed input by up to 171.0 ps (its SS sessions, run in Run 14). On Run 14's
+timed input by up to 171.0 ps (its SS sessions, run in Run 13). On Run 13's
 views the step moved the hold checks up by at most 1.35, 1.58 and 1.71 ps
 at SS, TT and FF (``ahb_haddr[6]``), early clock-to-output tables down by at
 most 0.08, 0.08 and 0.10 ps, and setup checks up by at most 0.06 ps (at
@@ -2093,7 +2093,7 @@ model may be at most as optimistic as flat timing and at most 5 ps more
 pessimistic. The comparison resolution is 0.001 ps, that of the figures and
 tables, or two steps of the timer's single-precision times at the period
 where that is larger: 0.0018 ps at 10 ns, where flat and model slacks of
-the same path were seen 0.0010 ps apart. On Run 13's layout (Run 14) the
+the same path were seen 0.0010 ps apart. On Run 13's layout the
 largest pessimism is the setup check of ``ahb_haddr[6]`` (0.9, 1.2 and 1.2
 ps at SS, TT and FF, in each mode), the driver's delay into the lumped pin;
 5 ps leaves that margin and about 4 ps more for a pin whose net grows, and
@@ -2112,7 +2112,7 @@ clock arrival at the port registers to the clock report, once a corner.
 functional model with one clock-to-output arc 20 ps faster and on a shift
 model with one ``scan_out`` arc 20 ps faster. Both run in ``make signoff``.
 
-Run 14 (``make model-check``, 144 of 144 items): every port group agreed
+Run 13 (``make model-check``, 144 of 144 items): every port group agreed
 at every corner, in each mode and at each period, never more optimistic
 than 0.0006 ps in the functional mode and 0.0010 ps in the shift mode
 (both below the resolution) and at most 1.2 ps more pessimistic. The
@@ -2121,12 +2121,12 @@ both sides, and the hold slacks are the same. ``make model-fault`` failed
 the damaged functional model at ``ahb_hreadyout`` (20.5 ps optimistic in
 setup) and the damaged shift model at ``scan_out[15]`` (20.5 ps optimistic
 in setup). Each compare rule was also seen to fail once on an edited copy
-of Run 14's figures: a scan input untimed on the model side, a scan input
+of Run 13's figures: a scan input untimed on the model side, a scan input
 untimed on both sides, a group untimed on both sides, and a model timed at
 another period than the flat side. The model side refuses a Liberty file
 whose library is of another mode or corner, and ``make sdc-views`` a view
 whose clock has another period than its name's grade; both were seen to
-fail once (Run 14).
+fail once (Run 13).
 
 The correction is measured under the same top constraints that the check
 applies (without the uncertainty, which falls alike on both sides), so for
@@ -2143,7 +2143,7 @@ the SPEF alone. The two differ at the last digit of the file: a functional
 model written in a session that read the SPEF alone differed from the
 handed-off one in the sixth decimal of pin capacitances, in the second
 decimal of some table values, and in some index points of the load tables
-(Run 14, SS). Both pass the check.
+(Run 13, SS). Both pass the check.
 
 Results
 -------
