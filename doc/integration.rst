@@ -10,29 +10,22 @@ ports is given in the Interface of bellis_xsch, and the microarchitecture in
 the Plan of bellis_xsch.
 
 These notes give what you need to place, clock, reset, power, time and test
-the block in a chip. The RTL is frozen (README, section RTL freeze), with one
-change after the freeze (Run 09, section Sign-off ``rtl``). These notes are
-those of release 1.1, whose layout is Run 11. Release 1.0's layout, Run 09
-(layout of commit 19fcbda; runs/09_closure.rst), brought the 2:1 outline,
-the redesigned power grid and the new clock tree; release 1.0.1 (Run 10)
-kept that layout and changed its hand-off views. Run 11 adds spare cells
-to that layout (section Spare cells): 174 groups of 18 cells, fixed before
-placement repair. Its clock tree stage also moves each tree cell whose
-loads all lie in the matching core's region into that region, to the
-middle of its loads (section Clock). The RTL, the synthesized netlist, the
-outline, the core, the pin order, the power grid and the rest of the flow
-are release 1.0's, and the cells were placed, clocked and routed again
-around the spares. The final DEF of Run 11 has the SHA-256
-``7b033e9f005c1a329ca3ef701883cd95ec4a7ed85a07a8c560d43148368a6a96``
-(release 1.0's:
-``806cfa806017b6e8880a19d86fd2a42aee1ab5d9f67e5c598f579c9d714bd593``).
-Its final files are in ``build/flow/results``, its hand-off views in
-``build/flow/views``, its reports in ``build/flow/reports`` and its logs in
-``build/flow/logs``. Its figures below are the flow's own (extracted wires)
-or those of its hand-off views, and are named Run 11; figures that Run 11
-shares with Run 09 name both. The whole sign-off run of the layout gives
-the sign-off figures. Figures of Run 08 are of its older outline and grid,
-and are named so.
+the block in a chip. The RTL is frozen (README, section RTL freeze); release
+2.0 folds release 1.2's change, CTRL.LEAD_HOLD, into it. These notes are
+those of release 2.0 (section Release 2.0), one layout for two grades,
+1171.875 MHz and 976.5625 MHz: release 1.2's die, pins and pin order, with
+the cells placed, clocked and routed again at 0.853 ns. Its release layout
+is Run 15 (runs/15_release_2_0.rst), final DEF SHA-256
+``99b6801b4e4688c637b225e728665411f57cfa5f8c2658af2349b5b8a9fd3e18``; its
+final files are in ``build/flow/results``, its hand-off views in
+``build/flow/views``, its reports in ``build/flow/reports``. Figures named
+Run 15 (or Run 13, Run 14, whose layouts led to it) are release 2.0's.
+Sections that still give release 1.1's layout (Run 11, final DEF SHA-256
+``7b033e9f005c1a329ca3ef701883cd95ec4a7ed85a07a8c560d43148368a6a96``) or
+release 1.0's (Run 09) name those runs: where a figure is not restated for
+release 2.0, it is of that older layout, whose outline, pins, memories,
+power grid and floorplan release 2.0 keeps. Figures of Run 08 are of its
+older outline and grid, and are named so.
 
 Outline and placement grid
 --------------------------
@@ -60,24 +53,24 @@ Outline and placement grid
        of 6,490 sites
      - Runs 09 and 11: ``floorplan.log``
    * - Starting utilization
-     - 46.02%: the synthesized netlist, 122,242 standard cells of 17,239.5
-       um2, and the 24 memories (10,674.0 um2) over the core. The outline
-       was frozen on the netlist of the frozen RTL (45.92%); the netlist
-       with the new clock gating fills the same core to 46.02%
-     - Runs 09 and 11: ``measure.rpt`` (``utilization.start``)
+     - 46.41%: the synthesized netlist of release 2.0 at 0.853 ns, 125,115
+       standard cells of 17,478.4 um2, and the 24 memories (10,674.0 um2)
+       over the core. The outline was frozen on the netlist of the frozen
+       RTL (45.92%); release 1.1's netlist filled the same core to 46.02%
+     - Run 15: ``measure.rpt`` (``utilization.start``)
    * - Final utilization
-     - 53.77%: 148,557 logic cells of 21,740.5 um2 with repair and hold
-       buffers and the 3,132 spare cells (342.5 um2), 6,820 taps of 198.9
-       um2 and the memories, over the core; decap and fill (23,987.3 um2)
-       left out. Release 1.0's layout (Run 09) read 53.34%, with 146,518
-       logic cells of 21,481.3 um2
-     - Run 11: ``measure.rpt`` (``utilization.final``)
+     - 54.56%: 153,775 logic cells of 22,221.2 um2 with repair and hold
+       buffers and the 3,042 spare cells (332.6 um2), 6,820 taps of 198.9
+       um2 and the memories, over the core; decap and fill (23,506.6 um2)
+       left out. Release 1.1's layout (Run 11) read 53.77%, with 148,557
+       logic cells of 21,740.5 um2
+     - Run 15: ``measure.rpt`` (``utilization.final``)
    * - Threshold and hold buffers
-     - 11,712 SLVT cells of the 145,425 logic cells without the spares,
-       8.05% (at most 28%); the spares are all RVT. 10,810 hold buffers of
-       852.4 um2, 3.98% of the 21,398.0 um2 of standard cells without the
-       spares (under 10%)
-     - Run 11: ``measure.rpt`` (``slvt``, ``hold_buffers``)
+     - 17,800 SLVT cells of the 150,733 logic cells without the spares,
+       11.81% (at most 28%); the spares are all RVT. 12,390 hold buffers of
+       995.3 um2, 4.55% of the 21,888.6 um2 of standard cells without the
+       spares (under 10%). Release 1.1 (Run 11): 8.05% and 3.98%
+     - Run 15: ``measure.rpt`` (``slvt``, ``hold_buffers``)
    * - Memories
      - A row of eight tiles of 31.158 x 75.600 um along the top of the core,
        from y = 99.600 to 175.200 um: tiles 0 to 3 from x = 42.714 to
@@ -247,8 +240,8 @@ that drives the block must run on the fabric clock.
      - Functional mode
      - Shift mode
    * - Period
-     - 1.024 ns (976.5625 MHz)
-     - 10 ns (100 MHz)
+     - 0.853 ns (1171.875 MHz) or 1.024 ns (976.5625 MHz), by grade
+     - 10 ns (100 MHz) at both grades
    * - Setup uncertainty
      - 30 ps
      - 30 ps
@@ -262,125 +255,109 @@ point. The block's own insertion delay from the ``clk`` pin is part of your
 tree; the plan sets it at no more than 350 ps, with a skew of no more than 80
 ps inside the block.
 
-The tree of Run 11 is built as release 1.0's with one step more (Plan of
-bellis_xsch, section Clock and scan): before the tree is legalized, each
-tree cell whose loads all lie in the matching core's region joins the
-region's group and moves to the middle of its loads; in Run 11, 108 tree
-cells did so (``cts.log``). The detailed placer keeps cells of no group out
-of a region, so without that step every such cell stood at the region's
-edge. On the first layout with spare cells, built without that step
-(commit 242a054), three leaf nets of ``u_match`` ran from the region's top
-edge and broke the clock slew limit at TT in a sign-off run
-(runs/11_release_1_1.rst, section What failed on the way); Run 11 is that
-layout built again from the clock tree stage on with the step.
+The tree is built as release 1.1's (Plan of bellis_xsch, section Clock
+and scan), at 0.853 ns since release 2.0: each tree cell whose loads all
+lie in the matching core's region joins the region's group and moves to
+the middle of its loads before the tree is legalized.
 
-The table gives the clock of the release layout, Run 11, from its clock report
-``bellis_xsch_clock.rpt`` (hand-off views): arrivals of the rising edge at
-the clock pins from the ``clk`` pin, midway between early and late, on the
-extracted wires, each corner in a session of its own. All 12 of its items
-pass: skew, insertion, port registers and memory groups at each corner;
-``make clock`` on the final layout of Run 11 gives the same figures. The
-flow's own report of the final layout, ``final_clock.rpt``, reads the same
-at SS and FF within 0.1 ps. A memory group is the unicast store, multicast
-store and VOQ register file of one ``g_group[g].u_group``. The flops are
-the 29,445 registers of the design; the 348 spare flops, whose clock pins
-are tied low, are not counted (section Spare cells).
+The table gives the clock of the release layout of 2.0, Run 15, from its
+clock report ``bellis_xsch_clock.rpt`` (hand-off views;
+runs/15_clock_report.txt): arrivals of the rising edge at the clock pins
+from the ``clk`` pin, midway between early and late, on the extracted
+wires, each corner in a session of its own. All 12 of its items pass:
+skew, insertion, port registers and memory groups at each corner. A
+memory group is the unicast store, multicast store and VOQ register file
+of one ``g_group[g].u_group``. The flops are the 29,446 registers of the
+design; the 338 spare flops, whose clock pins are tied low, are not
+counted (section Spare cells). The clock does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Clock arrival in ps, Run 11
+   * - Clock arrival in ps, Run 15
      - SS
      - TT
      - FF
-   * - Flops (29,445 clock pins), insertion
-     - 231.6 to 284.2
-     - 177.0 to 219.8
-     - 147.9 to 185.6
+   * - Flops (29,446 clock pins), insertion
+     - 217.5 to 277.8
+     - 167.4 to 212.8
+     - 140.6 to 180.5
    * - Flop mean
-     - 253.6
-     - 194.8
-     - 163.7
+     - 249.3
+     - 192.4
+     - 162.2
    * - Flop skew
-     - 52.6
-     - 42.8
-     - 37.7
-   * - Memory group g0 (4 pins): mean from the flop mean, skew
-     - -15.4, 11.8
-     - -12.9, 5.6
-     - -12.0, 1.9
-   * - Memory group g1 (4 pins): mean from the flop mean, skew
-     - -17.2, 16.8
-     - -15.3, 9.8
-     - -14.4, 8.4
-   * - Memory group g2 (4 pins): mean from the flop mean, skew
-     - -18.3, 3.2
-     - -14.8, 0.6
-     - -13.1, 2.2
-   * - Memory group g3 (4 pins): mean from the flop mean, skew
-     - -15.8, 1.5
-     - -13.6, 2.3
-     - -12.7, 4.3
-   * - Memory group g4 (4 pins): mean from the flop mean, skew
-     - -15.1, 2.3
-     - -12.5, 0.5
-     - -11.3, 1.2
-   * - Memory group g5 (4 pins): mean from the flop mean, skew
-     - -10.1, 11.3
-     - -10.3, 8.2
-     - -10.8, 7.1
-   * - Memory group g6 (4 pins): mean from the flop mean, skew
-     - -13.5, 6.8
-     - -12.7, 4.0
-     - -12.3, 2.9
-   * - Memory group g7 (4 pins): mean from the flop mean, skew
-     - -13.8, 9.2
-     - -11.5, 5.9
-     - -10.8, 3.6
-   * - All 32 memory clock pins from the flop mean
-     - -26.9 to -6.3
-     - -20.3 to -7.8
-     - -19.7 to -8.4
-   * - Skew over flops and memories (target 80)
-     - 57.4
+     - 60.3
      - 45.3
-     - 41.7
+     - 39.9
+   * - Memory group g0 (4 pins): mean from the flop mean, skew
+     - -14.4, 4.0
+     - -13.1, 2.3
+     - -13.3, 1.5
+   * - Memory group g1 (4 pins): mean from the flop mean, skew
+     - -15.8, 5.8
+     - -12.5, 3.6
+     - -11.4, 0.9
+   * - Memory group g2 (4 pins): mean from the flop mean, skew
+     - -15.2, 18.1
+     - -13.4, 10.5
+     - -13.2, 5.5
+   * - Memory group g3 (4 pins): mean from the flop mean, skew
+     - -13.4, 2.3
+     - -11.9, 1.5
+     - -11.4, 1.9
+   * - Memory group g4 (4 pins): mean from the flop mean, skew
+     - -12.9, 4.7
+     - -12.0, 0.9
+     - -12.3, 2.2
+   * - Memory group g5 (4 pins): mean from the flop mean, skew
+     - -14.9, 5.9
+     - -13.3, 2.9
+     - -12.6, 1.4
+   * - Memory group g6 (4 pins): mean from the flop mean, skew
+     - -21.0, 7.9
+     - -17.0, 3.2
+     - -15.2, 2.0
+   * - Memory group g7 (4 pins): mean from the flop mean, skew
+     - -18.6, 9.1
+     - -15.2, 3.0
+     - -13.9, 1.5
+   * - All 32 memory clock pins from the flop mean
+     - -26.4 to -8.3
+     - -20.1 to -9.7
+     - -17.0 to -10.4
+   * - Skew over flops and memories (target 80)
+     - 60.3
+     - 45.3
+     - 39.9
    * - Latest clock pin (target 350)
-     - 284.2
-     - 219.8
-     - 185.6
-   * - Port registers (392 pins) from the flop mean (target within 30)
-     - -18.6 to +14.8
-     - -13.8 to +10.1
-     - -11.1 to +9.5
+     - 277.8
+     - 212.8
+     - 180.5
+   * - Port registers (393 pins) from the flop mean (target within 30)
+     - -20.9 to +10.4
+     - -14.9 to +8.3
+     - -11.4 to +6.4
    * - Port registers' mean
-     - 253.9 (+0.3)
-     - 195.1 (+0.3)
-     - 163.9 (+0.3)
+     - 242.1 (-7.2)
+     - 187.8 (-4.6)
+     - 159.2 (-3.0)
 
-The range of all 32 memory clock pins is that of ``final_clock.rpt`` at SS
-and FF; at TT, which that report does not cover, it is worked out from the
-clock report's earliest and latest memory pin (174.5 and 187.0 ps) and its
-flop mean, so it may be off by 0.1 ps. The port register farthest from the
-flop mean is ``u_ahb.bus_address[11]`` at every corner, before the mean.
+The port register farthest from the flop mean is
+``g_group[3].u_group.mc_write_data[34]`` at every corner, before the mean.
+The port registers now stand at their pins (section Release 2.0), at the
+ends of the tree, and their mean comes 3.0 to 7.2 ps before the flop mean;
+release 1.1's (Run 11) came 0.3 ps after it, with a skew over flops and
+memories of 57.4, 45.3 and 41.7 ps and the latest clock pin at 284.2 ps at
+SS.
 
 The memories' clock pins are built to come 20 ps before the flop mean at SS
-(the memory lead; Plan of bellis_xsch, section Clock and scan). As built they
-lie 6.3 to 26.9 ps before it at SS, 7.8 to 20.3 ps at TT and 8.4 to 19.7 ps
-at FF. At every corner the earliest memory pin, of group g1, comes before
-the earliest flop (226.8 against 231.6 ps at SS, 174.5 against 177.0 ps at
-TT, 143.9 against 147.9 ps at FF), so the skew over both, 57.4, 45.3 and
-41.7 ps, is over the flops' own 52.6, 42.8 and 37.7 ps. Release 1.0's
-layout (Run 09) had its memory pins 11.1 to 24.1 ps before the flop mean at
-SS and a skew of 54.7 ps there, 2.7 ps less than Run 11's. On the final
-layout of Run 08 (older outline, lead 40 ps) the skew over flops and
-memories was 93.6 ps at SS, over the target (``runs/08_clock_report.txt``).
-The sign-off run's ``clocks`` check on the release layout gives
-10 of 10 items passed (the recorded run of Run 11): skew 56.5 ps at SS by
-its count, clock slew 34.4 ps at TT (limit 60; 52.6 ps in release 1.0),
-port registers within 18.7 ps of the mean at SS, 13.8 ps at TT and 11.1 ps
-at FF.
+(the memory lead; Plan of bellis_xsch, section Clock and scan). As built
+they lie 8.3 to 26.4 ps before it at SS, 9.7 to 20.1 ps at TT and 10.4 to
+17.0 ps at FF, all inside the flops' spread, so the skew over both is the
+flops' own. The sign-off runs' ``clocks`` check on this layout: see
+runs/15_release_2_0.rst.
 
 Reset and the first access
 --------------------------
@@ -448,7 +425,11 @@ eastern half. Each flop's QN output drives the next flop's SI, so the data
 inverts at every flop, and a chain of odd length delivers its input
 inverted: chains 3, 6, 9, 12 and 15 (1,841 flops) do. The chains exist only
 in the layout. The RTL and the synthesized netlist tie ``scan_out`` to 0 and
-leave ``scan_in`` unused. The chains of the release layout, Run 11
+leave ``scan_in`` unused. Release 2.0 (Run 15) stitches its chains on its
+own placement: 16 chains of 1,840 or 1,841 flops, chains 2, 5, 7, 10, 13
+and 15 of 1,841 (``scan_chains.rpt``; the flush shifts all 16), so its
+chains differ from the table below. The chains of release 1.1's layout,
+Run 11
 (``scan_chains.rpt``, written when the chains are stitched after global
 placement: the strip runs from its westernmost to its easternmost flop, and
 the length is the sum of the Manhattan distances from flop to flop along the
@@ -549,7 +530,14 @@ bellis_xsch, section Spare cells, gives their design and why; this section
 gives what you need to use them. Release 1.2 made the first such change,
 CTRL.LEAD_HOLD, from 9 of them (section Release 1.2 below); the figures of
 this section are those of release 1.1's layout (Run 11), where all spares
-were free.
+were free. Release 2.0 makes the groups again in its own layout, each grid
+point moved to the median place of the logic around it and dropped where
+no register stands within half a pitch: 169 groups, 3,042 cells of 332.6
+um2, 1.52% of the other standard cells, numbered 000 to 168; every
+register within 20.90 um of a free spare flop and every free spare flop
+within 33.56 um of a leaf of the ungated clock (Run 15, ``make spares``;
+the check's bounds are 23 and 37 um). The groups' contents and rules
+below are unchanged.
 
 The release layout, Run 11, holds 174 groups of 18 cells, 3,132 cells of
 342.5 um2, 1.60% of the 21,398.0 um2 of its other standard cells (``make
@@ -812,9 +800,11 @@ a register at the pin, and every ``gnt_`` and ``ahb_`` output comes straight
 from a register. The ``ahb_hreadyout`` register also sees ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` through one gate.
 
-On the release layout, Run 11 (propagated clocks, extracted wires, the flow's
-own timing in the functional mode, ``final_outputs.rpt``), the margins left
-to the budgets above are these:
+On the release layout of 2.0, Run 15 (propagated clocks, extracted wires,
+the flow's own timing in the functional mode at 0.853 ns,
+``final_outputs.rpt``), the margins left to the budgets above are these;
+at 1.024 ns every setup margin is 171 ps larger and every hold margin the
+same:
 
 .. list-table::
    :header-rows: 1
@@ -826,36 +816,31 @@ to the budgets above are these:
      - Setup, FF
      - Hold, FF
    * - ``gnt_`` (beats and drop lanes)
-     - +118.9 ps
-     - +91.9 ps
-     - +298.6 ps
-     - +35.4 ps
+     - +107.9 ps
+     - +74.8 ps
+     - +211.1 ps
+     - +26.4 ps
    * - ``ahb_`` outputs
-     - +121.6 ps
-     - +83.9 ps
-     - +260.5 ps
-     - +30.0 ps
+     - +76.5 ps
+     - +76.0 ps
+     - +170.2 ps
+     - +26.3 ps
 
-Over all paths of the block, inputs into their port registers included, the
-same timing gives setup +57.9 ps and hold +9.8 ps at SS, setup +260.5 ps and
-hold +5.9 ps at FF (Run 11, ``final_summary.rpt``). The worst setup path at
-SS lies inside ``u_match``, from ``multicast_cycle`` to
-``column_index[57]``, and no other unit's worst setup slack is as small
-(``final_unit_slack.rpt``). The worst hold path at SS is a scan connection
-inside ``u_match``, from ``row_search[5]`` to
-``g_commit[6].taken_set[14]``, and the worst at FF also lies inside it,
-from ``grant_pointer[136]`` to ``multicast_pointer[139]``; the worst setup
-path at FF is the ``ahb_hrdata[7]`` output (``final_setup_ss.rpt``,
-``final_hold_ss.rpt``, ``final_hold_ff.rpt``, ``final_setup_ff.rpt``).
-Release 1.0's layout (Run 09) gave the ``gnt_`` outputs +111.5 and +84.9
-ps at SS and the ``ahb_`` outputs +99.5 and +105.8 ps, and over all paths
-setup +22.9 ps and hold +19.2 ps at SS, setup +256.4 ps and hold +6.4 ps
-at FF. The sign-off timing of the release layout (Run 11): setup
-+69.2 ps at SS, +237.3 ps at TT and +288.8 ps at FF in the functional
-mode, +5.60 ns at SS in shift; hold +11.1 ps at SS, +10.1 ps at TT and
-+5.6 ps at FF in both modes; output setup +152.2 ps (``ahb_hrdata[21]`` at
-SS) and output hold +43.5 ps (``scan_out[8]`` at FF) at their worst
-corners (the recorded run of ``make signoff``).
+The registers of these outputs, and of the ``ahb_`` inputs, stand at their
+pins (section Release 2.0). Over all paths of the block, inputs into their
+port registers included, the same timing gives setup +4.3 ps and hold +6.6
+ps at SS, setup +139.5 ps and hold +3.9 ps at FF (Run 15,
+``final_summary.rpt``). The worst setup path at SS lies inside
+``u_match``, from ``column_index[50]`` to ``accept_pointer[61]`` (the
+grant-accept-mask loop), and no other unit's worst setup slack is as small
+(``u_enqueue`` +29.6 ps, ``final_unit_slack.rpt``). The worst hold paths
+at SS and FF lie inside ``u_match``, from a ``column_index`` register to a
+commit row's ``taken_set``; the worst setup path at FF is the
+``scan_out[13]`` output. Release 1.1's layout (Run 11, at 1.024 ns) gave
+the ``gnt_`` outputs +118.9 ps and the ``ahb_`` outputs +121.6 ps of setup
+at SS, with its registers where their logic pulled them. The sign-off
+timing of the release layout at both grades is in runs/15_release_2_0.rst
+and the README's table of targets.
 
 Power
 -----

@@ -11,3 +11,5 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,worst_hold_ps,drc_count,cell_are
 10_release_1_0_1,RTL and layout of release 1.0 (commit 7692534 with 3203534; flow of commit 19fcbda) rebuilt from a clean checkout of commit 9dc3cc2,recorded and release sign-off (SIGNOFF PASS),34.3,0.0,12,5.0,0,21481.3,146518,53.3,"final DEF equal to release 1.0's by SHA-256 (built on 8 and on 4 threads); the timing models agreed with flat timing once the top applies its own derate and driver (release 1.0's 58 ps set an arc without derate beside a derated flat arrival); the one difference left, up to 3.6 ps of better hold at the longest input net through the lumped pin capacitance, corrected at the pins; make model-check within 0 and -5 ps at every port group and corner and failing on a model with one arc 20 ps faster; each mode's constraints read back; both layout equivalence jobs given the register pairing decide the gate and flops faults; bench checks F1 (96 of 96 reached) F2 (56 of 56) and A1, each failing on planted faults; all 16 own checks and the recorded whole sign-off pass with runs/signoff.csv unchanged (28 checks); the whole run with the release bars on the same layout ended SIGNOFF PASS (29 checks)"
 11_release_1_1,RTL of release 1.0 (commit 7692534 with 3203534); layout of commit 99130aa with 174 groups of spare cells,recorded and release sign-off (SIGNOFF PASS),69.2,0.0,8,5.6,0,21740.5,148557,53.8,"spare cells: 174 groups of 18 RVT cells (2 scan flops and 16 gates buffers and ties) on a 19.44 um grid with twice the groups in the matching core and the request builder and one each beside the bus unit's and the south port registers: 3132 cells and 342.5 um2 (1.60% of the other cells) created after the scan stitch and fixed before repair; every register within 19.06 um of a free spare flop; the spare check holds the layout to the plan and fails on three damaged copies; the scan checks flush clock report and constraints read back leave the prefix out and the equivalence copies drop the spares by connectivity; tie nets must not share the tie cells' names (sign-off's netlist reader); the matching core's 108 clock tree cells now join its region beside their flops (with the spares three leaf nets had run 120 um from the region's edge: clock slew 75.8 ps at TT against 60; now 34.4 ps); SLVT share 8.05% (5.79% in 1.0) after legalization around the groups; the recorded whole sign-off ended SIGNOFF PASS (28 checks) and the run with the release bars SIGNOFF PASS (29 checks)"
 12_release_1_2,"release 1.1's sources with eco/lead_hold.patch (CTRL.LEAD_HOLD, commit 4de84c5); layout: release 1.1's final database changed in metal and vias by the stage eco_lead_hold",recorded sign-off of both releases (SIGNOFF PASS),69.2,0.0,8,5.6,0,21740.5,148557,53.8,"metal-only change from 9 spare cells of 5 groups (the spare flop renamed to the register; AO21 and two NOR2 for its write; an AND2 on each lead pointer enable; NAND2 and OA211 for the read back; a BUFx4 for slew after a first route gave 357 ps at the flop's output); every attachment point found by query; 26 nets rerouted and no other; sign-off frozen 0 changes in base layers pins pin order outline; register on the ungated leaf of CTRL's bits and on scan chain 12 (1842 flops); the first read select lacked the control decode (found by the layout equivalence); the patched copy's synthesis gated other banks than release 1.1 and sign-off equiv found 480 registers different until synthesis kept release 1.1's clock gates; both releases' own checks and recorded whole sign-offs pass"
+13_grade_at_0853,"release 1.2's RTL with its patch folded in (CTRL.LEAD_HOLD), laid out at 0.853 ns by release 1.2's flow (commit f7d047e)",final layout (flow timing),20.2,0.0,27,1.8,0,22128.9,152490,,"the grade closes without RTL changes: -205.4 ps before placement repair (the groups' free-list search), +25.1 ps placed and +20.2 ps routed at SS by repair with SLVT (16.3% of cells); the bus unit's read data registers stood up to 248 um from their pins (outputs +42.5 ps routed); release 1.2 rebuilt from its commit gave its final DEF byte for byte; the RTL elaborates at D 3 U 3 and D 2 U 4 and also at values the interface forbids (no parameter check); the views' pin correction had held margins taken at 853 ps to a top at 1024 ps (input setup checks up by 171 ps), now fixed; one functional model serves both grades (the same file under either period); overflow column counts crowded places after global route"
+14_port_registers,"as Run 13; flow of commit c561b65: the gnt_ and ahb_ port registers fixed at their pins during global placement, the spare groups moved among the logic",final layout (flow timing) and sign-off timing,4.3,0.0,10,3.9,0,22221.2,153775,54.56,"moving the port registers after global placement found the ahb_ nets already buffered by the placer (138 moved, every ahb_ port left out); placed before it on the synthesized netlist, 210 registers; outputs routed +107.9 (grant) and +76.5 ps (bus) at SS against +46.6 and +42.5; the loop in u_match now the worst path, +4.3 ps by the flow after the eco stage and +17.0 ps by sign-off's slack at SS, hold +4.1 ps at FF; spare groups 169 with every free spare flop within 33.56 um of a clock leaf (51.06 on the plain grid); a spare rule by cell count emptied the rows between the memory tiles and was replaced by one by registers; sign-off frozen passes against release 1.2's floorplan from its commit; CI needed a base-grade step that judges something where the lock is absent"
