@@ -60,8 +60,11 @@ names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave without bursts tells a transfer from no transfer by HTRANS[1] alone; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE"
 
 # Power in the functional mode; the memory powers come from the limits
+# The workload is the bench's run test=workload, seed 1, with the clock at
+# this grade's period; design.json states the base grade's.
 [power]
 mode = "func"
+workload = "+test=workload +seed=1 +period_ns=0.853"
 
 # The grade drops into the base grade's place in the chip: the outline,
 # the pins and their order stay those of release 1.2, whose floorplan with
