@@ -216,7 +216,7 @@ The run with the release bars, ``signoff run signoff/bellis_xsch_eco1.toml
 -j 8 --release --out build/signoff-release``, in the same clone right
 after the make (02:34 to 03:46): **SIGNOFF PASS**, 30 checks passed, its
 ``record`` check 15 of 15 against runs/signoff.csv; not applicable:
-antenna, rebuilt, levels, faults (runs/signoff_excerpt.txt).
+antenna, rebuilt, levels, faults (runs/12_release_excerpt.txt).
 
 CI
 --

@@ -13,3 +13,5 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,worst_hold_ps,drc_count,cell_are
 12_release_1_2,"release 1.1's sources with eco/lead_hold.patch (CTRL.LEAD_HOLD, commit 4de84c5); layout: release 1.1's final database changed in metal and vias by the stage eco_lead_hold",recorded sign-off of both releases (SIGNOFF PASS),69.2,0.0,8,5.6,0,21740.5,148557,53.8,"metal-only change from 9 spare cells of 5 groups (the spare flop renamed to the register; AO21 and two NOR2 for its write; an AND2 on each lead pointer enable; NAND2 and OA211 for the read back; a BUFx4 for slew after a first route gave 357 ps at the flop's output); every attachment point found by query; 26 nets rerouted and no other; sign-off frozen 0 changes in base layers pins pin order outline; register on the ungated leaf of CTRL's bits and on scan chain 12 (1842 flops); the first read select lacked the control decode (found by the layout equivalence); the patched copy's synthesis gated other banks than release 1.1 and sign-off equiv found 480 registers different until synthesis kept release 1.1's clock gates; both releases' own checks and recorded whole sign-offs pass"
 13_grade_at_0853,"release 1.2's RTL with its patch folded in (CTRL.LEAD_HOLD), laid out at 0.853 ns by release 1.2's flow (commit f7d047e)",final layout (flow timing),20.2,0.0,27,1.8,0,22128.9,152490,,"the grade closes without RTL changes: -205.4 ps before placement repair (the groups' free-list search), +25.1 ps placed and +20.2 ps routed at SS by repair with SLVT (16.3% of cells); the bus unit's read data registers stood up to 248 um from their pins (outputs +42.5 ps routed); release 1.2 rebuilt from its commit gave its final DEF byte for byte; the RTL elaborates at D 3 U 3 and D 2 U 4 and also at values the interface forbids (no parameter check); the views' pin correction had held margins taken at 853 ps to a top at 1024 ps (input setup checks up by 171 ps), now fixed; one functional model serves both grades (the same file under either period); overflow column counts crowded places after global route"
 14_port_registers,"as Run 13; flow of commit c561b65: the gnt_ and ahb_ port registers fixed at their pins during global placement, the spare groups moved among the logic",final layout (flow timing) and sign-off timing,4.3,0.0,10,3.9,0,22221.2,153775,54.56,"moving the port registers after global placement found the ahb_ nets already buffered by the placer (138 moved, every ahb_ port left out); placed before it on the synthesized netlist, 210 registers; outputs routed +107.9 (grant) and +76.5 ps (bus) at SS against +46.6 and +42.5; the loop in u_match now the worst path, +4.3 ps by the flow after the eco stage and +17.0 ps by sign-off's slack at SS, hold +4.1 ps at FF; spare groups 169 with every free spare flop within 33.56 um of a clock leaf (51.06 on the plain grid); a spare rule by cell count emptied the rows between the memory tiles and was replaced by one by registers; sign-off frozen passes against release 1.2's floorplan from its commit; CI needed a base-grade step that judges something where the lock is absent"
+15_release_2_0,release 2.0 (commit 1282f4d): the layout of Run 14 built again by make signoff in a clean clone,whole sign-off at 1171.875 MHz (SIGNOFF FAIL: power and ir),17.0,0.0,10,4.1,0,22221.2,153775,54.56,the clean clone gave Run 14's final DEF byte for byte (99b6801b...3fd3e18); hand-off and all 20 own checks passed; the whole sign-off at 1171.875 MHz failed power and ir only: the workload ran the clock at design.json's 1.024 ns while the mode signs off at 0.853 ns; the configuration now passes the workload the grade's period; the machine stopped before the base grade's run and the power rerun ended
+16_release_2_0,"release 2.0 (commit eaa8070): make signoff in a clean clone on a new machine, then the run with the release bars",recorded sign-off at both grades and release sign-off (SIGNOFF PASS),17.0,0.0,10,4.1,0,22221.2,153775,54.56,the same final DEF again; hand-off and 20 own checks pass; whole recorded sign-off SIGNOFF PASS at 1171.875 MHz (29 checks; setup +17.0 ps SS; power 178.8 mW; drop 1.95%) and at 976.5625 MHz (28 checks; setup +188.0 ps SS; 149.7 mW; 1.63%); hold +4.1 ps FF; frozen 0 changes against release 1.2; release bars SIGNOFF PASS (30 checks) with the record equal
