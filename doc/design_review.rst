@@ -747,7 +747,8 @@ utilization and the SLVT share and found them right. Results name the run
 that gave them: Run 13 (the release 1.2 RTL with the patch folded in, laid
 out at 0.853 ns by the flow of release 1.2), Run 14 (the layout of release
 2.0: port registers at their pins, spare groups among the logic) and the
-sign-off runs of release 2.0 (runs/15_release_2_0.rst).
+sign-off runs of release 2.0 (Run 15, runs/15_release_2_0.rst, and Run
+16, runs/16_release_2_0.rst, which landed).
 
 .. list-table::
    :header-rows: 1
@@ -790,8 +791,8 @@ sign-off runs of release 2.0 (runs/15_release_2_0.rst).
        pins, pin order and outline against release 1.2's floorplan with
        pins, built from its commit (``make release-1.2-pins``).
      - Sign-off ``goals`` and ``frozen``; ``make check``.
-     - Run 14: ``frozen`` and ``goals`` in the sign-off runs of release 2.0
-       (runs/15_release_2_0.rst).
+     - Run 16: ``frozen`` passes with 0 changes in pins, pin order and
+       outline; ``goals`` passes, die 62,934 um2 (runs/16_release_2_0.rst).
    * - GS4
      - The locked pending row ``*`` lets any failing check land.
      - not a fault
@@ -892,7 +893,9 @@ sign-off runs of release 2.0 (runs/15_release_2_0.rst).
        mode, constraints of each mode at each grade, the model check at
        both periods and in both modes.
      - ``make views``, ``make model-check`` and ``make model-fault``.
-     - See runs/15_release_2_0.rst.
+     - Run 16: ``make model-check`` 144 of 144 items (at most 1.4 ps
+       pessimistic, never optimistic); ``make model-fault`` fails the damaged arc of
+       each mode's model.
    * - GR8
      - Power and drop at the grade were not stated, nor which memory power
        the drop takes.
@@ -900,7 +903,9 @@ sign-off runs of release 2.0 (runs/15_release_2_0.rst).
      - The plan states the limits' memory powers (1.8 and 1.2 mW) and the
        expected figures (about 179 mW, about 2% drop).
      - Sign-off ``power`` and ``ir`` under both configurations.
-     - See runs/15_release_2_0.rst.
+     - Run 16: 178.8 mW at 0.853 ns (137.7 mW in the memories) and 149.7
+       mW at 1.024 ns; drop 1.95% and 1.63% on VDD. Run 15 had failed
+       ``power``: its workload ran at 1.024 ns under the faster grade.
    * - GR9
      - ``scan_out`` is timed in the functional mode against a budget that
        the interface does not give, and repair spends buffers on it.

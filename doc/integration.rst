@@ -16,10 +16,13 @@ those of release 2.0 (section Release 2.0), one layout for two grades,
 1171.875 MHz and 976.5625 MHz: release 1.2's die, pins and pin order, with
 the cells placed, clocked and routed again at 0.853 ns. Its release layout
 is Run 15 (runs/15_release_2_0.rst), final DEF SHA-256
-``99b6801b4e4688c637b225e728665411f57cfa5f8c2658af2349b5b8a9fd3e18``; its
+``99b6801b4e4688c637b225e728665411f57cfa5f8c2658af2349b5b8a9fd3e18``,
+built again by Run 16 (runs/16_release_2_0.rst) from a clean clone with
+the same SHA-256, whose whole sign-off runs give the sign-off figures; its
 final files are in ``build/flow/results``, its hand-off views in
 ``build/flow/views``, its reports in ``build/flow/reports``. Figures named
-Run 15 (or Run 13, Run 14, whose layouts led to it) are release 2.0's.
+Run 15 or Run 16 (or Run 13, Run 14, whose layouts led to it) are release
+2.0's.
 Sections that still give release 1.1's layout (Run 11, final DEF SHA-256
 ``7b033e9f005c1a329ca3ef701883cd95ec4a7ed85a07a8c560d43148368a6a96``) or
 release 1.0's (Run 09) name those runs: where a figure is not restated for
@@ -356,8 +359,10 @@ The memories' clock pins are built to come 20 ps before the flop mean at SS
 (the memory lead; Plan of bellis_xsch, section Clock and scan). As built
 they lie 8.3 to 26.4 ps before it at SS, 9.7 to 20.1 ps at TT and 10.4 to
 17.0 ps at FF, all inside the flops' spread, so the skew over both is the
-flops' own. The sign-off runs' ``clocks`` check on this layout: see
-runs/15_release_2_0.rst.
+flops' own. Sign-off's ``clocks`` check on this layout passes under both
+configurations (Run 16): port registers within 21.4 ps of the flop mean
+at SS (at most 42.65 ps at 0.853 ns, 51.2 ps at 1.024 ns), clock slew
+38.4 ps at TT (at most 60 ps).
 
 Reset and the first access
 --------------------------
@@ -839,8 +844,10 @@ commit row's ``taken_set``; the worst setup path at FF is the
 ``scan_out[13]`` output. Release 1.1's layout (Run 11, at 1.024 ns) gave
 the ``gnt_`` outputs +118.9 ps and the ``ahb_`` outputs +121.6 ps of setup
 at SS, with its registers where their logic pulled them. The sign-off
-timing of the release layout at both grades is in runs/15_release_2_0.rst
-and the README's table of targets.
+timing of the release layout at both grades is in runs/16_release_2_0.rst
+and the README's table of targets: setup +17.0 ps at SS at 0.853 ns and
++188.0 ps at 1.024 ns, outputs +74.2 and +245.2 ps, hold +8.3 ps at SS
+and +4.1 ps at FF (Run 16, sign-off ``slack``).
 
 Power
 -----
@@ -870,18 +877,26 @@ Power
        over each memory join its M4 supply pins to the grid
        (``flow/grid.tcl``; Plan of bellis_xsch, section Power grid)
    * - Memory power assumed
-     - 1.5 mW per ``fakeram_256x64`` (8 of them), 1.0 mW per
-       ``fakeram7_256x32`` (8) and per ``fakeregfile_128x64`` (8), 28 mW in
-       all, the specification's estimates
+     - At 976.5625 MHz: 1.5 mW per ``fakeram_256x64`` (8 of them), 1.0 mW
+       per ``fakeram7_256x32`` (8) and per ``fakeregfile_128x64`` (8), 28
+       mW in all, the specification's estimates; at 1171.875 MHz the same
+       scaled with the clock, 1.8 and 1.2 mW (33.6 mW in all)
    * - Power
-     - Release layout, Run 11: 149.3 mW at TT on the bench's workload,
+     - Release 2.0 (Run 16, sign-off): 178.8 mW at TT on the bench's
+       workload with the clock at 0.853 ns, 137.7 mW of it in the
+       memories; 149.7 mW with the clock at 1.024 ns, 115.3 mW in the
+       memories. Release 1.1's layout, Run 11: 149.3 mW at TT on the bench's workload,
        115.3 mW of it in the memories (sign-off). Release 1.0's layout, Run 09: 149.5 mW at TT
        on the same workload, 115.3 mW of it in the memories (sign-off);
        Run 08: 148.1 mW, 115.3 mW of it in the memories
    * - Static drop limit
      - At most 3% on each rail, measured from the block's M9 supply pins
    * - Static drop
-     - Release layout, Run 11:
+     - Release 2.0 (Run 16, sign-off): at 1171.875 MHz 1.95% on VDD (13.6
+       mV, at the register file of tile 6) and 1.93% on VSS (13.5 mV, at
+       the register file of tile 1); at 976.5625 MHz 1.63% on VDD (11.4
+       mV) and 1.62% on VSS (11.3 mV), at the same places. Release 1.1's
+       layout, Run 11:
        1.63% on VDD (11.4 mV, at the register file of tile 6) and 1.61%
        on VSS (11.3 mV, at the register file of tile 1), by sign-off. Release 1.0's layout, Run 09: 1.63% on VDD
        (11.4 mV, at the register file of tile 6) and 1.61% on VSS (11.3
@@ -900,7 +915,9 @@ block's, so plan your grid for that sum.
 The power figure is the sign-off power check of Run 08; the release layout's
 comes from its own sign-off run. Its activity comes
 from the bench's workload run (``test=workload``, seed 1) on the RTL
-simulated without cell delays, at 1.024 ns in the functional mode: about
+simulated without cell delays, at 1.024 ns in the functional mode, and
+for the faster grade the same run with the clock at 0.853 ns
+(``+period_ns=0.853``; sign-off measured the clock at 0.854 ns): about
 0.8 notifications an input a slot for 240 slots, one in ten of them
 multicast to two or three outputs and a quarter of those of class 3, with
 each output's egress buffer of eight cells drained by one cell a slot, and
@@ -1102,9 +1119,13 @@ constraints view.
        6 of 6 items, 29,445 of 29,445 registers' next states proved
    * - Full sign-off
      - ``make signoff``
-     - Release 1.1 (Run 11): SIGNOFF PASS, 28 checks, in the recorded
-       run of ``make signoff``, and SIGNOFF PASS, 29 checks, with the
-       release bars (``runs/signoff_excerpt.txt``). Release 1.0.1: SIGNOFF PASS in
+     - Release 2.0 (Run 16): SIGNOFF PASS in the recorded runs of ``make
+       signoff`` under both configurations (29 checks at 1171.875 MHz, 28
+       at 976.5625 MHz; runs/16_signoff_excerpt.txt), and SIGNOFF PASS, 30
+       checks, with the release bars under the faster grade's
+       configuration (``runs/signoff_excerpt.txt``). Release 1.1 (Run 11):
+       SIGNOFF PASS, 28 checks, in the recorded run of ``make signoff``,
+       and SIGNOFF PASS, 29 checks, with the release bars. Release 1.0.1: SIGNOFF PASS in
        the recorded run of ``make signoff`` and with the release bars (Run
        10; runs/10_release_1_0_1.rst)
 

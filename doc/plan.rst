@@ -1332,6 +1332,11 @@ as many. A pitch of 17.28 um gave 214 groups, 2.09% of the cell area at
 placement, over 2%; the groups' share also takes the space of about 3,100
 logic cells from the placement, which a wider pitch would spare.
 
+From release 2.0 each grid point moves to the median place of the logic
+around it and is dropped where no register stands within half a pitch;
+the count, reach figures and the check's bounds below are release 1.1's,
+and section Release 2.0 gives the new ones (169 groups, 23 and 37 um).
+
 Reach. On the layout of release 1.1 (Run 11, ``make spares``), no
 register lies farther than 19.06 um (Manhattan, centre to centre) from a
 free spare flop, and no free spare flop lies farther than 51.06 um from a
@@ -2148,7 +2153,46 @@ decimal of some table values, and in some index points of the load tables
 Results
 -------
 
-The release layout is Run 11 (release 1.1): the frozen RTL with the one
+Release 2.0
+~~~~~~~~~~~
+
+The release layout of 2.0 is Run 16: ``make signoff`` on a clean clone of
+commit eaa8070, the layout of Runs 14 and 15 built again, the same final
+DEF (runs/16_release_2_0.rst).
+Its figures are the flow's own, on extracted wires in the functional mode
+at 0.853 ns, unless named otherwise.
+
+* Synthesis: 125,115 standard cells of 17,478.4 um2 and 24 memories of
+  10,674.0 um2; 29,446 registers; 217 inferred clock gates over banks of 8
+  to 64 registers and the RTL's 184.
+* Outline: release 1.2's die, pins and pin order; starting utilization
+  46.41%, final 54.56% (``measure.rpt``).
+* Final layout: 153,775 logic cells of 22,221.2 um2, 3,042 spare cells of
+  332.6 um2 among them; SLVT 11.81% of the other cells; 12,390 hold buffers, 4.55% of the standard cell area without the spares.
+* Timing (``final_summary.rpt``): setup +4.3 ps and hold +6.6 ps at SS, setup +139.5 ps and hold +3.9 ps at FF; the worst setup path is the ``u_match`` grant-accept-mask loop (``column_index`` to ``accept_pointer``). Sign-off timing
+  (``slack``, Run 16): setup +17.0 ps at SS, +113.3 ps at TT, +147.6 ps at
+  FF at 0.853 ns and +188.0 ps at SS at 1.024 ns; outputs +74.2 ps at SS
+  at 0.853 ns; hold +8.3 ps at SS, +4.9 ps at TT, +4.1 ps at FF; shift
+  setup +5.70 ns.
+* Clock (``bellis_xsch_clock.rpt``): skew over flops and memories 60.3 ps at SS, 45.3 ps at TT, 39.9 ps at FF; latest clock pin 277.8 ps at SS; memory pins 8.3 to 26.4 ps before the flop mean at SS; port registers -20.9 to +10.4 ps from it.
+* Port registers at their pins: 210; outputs routed at SS +107.9 ps (``gnt_``) and +76.5 ps (``ahb_``).
+* Memory paths (``final_memory_paths.rpt``): worst setup into the memories
+  +114.0 ps at SS, worst hold into them +9.7 ps at FF (the register files).
+* Route: 10 crowded places after global route; detailed route and the
+  repair after it end with 0 violations.
+* Spare cells: 169 groups, 1.52% of the other standard cells; farthest
+  register 20.90 um from a free spare flop, farthest free spare flop 33.56
+  um from a leaf of the ungated clock.
+* Sign-off (Run 16): the whole recorded run under each configuration ended
+  SIGNOFF PASS (29 checks at 1171.875 MHz, 28 at 976.5625 MHz); power at
+  the workload 178.8 mW at 0.853 ns and 149.7 mW at 1.024 ns, static IR
+  drop 1.95% and 1.63%; the run with the release bars under the faster grade's configuration ended
+  SIGNOFF PASS (30 checks).
+
+Release 1.1
+~~~~~~~~~~~
+
+The release layout of 1.1 is Run 11: the frozen RTL with the one
 change after the freeze (``entry_mc``, runs/09_closure.rst), laid out by the
 flow of commit 99130aa with the spare cells. Its figures are the flow's own,
 on extracted wires in the functional mode, unless named otherwise; the whole
