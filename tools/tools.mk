@@ -42,6 +42,12 @@ SIM4_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 RUN_SIM4 = $(SIMULATION_TOOL) sim --top bellis_xsch_tb --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(SIM4_DIR)/cache -v $(SIM4_CELLS)
 SIM4_INPUTS = tools/tools.mk
 
+# Memory port duty of one bench run (make memory-duty)
+# The clock gate cell's model is read from the kit, in place, as in sim4.
+MEMORY_DUTY_DIR = build/memory_duty
+RUN_MEMORY_DUTY = $(SIMULATION_TOOL) sim --top memory_duty_tb --timescale 1ns/1ps --threads 2 --build-threads 2 \
+    --cache $(MEMORY_DUTY_DIR)/cache -v $(SIM4_CELLS)
+
 # Scan flush of a layout netlist
 # The kit's cell models are read in place, without their timing: the flush
 # checks the chains' connections, not their timing.
