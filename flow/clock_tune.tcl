@@ -124,10 +124,17 @@ proc report_gate_places {file} {
 # Size each clock gate by its load
 # Each gate takes the smallest size whose output slew at SS is within
 # limit ps on the wires estimated, or the largest size where none is.
-# The gates come from synthesis as ICGx1, whatever their load.
-proc size_gates_by_load {limit} {
+# The gates come from synthesis as ICGx1, whatever their load. kind
+# "banks" sizes the gates of register banks, kind "memories" the memory
+# gates, once they hang on their branches: each drives one macro clock pin
+# of 25 fF, on which an ICGx1 broke the slew limit.
+proc size_gates_by_load {limit {kind banks}} {
     set gates {}
+    set memory_gates [memory_clock_gates]
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $memory_gates [$inst getName]] != ($kind eq "memories")} {
+            continue
+        }
         if {[regexp {^ICGx[0-9a-zA-Z]+_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
             dict set gates [$inst getName] [list $inst $flavour]
         }
@@ -152,7 +159,7 @@ proc size_gates_by_load {limit} {
     dict for {name size} $chosen {
         dict incr counts $size
     }
-    flow_note "clock gates sized by load (output slew at most $limit ps at SS): [lsort -stride 2 $counts]"
+    flow_note "$kind: clock gates sized by load (output slew at most $limit ps at SS): [lsort -stride 2 $counts]"
 }
 
 # Hang late clock gates one tree stage higher
@@ -310,9 +317,31 @@ proc tune_late_drivers {kind margin slew_limit} {
     flow_note [format "%ss sized: the farthest now %+.1f ps from the mean" $kind $worst]
 }
 
+# Name the memory clock pins behind a branch buffer, through the gates
+proc branch_memory_pins {buffer} {
+    set pins {}
+    set nets [list [[$buffer findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_memory $inst]} {
+                lappend pins "[string map {[ \\[ ] \\] \\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
 # Size the memory branch cells
 # Each memory's branch has a driver at its tree tap and a buffer at its
-# clock pins. The buffer, then the driver, tries every size of its
+# gates, beside the clock pins. The buffer, then the driver, tries every size of its
 # flavour; each keeps the size that brings its memory's pins nearest the
 # aim, lead ps before the flop mean.
 proc tune_memory_branches {lead} {
@@ -339,10 +368,8 @@ proc tune_memory_branches {lead} {
             dict for {index cells} $branches {
                 set buffer [dict get $cells buffer]
                 set times {}
-                foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        lappend times [clock_arrival [get_pins "[string map {[ \\[ ] \\] \\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] ss]
-                    }
+                foreach pin [branch_memory_pins $buffer] {
+                    lappend times [clock_arrival [get_pins $pin] ss]
                 }
                 set miss [expr {[tune_mean $times] - $aim}]
                 if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {

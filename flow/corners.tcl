@@ -112,6 +112,41 @@ proc memory_clock_pins {} {
     return $pins
 }
 
+# Name what clocks each memory clock pin: a memory gate or the clock net
+# Each memory port has a clock gate of its own beside the macro, opened by
+# the port's access enable. Each entry holds the macro, its clock pin and
+# the sink on the tree: the gate's clock input, or the pin itself where no
+# gate drives it.
+proc memory_clock_sinks {} {
+    set sinks {}
+    foreach entry [memory_clock_pins] {
+        lassign $entry inst iterm
+        set sink $iterm
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    set sink [[$driver getInst] findITerm CLK]
+                }
+            }
+        }
+        lappend sinks [list $inst $iterm $sink]
+    }
+    return $sinks
+}
+
+# Name the memory clock gates, by instance name
+proc memory_clock_gates {} {
+    set gates {}
+    foreach entry [memory_clock_sinks] {
+        lassign $entry inst iterm sink
+        if {$sink ne $iterm} {
+            dict set gates [[$sink getInst] getName] [$sink getInst]
+        }
+    }
+    return $gates
+}
+
 # Name the clock pins of the registers at ports
 # A register is at a port if an input port's path ends at its data pins or
 # its output starts a path to an output port. The clock and the ports held

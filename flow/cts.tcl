@@ -58,19 +58,27 @@ foreach inst [$block getInsts] {
 }
 flow_note "gave $swapped clock gates the flavour $tree_flavour"
 
-# Take the memory clock pins off the clock net
-# The tree builder would balance them with the flops; they get their own
-# buffers on the built tree instead, ahead of the flops.
-set memory_pins [memory_clock_pins]
+# Take the memory clock sinks off the clock net
+# Each memory port's gate stands beside its macro; the tree builder would
+# balance the gates with the flops' gates. The gates get their own branch
+# on the built tree instead, ahead of the flops, and the memory lead is
+# counted at the macro pins after them.
+set memory_sinks [memory_clock_sinks]
 set clock_net [$block findNet clk]
-foreach entry $memory_pins {
-    lassign $entry inst iterm
-    if {[$iterm getNet] ne $clock_net} {
-        error "flow: [$inst getName]/[[$iterm getMTerm] getName] is not on the net clk"
+set moved_gates 0
+foreach entry $memory_sinks {
+    lassign $entry inst iterm sink
+    if {[$sink getNet] ne $clock_net} {
+        error "flow: [[$sink getInst] getName]/[[$sink getMTerm] getName] is not on the net clk"
     }
-    $iterm disconnect
+    $sink disconnect
+    if {$sink ne $iterm} {
+        lassign [$iterm getAvgXY] found x y
+        [$sink getInst] setLocation $x $y
+        incr moved_gates
+    }
 }
-flow_note "took [llength $memory_pins] memory clock pins off clk"
+flow_note "took [llength $memory_sinks] memory clock sinks off clk; moved $moved_gates memory gates to their macro pins"
 
 # Report where the clock gates stand against their banks
 source flow/clock_tune.tcl
@@ -365,13 +373,13 @@ if {$long_branch > 0} {
 pull_gate_buffers $tree_cells [flow_setting LATE_LEAF_MARGIN 12]
 lift_late_gates [flow_setting LATE_GATE_MARGIN 30]
 
-# Give each memory a branch: a driver at its tap, a buffer at its pins
+# Give each memory a branch: a driver at its tap, a buffer at its gates
 # The driver keeps the long wire off the tree's own nets; the buffer sits
-# beside the clock pins.
+# beside the memory gates, which sit beside the clock pins.
 set memory_branches {}
-foreach entry $memory_pins {
-    lassign $entry inst iterm
-    dict lappend memory_branches [$inst getName] $iterm
+foreach entry $memory_sinks {
+    lassign $entry inst iterm sink
+    dict lappend memory_branches [$inst getName] [list $iterm $sink]
 }
 foreach cell [list $memory_buffer $memory_driver] {
     if {[[ord::get_db] findMaster $cell] eq "NULL"} {
@@ -380,7 +388,7 @@ foreach cell [list $memory_buffer $memory_driver] {
 }
 set index 0
 set branches {}
-dict for {name iterms} $memory_branches {
+dict for {name entries} $memory_branches {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_buffer] memory_clock_buffer_$index]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $memory_driver] memory_clock_driver_$index]
     set pin_net [odb::dbNet_create $block memory_clock_$index]
@@ -388,8 +396,11 @@ dict for {name iterms} $memory_branches {
     foreach net [list $pin_net $branch_net] {
         $net setSigType CLOCK
     }
-    foreach iterm $iterms {
-        $iterm connect $pin_net
+    set iterms {}
+    foreach pair $entries {
+        lassign $pair iterm sink
+        $sink connect $pin_net
+        lappend iterms $iterm
     }
     [$buffer findITerm Y] connect $pin_net
     [$buffer findITerm A] connect $branch_net
@@ -407,6 +418,10 @@ flow_note "gave [dict size $branches] memories a clock branch each"
 # Legalize the memory buffers before the taps are chosen
 detailed_placement
 global_connect
+
+# Size the memory gates by their macro pins
+estimate_parasitics -placement
+size_gates_by_load [flow_setting CLOCK_SLEW_LIMIT] memories
 
 # Hang each branch driver on the tree, then correct by the delay it shows
 # The first pass guesses the branch delay from tap to memory pin; later

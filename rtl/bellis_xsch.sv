@@ -51,6 +51,13 @@ module bellis_xsch #(
 
   localparam int D = LA_DEPTH;
 
+  // Stop on parameter values that the interface does not allow
+  // A slot holds 1 + 3D + 2U cycles of matching in its 16; other values
+  // would send one slot's grants with the next slot's matching.
+  if (LA_DEPTH < 2 || LA_DEPTH > 3 || UC_ITERS < 3 || 1 + 3 * LA_DEPTH + 2 * UC_ITERS > 16) begin : g_parameter_check
+    $fatal(1, "bellis_xsch: LA_DEPTH %0d with UC_ITERS %0d lies outside the interface", LA_DEPTH, UC_ITERS);
+  end
+
   // Control
   logic                 reset_n;
   logic [3:0]           phase;

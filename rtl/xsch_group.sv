@@ -162,6 +162,7 @@ module xsch_group (
   // Read the VOQ state
   xsch_rf_voq u_rf_voq (
     .clk           (clk),
+    .reset_n       (reset_n),
     .test_mode     (test_mode),
     .read_enable   (stage0_valid & !collision),
     .read_address  (stage0_voq),
@@ -346,6 +347,7 @@ module xsch_group (
 
   xsch_sram_uc u_sram_uc (
     .clk        (clk),
+    .reset_n    (reset_n),
     .test_mode  (test_mode),
     .enable     (uc_enable),
     .write      (uc_write),
@@ -456,6 +458,7 @@ module xsch_group (
 
   xsch_sram_mc u_sram_mc (
     .clk        (clk),
+    .reset_n    (reset_n),
     .test_mode  (test_mode),
     .enable     (mc_enable),
     .write      (mc_write),

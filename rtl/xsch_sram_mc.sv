@@ -1,6 +1,7 @@
 // Multicast store wrapper
 module xsch_sram_mc (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
@@ -10,6 +11,7 @@ module xsch_sram_mc (
 );
 
   logic        chip_enable;
+  logic        macro_clk;
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] macro_read_data;
   // verilator lint_on UNUSEDSIGNAL
@@ -17,10 +19,20 @@ module xsch_sram_mc (
   // Hold the macro idle in test mode
   assign chip_enable = enable & !test_mode;
 
+  // Clock the macro only in the cycles that access it
+  // The kit's view charges every clock edge the same, enabled or not.
+  xsch_cg u_clock_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .test_mode (test_mode),
+    .enable    (enable),
+    .gated_clk (macro_clk)
+  );
+
   // Store the multicast cells
   // Bits 63:50 of the word are unused and written 0.
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write),
     .addr_in (address),

@@ -1,6 +1,7 @@
 // Unicast store wrapper
 module xsch_sram_uc (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
@@ -10,6 +11,7 @@ module xsch_sram_uc (
 );
 
   logic        chip_enable;
+  logic        macro_clk;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] macro_read_data;
   // verilator lint_on UNUSEDSIGNAL
@@ -17,10 +19,20 @@ module xsch_sram_uc (
   // Hold the macro idle in test mode
   assign chip_enable = enable & !test_mode;
 
+  // Clock the macro only in the cycles that access it
+  // The kit's view charges every clock edge the same, enabled or not.
+  xsch_cg u_clock_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .test_mode (test_mode),
+    .enable    (enable),
+    .gated_clk (macro_clk)
+  );
+
   // Store the links
   // Bits 31:24 of the word are unused and written 0.
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write),
     .addr_in (address),
