@@ -79,7 +79,9 @@ module xsch_group (
   logic [15:0] word_head_ptr [6:7];
 
   // State read in stage 1
-  logic [127:0] occupied;
+  logic [31:0]  occupied [4];
+  logic [3:0]   occupied_write;
+  logic [3:0]   occupied_clock;
   logic [38:0]  read_word;
   logic [6:0]   source_count;
   logic [7:0]   source_tail;
@@ -225,7 +227,7 @@ module xsch_group (
   // Without one, the register file word holds it, valid only while
   // the VOQ is occupied.
   always_comb begin
-    source_count = occupied[stage1_voq] ? read_word[22:16] : 7'd0;
+    source_count = occupied[stage1_voq[6:5]][stage1_voq[4:0]] ? read_word[22:16] : 7'd0;
     source_tail = read_word[30:23];
     source_head = read_word[38:31];
     source_head_ptr = read_word[15:0];
@@ -386,11 +388,25 @@ module xsch_group (
   end
 
   // Mark occupied VOQs as their words are written
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      occupied <= 128'd0;
-    end else if (word_valid[6]) begin
-      occupied[word_voq[6]] <= word_count[6] != 7'd0;
+  // Each local input's 32 flags have their own clock gate, open only in
+  // cycles that write one of them.
+  for (genvar q = 0; q < 4; q++) begin : g_occupied
+    assign occupied_write[q] = word_valid[6] & (word_voq[6][6:5] == 2'(q));
+
+    xsch_cg u_occupied_cg (
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .test_mode (test_mode),
+      .enable    (occupied_write[q]),
+      .gated_clk (occupied_clock[q])
+    );
+
+    always_ff @(posedge occupied_clock[q]) begin
+      if (!reset_n) begin
+        occupied[q] <= 32'd0;
+      end else if (occupied_write[q]) begin
+        occupied[q][word_voq[6][4:0]] <= word_count[6] != 7'd0;
+      end
     end
   end
 

@@ -33,8 +33,10 @@ module xsch_request #(
   logic [7:0][6:0]      update_voq;
   logic [7:0]           update_ne;
   logic [7:0]           update_m2;
-  logic [31:0][31:0]    occupied;
-  logic [31:0][31:0]    occupied_two;
+  logic [31:0]          occupied [32];
+  logic [31:0]          occupied_two [32];
+  logic [31:0]          row_write;
+  logic [31:0]          row_clock;
 
   logic [31:0][31:0]    unicast_request;
   logic [31:0]          budget_ready;
@@ -65,14 +67,27 @@ module xsch_request #(
   end
 
   // Write the occupancy flags
-  // Flag (i, j) belongs to group i / 4 at queue {i mod 4, j}.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
+  // Flag (i, j) belongs to group i / 4 at queue {i mod 4, j}. Each row of
+  // 64 flags has its own clock gate, open only in cycles that write the
+  // row: a group writes one flag a cycle at most, in about 31% of cycles
+  // at the workload, so each of its four rows in about 8%.
+  for (genvar i = 0; i < 32; i++) begin : g_row
+    assign row_write[i] = update_valid[i/4] & (update_voq[i/4][6:5] == 2'(i % 4));
+
+    xsch_cg u_row_cg (
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .test_mode (test_mode),
+      .enable    (row_write[i]),
+      .gated_clk (row_clock[i])
+    );
+
+    always_ff @(posedge row_clock[i]) begin
       for (int j = 0; j < 32; j++) begin
         if (!reset_n) begin
           occupied[i][j] <= 1'b0;
           occupied_two[i][j] <= 1'b0;
-        end else if (update_valid[i/4] && update_voq[i/4] == 7'(32 * (i % 4) + j)) begin
+        end else if (row_write[i] && update_voq[i/4][4:0] == 5'(j)) begin
           occupied[i][j] <= update_ne[i/4];
           occupied_two[i][j] <= update_m2[i/4];
         end
