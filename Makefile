@@ -32,7 +32,7 @@ FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_1172_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place cts groute route eco final gds views early equiv picture picture-final check check-fault sim4 ci signoff signoff-one signoff-own signoff-whole signoff-bench clean FORCE
+.PHONY: all synth floorplan place cts groute route eco vt final gds views early equiv picture picture-final check check-fault sim4 memory-duty ci signoff signoff-one signoff-own signoff-whole signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -90,7 +90,8 @@ $(eval $(call layout_stage,cts,11_cts,$(STAMP_DIR)/detail_place.stamp,flow/corne
 $(eval $(call layout_stage,global_route,12_groute,$(STAMP_DIR)/cts.stamp,flow/corners.tcl flow/clock_tune.tcl,$(RESULTS_DIR)/11_cts.odb))
 $(eval $(call layout_stage,detail_route,13_route,$(STAMP_DIR)/global_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/12_groute.odb))
 $(eval $(call layout_stage,eco,14_eco,$(STAMP_DIR)/detail_route.stamp,flow/corners.tcl,$(RESULTS_DIR)/13_route.odb))
-$(eval $(call layout_stage,final,final,$(STAMP_DIR)/eco.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/14_eco.odb))
+$(eval $(call layout_stage,vt_recovery,15_vt,$(STAMP_DIR)/eco.stamp,flow/corners.tcl,$(RESULTS_DIR)/14_eco.odb))
+$(eval $(call layout_stage,final,final,$(STAMP_DIR)/vt_recovery.stamp,flow/corners.tcl flow/memory_paths.tcl,$(RESULTS_DIR)/15_vt.odb))
 
 # Write the hand-off views
 # Each corner's timing views in sessions of their own (flow/views.tcl): the
@@ -178,6 +179,7 @@ cts: $(RESULTS_DIR)/11_cts.odb
 groute: $(RESULTS_DIR)/12_groute.odb
 route: $(RESULTS_DIR)/13_route.odb
 eco: $(RESULTS_DIR)/14_eco.odb
+vt: $(RESULTS_DIR)/15_vt.odb
 final: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 
@@ -319,6 +321,33 @@ sim4:
 	@$(RUN_SIM4) -f $(SIM4_DIR)/files.f +test=reset +seed=10 +period_ns=1.024 > $(SIM4_DIR)/reset.log 2>&1; \
 	    status=$$?; tail -2 $(SIM4_DIR)/reset.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM4_DIR)/reset.log)" = "BENCH PASS" ]
+
+# ---------------------------------------------------------------- memory duty
+
+# Count each memory port's enabled cycles in the workload at 0.853 ns
+# The enable pins are read at the macros, at each edge of the block's clock.
+MEMORY_DUTY_RUN = +test=workload +seed=1 +period_ns=0.853
+MEMORY_DUTY_LOG = $(MEMORY_DUTY_DIR)/workload.log
+memory-duty:
+	@rm -f $(MEMORY_DUTY_DIR)/duty.txt
+	@tclsh scripts/sim_list.tcl $(DESIGN_JSON) $(MEMORY_DUTY_DIR)/files.f
+	@echo scripts/memory_duty_tb.sv >> $(MEMORY_DUTY_DIR)/files.f
+	@echo "make: memory-duty: running $(MEMORY_DUTY_RUN), log in $(MEMORY_DUTY_LOG)"
+	@$(RUN_MEMORY_DUTY) -f $(MEMORY_DUTY_DIR)/files.f $(MEMORY_DUTY_RUN) > $(MEMORY_DUTY_LOG) 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ]; then \
+	        tail -5 $(MEMORY_DUTY_LOG); echo "make: memory-duty: the simulation failed with exit status $$status"; exit 1; fi; \
+	    if [ "$$(grep -v '^DUTY' $(MEMORY_DUTY_LOG) | tail -1)" != "BENCH PASS" ]; then \
+	        echo "make: memory-duty: the bench did not end with BENCH PASS"; exit 1; fi; \
+	    if grep '^DUTY ERROR' $(MEMORY_DUTY_LOG); then \
+	        echo "make: memory-duty: the count reported an error"; exit 1; fi; \
+	    groups=$$(grep -cE '^DUTY [a-z_]+ group [0-7]: [0-9]+ of [1-9][0-9]* cycles, [0-9]+\.[0-9]%$$' $(MEMORY_DUTY_LOG)); \
+	    kinds=$$(grep -cE '^DUTY [a-z_]+ all: [0-9]+ of [1-9][0-9]* cycles, [0-9]+\.[0-9]%$$' $(MEMORY_DUTY_LOG)); \
+	    if [ $$groups -ne 32 ] || [ $$kinds -ne 4 ]; then \
+	        echo "make: memory-duty: $$groups group lines and $$kinds kind lines, not 32 and 4"; exit 1; fi
+	@grep '^DUTY ' $(MEMORY_DUTY_LOG) > $(MEMORY_DUTY_DIR)/duty.txt
+	@grep -E '^DUTY (run|[a-z_]+ (all|lowest|highest)):' $(MEMORY_DUTY_DIR)/duty.txt
+	@echo "make: memory-duty: 32 ports counted, duties in $(MEMORY_DUTY_DIR)/duty.txt"
 
 # ---------------------------------------------------------------- layout equivalence
 

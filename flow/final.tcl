@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-open_stage_corners [flow_setting FINAL_SOURCE 14_eco]
+open_stage_corners [flow_setting FINAL_SOURCE 15_vt]
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
