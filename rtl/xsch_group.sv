@@ -79,7 +79,7 @@ module xsch_group (
   logic [15:0] word_head_ptr [6:7];
 
   // State read in stage 1
-  logic [31:0]  occupied [4];
+  logic [127:0] occupied;
   logic [3:0]   occupied_write;
   logic [3:0]   occupied_clock;
   logic [38:0]  read_word;
@@ -227,7 +227,7 @@ module xsch_group (
   // Without one, the register file word holds it, valid only while
   // the VOQ is occupied.
   always_comb begin
-    source_count = occupied[stage1_voq[6:5]][stage1_voq[4:0]] ? read_word[22:16] : 7'd0;
+    source_count = occupied[stage1_voq] ? read_word[22:16] : 7'd0;
     source_tail = read_word[30:23];
     source_head = read_word[38:31];
     source_head_ptr = read_word[15:0];
@@ -401,13 +401,17 @@ module xsch_group (
       .gated_clk (occupied_clock[q])
     );
 
+    logic [31:0] quarter_occupied;
+
     always_ff @(posedge occupied_clock[q]) begin
       if (!reset_n) begin
-        occupied[q] <= 32'd0;
+        quarter_occupied <= 32'd0;
       end else if (occupied_write[q]) begin
-        occupied[q][word_voq[6][4:0]] <= word_count[6] != 7'd0;
+        quarter_occupied[word_voq[6][4:0]] <= word_count[6] != 7'd0;
       end
     end
+
+    assign occupied[32*q +: 32] = quarter_occupied;
   end
 
   // Find the staging read of this phase

@@ -33,8 +33,8 @@ module xsch_request #(
   logic [7:0][6:0]      update_voq;
   logic [7:0]           update_ne;
   logic [7:0]           update_m2;
-  logic [31:0]          occupied [32];
-  logic [31:0]          occupied_two [32];
+  logic [31:0][31:0]    occupied;
+  logic [31:0][31:0]    occupied_two;
   logic [31:0]          row_write;
   logic [31:0]          row_clock;
 
@@ -82,17 +82,23 @@ module xsch_request #(
       .gated_clk (row_clock[i])
     );
 
+    logic [31:0] row_occupied;
+    logic [31:0] row_occupied_two;
+
     always_ff @(posedge row_clock[i]) begin
       for (int j = 0; j < 32; j++) begin
         if (!reset_n) begin
-          occupied[i][j] <= 1'b0;
-          occupied_two[i][j] <= 1'b0;
+          row_occupied[j] <= 1'b0;
+          row_occupied_two[j] <= 1'b0;
         end else if (row_write[i] && update_voq[i/4][4:0] == 5'(j)) begin
-          occupied[i][j] <= update_ne[i/4];
-          occupied_two[i][j] <= update_m2[i/4];
+          row_occupied[j] <= update_ne[i/4];
+          row_occupied_two[j] <= update_m2[i/4];
         end
       end
     end
+
+    assign occupied[i] = row_occupied;
+    assign occupied_two[i] = row_occupied_two;
   end
 
   // Form the unicast requests
