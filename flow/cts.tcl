@@ -192,11 +192,40 @@ proc timing_pin {iterm} {
     return [get_pins [string map {[ \\[ ] \\] \\ {}} $name]]
 }
 
+# Give the gate or port above a tree cell: its clock domain
+proc clock_domain {inst tree_names} {
+    while {[dict exists $tree_names [$inst getName]]} {
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst $driver
+    }
+    return [$inst getName]
+}
+
 # Give the clock arrival at the output of each tree cell, with its place
-# Taps are the outputs of the cells that the tree builder added.
+# Taps are the outputs of the cells that the tree builder added on the
+# free clock, above every clock gate: a memory branch hung below a
+# register bank's gate would get that bank's enable as well as its own
+# (in the first layout with memory gates, group 3's register file hung
+# below a gate of u_enqueue and lost its clock edges).
 proc tree_taps {tree_cells} {
+    set tree_names {}
+    foreach inst $tree_cells {
+        dict set tree_names [$inst getName] 1
+    }
     set taps {}
     foreach inst $tree_cells {
+        if {[clock_domain $inst $tree_names] ne "clk"} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
                 continue
@@ -236,24 +265,6 @@ proc nearest_tap {taps aim branch_delay distance x y reach} {
         }
     }
     return $best
-}
-
-# Give the gate or port above a tree cell: its clock domain
-proc clock_domain {inst tree_names} {
-    while {[dict exists $tree_names [$inst getName]]} {
-        set net [[$inst findITerm A] getNet]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return [$net getName]
-        }
-        set inst $driver
-    }
-    return [$inst getName]
 }
 
 # Give the arrival at every flop clock pin, by instance name
