@@ -35,8 +35,9 @@ E4 to E17 come from the review of release 1.2's change (Plan of
 bellis_xsch, section Release 1.2), read from the requirements and the
 changed plan alone; row E5 was found before it, when the plan was
 written. Their results are those of Run 12 (runs/12_release_1_2.rst).
-Rows GS1 to GS5 and GR1 to GR11, in the last section, come from the
-reviews of release 2.0, the speed grade at 1171.875 MHz.
+Rows GS1 to GS5 and GR1 to GR11 come from the reviews of release 2.0,
+the speed grade at 1171.875 MHz; rows P1 to P5 and PR1 to PR7, in the last
+section, from the reviews of release 2.1, its power recovery.
 
 .. list-table::
    :header-rows: 1
@@ -857,11 +858,15 @@ sign-off runs of release 2.0 (Run 15, runs/15_release_2_0.rst, and Run
        interface yet elaborate without a message, and would give wrong
        grants; nothing enforces the grade's D = 2, U = 3.
      - medium
-     - Open. The RTL holds no parameter check; one at elaboration would be
-       new logic for the mutant runs to sample, and the bench and every
-       layout use the defaults. Listed as open in the README.
-     - Elaboration at D = 2, U = 5 and at D = 4, U = 1.
-     - Run 13: both elaborate (exit 0), as the finding says.
+     - Closed in release 2.1: ``bellis_xsch`` stops at elaboration by
+       ``$fatal`` in a generate branch on D outside 2 and 3, U under 3 or
+       1 + 3D + 2U over 16 (Plan of bellis_xsch, section Release 2.1).
+     - Elaboration by the sign-off RTL reader at D = 3, U = 4; D = 2,
+       U = 5; D = 4, U = 1; D = 2, U = 2; D = 1, U = 3; and at the
+       allowed values.
+     - Release 2.1 (sessions of Runs 18 and 20): each outside value stops
+       with the message; D = 2 with U = 3 or 4 and D = 3 with U = 3
+       elaborate. Run 13 (before the check): both elaborated.
    * - GR5
      - The memory clock lead of 20 ps was set at 1.024 ns; at 0.853 ns the
        setup into the memories may not hold it.
@@ -934,3 +939,142 @@ sign-off runs of release 2.0 (Run 15, runs/15_release_2_0.rst, and Run
      - SHA-256 of the rebuilt final DEF against the delivered one.
      - Run 13: equal (8ff5a57b...7716); the floorplan with pins is the
        same file on 4 and on 8 threads.
+
+Review of power recovery at 1171.875 MHz (release 2.1)
+-------------------------------------------------------
+
+Two reviews read the power plan. The first, before the goals were locked,
+read the requirements, the plan's part on power recovery, the proposed
+goals and the repository, and found cases P1 to P5; all five hold and
+were fixed in the plan and the goals. The second read the changed plan
+(Plan of bellis_xsch, section Release 2.1) and the requirements alone,
+with no part in writing the plan, and ran nothing; its findings stand as
+PR1 onward. Results name the run that gave them: Run 17 (release 2.0
+rebuilt, its power split), Run 18 (the memory gates alone), Run 19 (with
+the occupancy gates and the threshold stage) and Run 20 (release 2.1 by
+``make signoff`` from a clean clone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 20 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Last result
+   * - P1
+     - A read clock gated by the read enable fails the locked bench: the
+       register file model's F1 and F2 probes counted each ``rclk`` edge
+       as a cycle, and a skipped read or a write-only cycle has no edge.
+     - high
+     - The model left the lock for this release; its probes take their
+       cycles from the block's clock input. Storage, read and write lines
+       are unchanged.
+     - The forwarding run on release 2.0's RTL with the changed model, and
+       on the gated design; each check on its planted faults.
+     - Run 17: 96 of 96 and 56 of 56 on both; the four planted faults each
+       fail their check; the old probe on the gated design fails F2 (0 of
+       7).
+   * - P2
+     - The 100 mW arithmetic had no margin and no figure for levers 2 and
+       3.
+     - high
+     - Each lever is budgeted in mW from sign-off's figures and the
+       instances by unit before any change (Plan of bellis_xsch, section
+       Release 2.1).
+     - Sign-off ``power`` split by ``scripts/power_report.py`` on release
+       2.0 and after each lever.
+     - Run 17: 178.81 mW, clock pins 100.93 mW. Run 18: 99.07 mW with the
+       memory gates alone (budget 99.4).
+   * - P3
+     - Register gating below the break-even size costs power and repeats
+       the skew failure of Runs 04 to 08.
+     - medium
+     - Only the occupancy flags are gated, in banks of 64 and 32 bits at
+       about 8% duty; the matching core's small banks and the port
+       registers stay ungated.
+     - The clock report (skew, gates from the flop mean) and ``power``.
+     - Run 19: flop skew 56.9 ps and 60.2 ps over flops and memories at
+       SS on global routes.
+   * - P4
+     - A threshold swap of the SLVT cells would slow the clock tree, which
+       is built in SLVT.
+     - medium
+     - ``flow/vt_recovery.tcl`` leaves every cell on a clock net and every
+       clock gate as built; it writes the clock report again and stops on
+       negative hold.
+     - The stage's clock report and hold at FF; sign-off ``slack``.
+     - Run 19: 7,592 data cells to LVT, 2,713 clock cells kept; hold at FF
+       +6.0 to +7.3 ps (flow).
+   * - P5
+     - A first judgement on the placed layout cannot decide a goal with 1
+       mW and 2 ps of margin; the setup goal of 15 ps would have spent 2 ps
+       of release 2.0's margin.
+     - medium
+     - Power and setup are judged after the tree with propagated clocks
+       and hold buffers in, and by sign-off on the layouts that look
+       closed; the setup goal is locked at 16 ps.
+     - Sign-off ``power`` and ``slack`` on each layout.
+     - Run 18: 99.07 mW, +21.8 ps. Run 19: +29.4 ps (its power run failed
+       on a fault of the layout, fixed).
+   * - PR1
+     - With the read clock gated, a read that meets a write has no
+       ``rclk`` edge, so F1 would count nothing and F2 might count reads
+       two cycles apart as consecutive.
+     - not a fault
+     - P1's fix, which the reviewed plan did not yet state: the probes
+       count the block's clock edges. The plan now says so (section
+       Release 2.1, Bench probes).
+     - The forwarding run on the gated design in Verilator and in the
+       simulator of the project.
+     - Run 17: 96 of 96 and 56 of 56, the counts of release 2.0.
+   * - PR2
+     - The first judgement had no rule: the flow read release 2.0's setup
+       12.7 ps worse than sign-off, against 1 ps of room on the goal, and
+       no setup lever was held back; no activity was named for power.
+     - medium
+     - Every routed layout without a miss by the flow goes to sign-off's
+       ``power`` and ``slack``, which decide both goals; the flow's offset
+       is recorded for each layout; release 2.0's RTL levers of the
+       matching core are held back.
+     - Sign-off ``slack`` and ``power`` on each routed layout.
+     - Run 18: +21.8 ps (flow +7.6); Run 19: +29.4 ps (flow +25.4).
+   * - PR3
+     - The plan said 36 occupancy gates; 32 in the request builder and 4
+       in each of 8 groups make 64, 40% of the 162 gates that broke skew
+       in Runs 04 to 08.
+     - low
+     - The plan gives 64.
+     - The clock report of the routed layout.
+     - Run 19: flop skew 56.9 ps at SS on global routes.
+   * - PR4
+     - The parameter check's cases never test the clause on D alone.
+     - low
+     - D = 1 with U = 3 and with U = 6 added to the cases.
+     - Elaboration by the sign-off RTL reader.
+     - Both stop with the message (session of Run 20).
+   * - PR5
+     - The gates open during reset, so reset cycles clock every memory
+       pin, which the duty (counted out of reset) leaves out.
+     - low
+     - Kept: the workload holds reset for 7 of its 4,406 edges, about
+       0.13 mW; sign-off's power covers the whole run, reset included.
+     - Sign-off ``power`` on the whole run.
+     - Run 20 (see the README).
+   * - PR6
+     - The threshold stage accepts a setup fall of up to 0.5 ps at SS,
+       half the room above the goal, for under 0.1 mW.
+     - low
+     - Kept as a tolerance for the timer's rounding; the stage keeps a
+       30 ps floor on every path through a swapped cell.
+     - The stage's setup at SS before and after.
+     - Run 19: no fall (+25.4 ps); Run 20: 0.1 ps (+21.2 to +21.1 ps).
+   * - PR7
+     - The insertion figure of 326 ps named no run and did not match
+       release 2.0's 277.8 ps.
+     - low
+     - The plan names Run 09's first SLVT tree on global routes.
+     - The clock report of the routed layout.
+     - Run 20 (see the README).

@@ -1792,6 +1792,182 @@ each grade, and the model check at both periods and in both modes
 (section Timing models; Integration of bellis_xsch, section Timing
 models).
 
+Release 2.1: power recovery at 1171.875 MHz
+-------------------------------------------
+
+The chip gives its four pipes 400 mW at the faster grade, so each block
+may draw at most 100 mW at TT on the bench's run ``test=workload``, seed
+1, over the whole run, with the clock at 0.853 ns. Release 2.0 drew 178.8
+mW there. Release 2.1 keeps everything else of release 2.0: die, pins, pin
+order, the 24 memories, ports, registers and their behaviour cycle for
+cycle, one layout signed off at both grades, and every target of both. The
+locked limits of the faster grade add two goals: ``power_mw`` at most 100
+and ``setup_slack_ns`` at least 0.016 (release 2.0: +17.0 ps), so the
+recovery may not spend the timing margin.
+
+Where the power goes. Release 2.0's layout, rebuilt from its commit (Run
+17), measured by sign-off's ``power`` check at TT and split by
+``scripts/power_report.py`` from the check's figures and its
+``power/instances.tsv``:
+
+==================================================  ==========  ==========
+Kind (mW)                                           0.853 ns    1.024 ns
+==================================================  ==========  ==========
+Memories, the specification's estimate              33.60       28.00
+Memories, the kit's leakage                         3.09        3.09
+Memories, clock pins                                100.93      84.17
+Memories, output nets                               0.07        0.05
+Clock network                                       11.08       9.26
+Registers                                           20.42       17.03
+Combinational                                       9.62        8.06
+Total                                               178.81      149.67
+Standard-cell leakage (within the lines above)      0.33        0.33
+==================================================  ==========  ==========
+
+The estimate is added to each memory whatever it does (8 x 1.8 + 16 x 1.2
+mW at 0.853 ns). The clock pins' figure comes from the kit's memory views,
+which charge 1.345 pJ on each edge of each of the 32 memory clock pins
+(the register files have two), whether the port is enabled or not: 3.15
+mW a pin at 0.853 ns. The logic's 41.1 mW is mostly dynamic: it scales
+with the clock, and the standard cells leak 0.33 mW at TT.
+
+Access duty. ``make memory-duty`` runs the workload on the RTL at 0.853 ns
+and counts, at each clock edge out of reset, the enable pins of every
+memory port (4,399 edges):
+
+===============================  ========  ===================
+Port                             Duty      Groups
+===============================  ========  ===================
+Register file, read              31.1%     30.8% to 31.4%
+Register file, write             31.2%     30.9% to 31.4%
+Unicast store                    18.2%     17.7% to 18.6%
+Multicast store                  3.7%      3.1% to 4.1%
+===============================  ========  ===================
+
+Levers. Each lever is budgeted at 0.853 ns from the figures above, before
+any change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Lever
+     - Budget (mW)
+     - Risk
+     - Check
+   * - 1. A clock gate on each memory clock pin
+     - -79.5
+     - The enable reaches the gate's latch earlier than the macro pin;
+       the gate adds a stage to each memory branch; the bench's forwarding
+       probes counted read clock edges (they now count the block's clock
+       edges, see below).
+     - Sign-off ``power`` and ``slack``; memory paths at SS and FF; the
+       clock report; bench checks F1 and F2.
+   * - 2. Clock gates on the occupancy flags
+     - -3.5
+     - 64 more gates for the tree to balance.
+     - The clock report (skew, gates from the flop mean); ``power``.
+   * - 3. Threshold recovery of data cells after closure
+     - under -0.1
+     - Setup margin, hold at FF.
+     - The stage's own checks; ``slack`` at every corner.
+   * - Total
+     - 95.8 expected
+     - 4.2 mW of margin on the goal.
+     -
+
+Lever 1 alone leaves the block at about 99.4 mW (21.4 mW for the gated
+pins and about 0.1 mW for the 32 gates' own clock pins), so levers 2 and 3
+must give the margin. With the read clocks left free the block would stay
+near 116 mW.
+
+Memory clock gates. Each memory wrapper (``xsch_sram_uc``,
+``xsch_sram_mc``, ``xsch_rf_voq``) gates the macro's clock through an
+``xsch_cg`` opened by that port's access enable: the chip enable of each
+store, the read and write enables of the register file apart. The gate's
+test enable is ``test_mode``, as for every gate, and the memory enables
+stay held low in test mode. During reset the gate opens (``xsch_cg``
+ORs in the reset) while the enables are low. A port whose enable is low
+gets no edge, which the memory models treat as no access, so no port or
+register edge moves. The read enable of the register file is
+``stage0_valid`` without a collision, formed from registers in the same
+cycle; it has a whole cycle less the gate's latency to reach the gate, so
+no enable is decided a cycle earlier.
+
+In each tile the gates stand beside their macros. The clock tree stage
+takes the gates' clock inputs off the tree with the macros' own pins,
+moves each gate to its macro pin, and hangs the gates of one macro on that
+macro's branch: a driver at a tree tap and a buffer beside the gates. The
+gates are sized by their macro pin (25 fF): ``ICGx1`` broke the slew limit
+of 45 ps at SS (Run 18, first try), ``ICGx5`` holds it. The memory lead
+(20 ps before the flop mean at SS) is counted at the macro pins, after the
+gates, and skew (80 ps) and insertion (350 ps) still cover flops and
+memory clock pins.
+
+Register gating. A gate saves clock load only on a bank of more than
+2.21 / (0.48 (1 - a)) bits (section Clock gates). Run 17's power by
+instance shows that the largest ungated registers with low-duty enables
+are the occupancy flags: the request builder's 32 x 32 ``occupied`` and
+``occupied_two`` flags and each group's 128 ``occupied`` flags, 3,072
+single-bit banks with their own enables that loaded through multiplexers
+on every edge and drew 4.2 mW. A group writes one flag a cycle at most,
+in 31% of cycles, so a row of one local input is written in about 8% of
+cycles: each row of 64 flags (32 in the groups) gets its own gate, 32
+gates in the request builder and 4 in each of the 8 groups (64 gates in
+all), well above the
+break-even size at that duty (5.0 bits at 7.8%). The matching core's small banks stay
+ungated (162 such gates took the skew to 90 to 124 ps in Runs 04 to 08),
+and so do the port registers, which load every cycle behind their pins.
+Each gate's enable includes reset through ``xsch_cg``.
+
+Threshold recovery. ``flow/vt_recovery.tcl`` runs on the routed database
+after the ECO stage. It swaps each SLVT data cell to its LVT twin where
+every path through the cell keeps at least 30 ps of setup slack at SS on
+extracted wires, puts back the cells that fall under that floor round by
+round, and stops with an error if setup at SS falls by more than 0.5 ps
+or hold turns negative at either corner. Clock tree cells, memory branch
+cells and clock gates keep their flavour: the tree is built in SLVT,
+whose latest flop came at 326 ps at SS against 415 ps with LVT on the
+global routes of the first SLVT tree (Run 09; release 2.0's routed tree
+has its latest flop clock pin at 277.8 ps). The stage
+writes the clock report again and checks the wires. At TT the standard
+cells leak only 0.33 mW, so the swap saves little power; it lowers the
+SLVT share and the leakage at SS, where leakage is about seven times
+TT's.
+
+First judgement. Setup and the memory enable paths are first judged after
+the clock tree, with propagated clocks and the hold buffers in: placed
+figures have no tree, no gate latency and none of the hold buffers. Every
+routed layout with no setup or hold miss by the flow then goes to
+sign-off's ``power`` and ``slack``, which decide both goals: the flow
+reads setup at SS from 4 to 14 ps worse than sign-off on the same layout
+(Runs 16, 18 and 19), too far apart for a goal with 1 ps of room, and
+power takes its activity from the workload run on the final netlist,
+which only sign-off's ``power`` check simulates. The flow's own power
+estimate with the workload's activity was not run. Should setup fall
+short, the levers held back are release 2.0's RTL levers of the matching
+core (section Release 2.0).
+
+Bench probes. The register file model's probes of checks F1 and F2 count
+their cycles at the edges of the block's clock input, which they find
+upward from the macro, not at ``rclk``: a read that meets a write is
+skipped, so its gated read clock has no edge in exactly the cycles that
+F1 counts. Storage, read and write lines of the model are unchanged.
+
+Reset cycles. The gates open during reset, so the workload's reset edges
+(7 of 4,406) clock every memory pin: about 0.13 mW of the whole run.
+
+Parameter check. ``bellis_xsch`` stops at elaboration, by ``$fatal`` in a
+generate branch, on values that the interface does not allow: D outside 2
+and 3, U under 3, or 1 + 3D + 2U over 16. Under the sign-off RTL reader
+(``read_slang``) D = 3 with U = 4, D = 2 with U = 5, D = 4 with U = 1,
+D = 2 with U = 2 and D = 1 with U = 3 or 6 stop with the message; D = 2 with U = 3 or 4 and D = 3
+with U = 3 elaborate. The bench and every layout use the defaults.
+
+The memories' gain is by the kit's views, which charge every clock edge
+the same. A compiled SRAM draws most of its energy per access and little
+when idle, so in silicon the gain of lever 1 would be smaller.
+
 Power grid
 ----------
 
