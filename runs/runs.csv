@@ -15,3 +15,7 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,worst_hold_ps,drc_count,cell_are
 14_port_registers,"as Run 13; flow of commit c561b65: the gnt_ and ahb_ port registers fixed at their pins during global placement, the spare groups moved among the logic",final layout (flow timing) and sign-off timing,4.3,0.0,10,3.9,0,22221.2,153775,54.56,"moving the port registers after global placement found the ahb_ nets already buffered by the placer (138 moved, every ahb_ port left out); placed before it on the synthesized netlist, 210 registers; outputs routed +107.9 (grant) and +76.5 ps (bus) at SS against +46.6 and +42.5; the loop in u_match now the worst path, +4.3 ps by the flow after the eco stage and +17.0 ps by sign-off's slack at SS, hold +4.1 ps at FF; spare groups 169 with every free spare flop within 33.56 um of a clock leaf (51.06 on the plain grid); a spare rule by cell count emptied the rows between the memory tiles and was replaced by one by registers; sign-off frozen passes against release 1.2's floorplan from its commit; CI needed a base-grade step that judges something where the lock is absent"
 15_release_2_0,release 2.0 (commit 1282f4d): the layout of Run 14 built again by make signoff in a clean clone,whole sign-off at 1171.875 MHz (SIGNOFF FAIL: power and ir),17.0,0.0,10,4.1,0,22221.2,153775,54.56,the clean clone gave Run 14's final DEF byte for byte (99b6801b...3fd3e18); hand-off and all 20 own checks passed; the whole sign-off at 1171.875 MHz failed power and ir only: the workload ran the clock at design.json's 1.024 ns while the mode signs off at 0.853 ns; the configuration now passes the workload the grade's period; the machine stopped before the base grade's run and the power rerun ended
 16_release_2_0,"release 2.0 (commit eaa8070): make signoff in a clean clone on a new machine, then the run with the release bars",recorded sign-off at both grades and release sign-off (SIGNOFF PASS),17.0,0.0,10,4.1,0,22221.2,153775,54.56,the same final DEF again; hand-off and 20 own checks pass; whole recorded sign-off SIGNOFF PASS at 1171.875 MHz (29 checks; setup +17.0 ps SS; power 178.8 mW; drop 1.95%) and at 976.5625 MHz (28 checks; setup +188.0 ps SS; 149.7 mW; 1.63%); hold +4.1 ps FF; frozen 0 changes against release 1.2; release bars SIGNOFF PASS (30 checks) with the record equal
+17_power_of_2_0,release 2.0 (commit eaa8070) rebuilt in a clean clone; sign-off power alone at both grades,final layout and sign-off power,17.0,0.0,10,4.1,0,22221.2,153775,54.56,"final DEF SHA-256 99b6801b... again (release 2.0 stays buildable from its commit); 178.81 mW at 0.853 ns: memory clock pins 100.93 mW (1.345 pJ an edge, enabled or not), estimates 33.60, memory leakage 3.09, clock network 11.08, registers 20.42, combinational 9.62; standard-cell leakage 0.33 mW at TT; 149.67 mW at 1.024 ns; access duty at the workload: register file read 31.1% and write 31.2%, unicast store 18.2%, multicast 3.7% (make memory-duty); the occupancy flags, 3,072 single-bit banks, drew 4.2 mW; the register file probes counted on the block clock: F1 96 of 96 and F2 56 of 56 on release 2.0's RTL, each failing on its planted faults"
+18_memory_gates,release 2.0's RTL with a clock gate on each memory clock pin (commit 595f4fa's RTL); flow before and of that commit,final layout; sign-off power and slack,21.8,0.0,,4.3,,,,,"first try: ICGx1 gates on the 25 fF macro pins, memory pins up to +151.9 ps from their aim after the tree and 12 pins over the slew limit after the eco stage (stopped); gates sized by load (ICGx5): farthest memory pin +25.6 ps after the tree, +2.3 ps after global route tuning; flow +7.6 ps SS, +4.7 ps FF; sign-off 99.07 mW at 0.853 ns and 83.17 mW at 1.024 ns (memory clock pins 100.93 to 21.45 mW), setup +21.8 ps and hold +4.3 ps"
+19_occupancy_gates,Run 18 with the occupancy flags behind 64 gates (commit 066bc3c) and the threshold stage (commit 1b67c64),"final layout; sign-off power (failed), slack and logic checks",29.4,0.0,2,7.0,,22496.4,156297,,"flow +25.4 ps SS and +7.3 ps FF; threshold stage 7,592 cells to LVT, SLVT 13.1% to 8.2%; sign-off slack +29.4/+7.0 ps; power failed: the workload failed on the final netlist, group 3's register file branch hung below a u_enqueue gate (equiv named the two memory gates); rtl could not read the occupancy flags written as unpacked arrays ($mem_v2); coverage 100% lines 99.6% branches, mutants 28 of 30 and 20 of 20"
+20_release_2_1_first,release 2.1 (commit 48eb46d): make signoff in a clean clone,whole sign-off at 1171.875 MHz (stopped: macros error),,,,,,22784.7,160550,55.49,"final DEF 5ac20679...; flow +21.1 ps SS, +3.7 ps FF; own checks 18 of 20 (the spare check: 176 groups against 169, a free spare flop 37.66 um from an ungated leaf against 37); sign-off macros: the register file model's upward reference to bellis_xsch.clk cannot be read alone (fixed in 27ec2d7); 21 checks passed before the stop, among them power (95.0 mW by its instance list), slack, gatesim, rtl, equiv, ir, routing, lvs"
