@@ -81,9 +81,15 @@ foreach {match cell} [regexp -all -inline -line {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set start_utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
+# The outline was frozen from the frozen RTL at the target; later RTL in the
+# frozen core moves the figure (release 2.0's netlist 46.41%, release
+# 2.1's gates 46.91%), so it is held to the band that make measure holds
+# it to, 2 points either side of the target (Plan of bellis_xsch, section
+# Sizes and margins).
 set target [setting CORE_UTILIZATION]
-judge outline.utilization [expr {$start_cells > 0 && abs($start_utilization - $target) <= 0.5}] \
-    [format "%d synthesized cells and memories fill %.2f%% of the core, for a target of %s%%" $start_cells $start_utilization $target]
+set band 2.0
+judge outline.utilization [expr {$start_cells > 0 && abs($start_utilization - $target) <= $band}] \
+    [format "%d synthesized cells and memories fill %.2f%% of the core, for a target of %s%% within %.1f points" $start_cells $start_utilization $target $band]
 # The die's height is a whole number of rows, its width a whole number of
 # sites, and its height over its width is DIE_ASPECT_RATIO to 1 nm of width.
 set die [$block getDieArea]
