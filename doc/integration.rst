@@ -12,17 +12,21 @@ the Plan of bellis_xsch.
 These notes give what you need to place, clock, reset, power, time and test
 the block in a chip. The RTL is frozen (README, section RTL freeze); release
 2.0 folds release 1.2's change, CTRL.LEAD_HOLD, into it. These notes are
-those of release 2.0 (section Release 2.0), one layout for two grades,
+those of release 2.0 (section Release 2.0) with the changes of release
+2.1 (section Release 2.1), one layout for two grades,
 1171.875 MHz and 976.5625 MHz: release 1.2's die, pins and pin order, with
-the cells placed, clocked and routed again at 0.853 ns. Its release layout
-is Run 15 (runs/15_release_2_0.rst), final DEF SHA-256
-``99b6801b4e4688c637b225e728665411f57cfa5f8c2658af2349b5b8a9fd3e18``,
-built again by Run 16 (runs/16_release_2_0.rst) from a clean clone with
-the same SHA-256, whose whole sign-off runs give the sign-off figures; its
-final files are in ``build/flow/results``, its hand-off views in
-``build/flow/views``, its reports in ``build/flow/reports``. Figures named
-Run 15 or Run 16 (or Run 13, Run 14, whose layouts led to it) are release
-2.0's.
+the cells placed, clocked and routed again at 0.853 ns. Release 2.1's
+layout is Run 21's (runs/21_release_2_1.rst), final DEF SHA-256
+``5ac20679d5a192be4e2cce46690d6f72e307afc5249d6b9f124dd20b35a225fe``,
+built by ``make signoff`` from a clean clone, whose whole sign-off runs
+give the sign-off figures; its final files are in ``build/flow/results``,
+its hand-off views in ``build/flow/views``, its reports in
+``build/flow/reports``. Figures named Run 20 or Run 21 are release 2.1's.
+Figures named Run 15 or Run 16 (or Run 13, Run 14, whose layouts led to
+it) are release 2.0's layout (final DEF SHA-256
+``99b6801b4e4688c637b225e728665411f57cfa5f8c2658af2349b5b8a9fd3e18``),
+which release 2.1 keeps at its edge and in its floorplan; where a section
+gives only release 2.0's figures, release 2.1's were not restated.
 Sections that still give release 1.1's layout (Run 11, final DEF SHA-256
 ``7b033e9f005c1a329ca3ef701883cd95ec4a7ed85a07a8c560d43148368a6a96``) or
 release 1.0's (Run 09) name those runs: where a figure is not restated for
@@ -728,6 +732,82 @@ drops into release 1.2's place (Plan of bellis_xsch, section Release 2.0):
   functional model serves both grades (section Timing models).
 * Power and drop at each grade: section Power.
 
+Release 2.1: power recovery at 1171.875 MHz
+-------------------------------------------
+
+Release 2.1 is release 2.0 at lower power (Plan of bellis_xsch, section
+Release 2.1). For the chip nothing changes at the block's edge: die, pins,
+pin order, ports, registers, their behaviour cycle for cycle, the port
+budgets and the test modes are release 2.0's. Its layout is Run 21's
+(runs/21_release_2_1.rst), final DEF SHA-256
+``5ac20679d5a192be4e2cce46690d6f72e307afc5249d6b9f124dd20b35a225fe``; the
+figures of this section are that layout's, those of release 2.0 are Run
+17's rebuild of its layout.
+
+* Each memory clock pin has its own clock gate beside the macro, opened by
+  that port's access enable; the register file's read and write clocks
+  are gated apart. In the clock report the memory clock pins are the
+  macro pins, after their gates: 7.6 to 20.1 ps before the flop mean at
+  SS, skew 66.7 ps over flops and memories and the latest clock pin at
+  301.2 ps. In test mode every gate is open and the memory enables are
+  held low, as before.
+* The occupancy flags of the request builder and of each group load
+  behind their own gates (64 more gates).
+* Data cells with at least 30 ps of setup at SS were swapped from SLVT to
+  LVT on the routed layout; the clock tree is as built.
+* The hand-off views are rebuilt on this layout: GDS, netlist, LEF, SPEF,
+  the Liberty models of both modes at SS, TT and FF, and the constraints
+  of each mode at each grade; ``make model-check`` holds the models
+  within its tolerance (Run 21).
+
+Power by kind and by unit, from sign-off's power runs at TT on the bench's
+workload (``scripts/power_report.py`` over each run's figures and
+``power/instances.tsv``). The memories' line is split into the
+specification's estimate, added to each instance whatever it does; the
+kit's leakage; and the energy of the kit's views at the clock pins. Every
+line but the last includes its cells' leakage.
+
+================================================  =============  =============  =============  =============
+Power by kind (mW)                                2.0, 0.853 ns  2.1, 0.853 ns  2.0, 1.024 ns  2.1, 1.024 ns
+================================================  =============  =============  =============  =============
+memories, the specification's estimate                    33.60          33.60          28.00          28.00
+memories, leakage                                          3.09           3.09           3.09           3.09
+memories, clock pins                                     100.93          21.45          84.17          17.89
+memories, output nets                                      0.07           0.06           0.05           0.05
+clock network                                             11.08          10.32           9.26           8.62
+registers                                                 20.42          16.84          17.03          14.05
+combinational                                              9.62           9.67           8.06           8.09
+total                                                    178.81          95.03         149.67          79.79
+leakage of the standard cells (within the above)           0.33           0.29           0.33           0.29
+================================================  =============  =============  =============  =============
+
+==============================  =============  =============  =============  =============
+Logic power by unit (mW)        2.0, 0.853 ns  2.1, 0.853 ns  2.0, 1.024 ns  2.1, 1.024 ns
+==============================  =============  =============  =============  =============
+g_group[*].u_group                      13.34          12.16          11.13          10.15
+clock tree and memory branches          10.69           9.75           8.93           8.14
+u_enqueue                                4.30           4.28           3.59           3.57
+top (ports, repair buffers)              3.90           3.92           3.27           3.27
+u_match                                  3.31           3.61           2.78           3.03
+u_request                                3.46           0.95           2.88           0.79
+u_grant                                  0.77           0.74           0.64           0.62
+hold buffers                             0.58           0.66           0.48           0.55
+g_window[*].u_window                     0.43           0.42           0.36           0.36
+u_ahb                                    0.28           0.27           0.23           0.22
+u_budget                                 0.04           0.04           0.03           0.03
+u_slot                                   0.02           0.02           0.02           0.02
+u_reset                                  0.00           0.00           0.00           0.00
+spare cells                              0.00           0.00           0.00           0.00
+fill and taps                            0.00           0.00           0.00           0.00
+==============================  =============  =============  =============  =============
+
+The memories' gain is by the kit's views, which charge every clock edge
+the same, enabled or not. A compiled SRAM draws most of its energy per
+access and little when idle, so in silicon the gain of the memory gates
+would be smaller than these tables show, and the release 2.0 figures
+would have been lower too. Plan your supply for the figures of this
+section as estimates.
+
 Port budgets
 ------------
 
@@ -882,7 +962,10 @@ Power
        mW in all, the specification's estimates; at 1171.875 MHz the same
        scaled with the clock, 1.8 and 1.2 mW (33.6 mW in all)
    * - Power
-     - Release 2.0 (Run 16, sign-off): 178.8 mW at TT on the bench's
+     - Release 2.1 (Run 21, sign-off): 95.0 mW at TT on the bench's
+       workload with the clock at 0.853 ns, 58.2 mW of it in the memories;
+       79.8 mW with the clock at 1.024 ns (section Release 2.1). Release
+       2.0 (Run 16, sign-off): 178.8 mW at TT on the bench's
        workload with the clock at 0.853 ns, 137.7 mW of it in the
        memories; 149.7 mW with the clock at 1.024 ns, 115.3 mW in the
        memories. Release 1.1's layout, Run 11: 149.3 mW at TT on the bench's workload,
@@ -892,7 +975,9 @@ Power
    * - Static drop limit
      - At most 3% on each rail, measured from the block's M9 supply pins
    * - Static drop
-     - Release 2.0 (Run 16, sign-off): at 1171.875 MHz 1.95% on VDD (13.6
+     - Release 2.1 (Run 21, sign-off): at 1171.875 MHz 1.31% on VSS (9.2
+       mV, at a write clock gate of tile 6's register file) and 0.88% on
+       VDD; at 976.5625 MHz 1.10%. Release 2.0 (Run 16, sign-off): at 1171.875 MHz 1.95% on VDD (13.6
        mV, at the register file of tile 6) and 1.93% on VSS (13.5 mV, at
        the register file of tile 1); at 976.5625 MHz 1.63% on VDD (11.4
        mV) and 1.62% on VSS (11.3 mV), at the same places. Release 1.1's

@@ -19,3 +19,4 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,worst_hold_ps,drc_count,cell_are
 18_memory_gates,release 2.0's RTL with a clock gate on each memory clock pin (commit 595f4fa's RTL); flow before and of that commit,final layout; sign-off power and slack,21.8,0.0,,4.3,,,,,"first try: ICGx1 gates on the 25 fF macro pins, memory pins up to +151.9 ps from their aim after the tree and 12 pins over the slew limit after the eco stage (stopped); gates sized by load (ICGx5): farthest memory pin +25.6 ps after the tree, +2.3 ps after global route tuning; flow +7.6 ps SS, +4.7 ps FF; sign-off 99.07 mW at 0.853 ns and 83.17 mW at 1.024 ns (memory clock pins 100.93 to 21.45 mW), setup +21.8 ps and hold +4.3 ps"
 19_occupancy_gates,Run 18 with the occupancy flags behind 64 gates (commit 066bc3c) and the threshold stage (commit 1b67c64),"final layout; sign-off power (failed), slack and logic checks",29.4,0.0,2,7.0,,22496.4,156297,,"flow +25.4 ps SS and +7.3 ps FF; threshold stage 7,592 cells to LVT, SLVT 13.1% to 8.2%; sign-off slack +29.4/+7.0 ps; power failed: the workload failed on the final netlist, group 3's register file branch hung below a u_enqueue gate (equiv named the two memory gates); rtl could not read the occupancy flags written as unpacked arrays ($mem_v2); coverage 100% lines 99.6% branches, mutants 28 of 30 and 20 of 20"
 20_release_2_1_first,release 2.1 (commit 48eb46d): make signoff in a clean clone,whole sign-off at 1171.875 MHz (stopped: macros error),,,,,,22784.7,160550,55.49,"final DEF 5ac20679...; flow +21.1 ps SS, +3.7 ps FF; own checks 18 of 20 (the spare check: 176 groups against 169, a free spare flop 37.66 um from an ungated leaf against 37); sign-off macros: the register file model's upward reference to bellis_xsch.clk cannot be read alone (fixed in 27ec2d7); 21 checks passed before the stop, among them power (95.0 mW by its instance list), slack, gatesim, rtl, equiv, ir, routing, lvs"
+21_release_2_1,release 2.1 (commit 27ec2d7): make signoff in a clean clone,"recorded sign-off at both grades (SIGNOFF PASS); own checks 18 of 20 (spares, measure)",33.4,0.0,,3.7,0,22784.7,160550,55.49,"the same final DEF as Run 20 (5ac20679...); SIGNOFF PASS at 1171.875 MHz with 29 checks (power 95.03 mW against at most 100, setup +33.4 ps against at least +16, hold +3.7 ps FF, drop 1.31%) and at 976.5625 MHz with 28 (79.79 mW, +204.4 ps); the spare check fails on 176 groups and one free spare flop 37.66 um from an ungated leaf; release bars not run; CI 10 of 10 in 743 s on dc257ef after the floorplan check's band"
