@@ -106,7 +106,6 @@ module bellis_xsch #(
   logic [31:0]          budget_zero;
   logic                 budget_mode;
   logic                 frame_start;
-  logic [4:0]           lead_value;
   logic                 mode_in_force;
 
   // Snapshot
@@ -154,6 +153,7 @@ module bellis_xsch #(
   xsch_enqueue u_enqueue (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .test_mode           (test_mode),
     .phase               (phase),
     .enq_valid           (enq_valid),
     .enq_mc              (enq_mc),
@@ -251,7 +251,6 @@ module bellis_xsch #(
     .budget_zero   (budget_zero),
     .budget_mode   (budget_mode),
     .frame_start   (frame_start),
-    .lead_value    (lead_value),
     .mode_in_force (mode_in_force)
   );
 
@@ -297,7 +296,6 @@ module bellis_xsch #(
     .snap_mreq      (snap_mreq),
     .snap_mbudget   (snap_mbudget),
     .frame_start    (frame_start),
-    .lead_value     (lead_value),
     .lead_hold      (ctrl_lead_hold),
     .commit_take    (commit_take),
     .commit_pos     (commit_pos),

@@ -13,7 +13,6 @@ module xsch_budget #(
   output logic [31:0]  budget_zero,
   output logic         budget_mode,
   output logic         frame_start,
-  output logic [4:0]   lead_value,
   output logic         mode_in_force
 );
 
@@ -75,15 +74,6 @@ module xsch_budget #(
   always_ff @(posedge clk) begin
     if (snapshot_cycle && frame_start) begin
       length_in_force <= length_now;
-    end
-  end
-
-  // Step the frame lead counter
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      lead_value <= 5'd0;
-    end else if (snapshot_cycle && frame_start) begin
-      lead_value <= lead_value + 5'd1;
     end
   end
 

@@ -2,6 +2,7 @@
 module xsch_enqueue (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         test_mode,
   input  logic [3:0]   phase,
   input  logic [1:0]   enq_valid,
   input  logic [1:0]   enq_mc,
@@ -284,14 +285,17 @@ module xsch_enqueue (
   end
 
   // Check the fills and the counts
+  // The checks hold in the functional mode only: in scan shift the
+  // memories are held, the counts no longer follow the cells, and a
+  // functional reset follows.
   for (genvar g = 0; g < 8; g++) begin : g_fill_check
-    assert property (@(posedge clk) disable iff (!reset_n) fill[g] <= 4'd8);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) fill[g] <= 4'd8);
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_count_check
-    assert property (@(posedge clk) disable iff (!reset_n) uc_fall[i] |-> uc_count[i] != 7'd0);
-    assert property (@(posedge clk) disable iff (!reset_n) unstaged_held[i] |-> mc_count[i] != 7'd0);
-    assert property (@(posedge clk) disable iff (!reset_n) uc_count[i] <= 7'd64 && mc_count[i] <= 7'd64);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) uc_fall[i] |-> uc_count[i] != 7'd0);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) unstaged_held[i] |-> mc_count[i] != 7'd0);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) uc_count[i] <= 7'd64 && mc_count[i] <= 7'd64);
   end
 
 endmodule

@@ -97,8 +97,11 @@ module xsch_freelist (
   end
 
   // Check the use of the list
-  assert property (@(posedge clk) disable iff (!reset_n) allocate |-> free_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) release_valid |-> !free_bits[release_index]);
-  assert property (@(posedge clk) disable iff (!reset_n) release_valid |-> !(free_valid && free_index == release_index));
+  // They hold in the functional mode only: in scan shift the memories are
+  // held and the pipeline runs on outputs that do not change, and a
+  // functional reset follows.
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) allocate |-> free_valid);
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) release_valid |-> !free_bits[release_index]);
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) release_valid |-> !(free_valid && free_index == release_index));
 
 endmodule

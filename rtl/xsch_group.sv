@@ -508,12 +508,15 @@ module xsch_group (
   end
 
   // Check the invariants the pipeline relies on
-  assert property (@(posedge clk) disable iff (!reset_n) !(dequeue_phase && accept_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) !(staging_phase && accept_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) (stage1_valid && stage1_dequeue) |-> !source_empty);
-  assert property (@(posedge clk) disable iff (!reset_n) (stage1_valid && stage1_dequeue) |-> !source_pending);
-  assert property (@(posedge clk) disable iff (!reset_n) (stage1_valid && !stage1_dequeue) |-> source_count < 7'd64);
-  assert property (@(posedge clk) disable iff (!reset_n) stage_valid[5] |-> !stage_pending[5]);
-  assert property (@(posedge clk) disable iff (!reset_n) mc_issue |-> (mc_write_pointer[accept_input] - mc_read_pointer[accept_input]) != 7'd64);
+  // They hold in the functional mode only: in scan shift the memories are
+  // held and the pipeline runs on outputs that do not change, and a
+  // functional reset follows.
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) !(dequeue_phase && accept_valid));
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) !(staging_phase && accept_valid));
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) (stage1_valid && stage1_dequeue) |-> !source_empty);
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) (stage1_valid && stage1_dequeue) |-> !source_pending);
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) (stage1_valid && !stage1_dequeue) |-> source_count < 7'd64);
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) stage_valid[5] |-> !stage_pending[5]);
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) mc_issue |-> (mc_write_pointer[accept_input] - mc_read_pointer[accept_input]) != 7'd64);
 
 endmodule

@@ -12,7 +12,6 @@ module xsch_match #(
   input  logic [32*LA_DEPTH*32-1:0] snap_mreq,
   input  logic [32*LA_DEPTH-1:0]    snap_mbudget,
   input  logic                      frame_start,
-  input  logic [4:0]                lead_value,
   input  logic                      lead_hold,
   output logic [31:0]               commit_take,
   output logic [63:0]               commit_pos,
@@ -68,6 +67,8 @@ module xsch_match #(
   logic [31:0][4:0]     column_index;
 
   logic [D-1:0][4:0]    lead_pointer;
+  logic [D-1:0][4:0]    frame_lead_pointer;
+  logic                 slot_frame_start;
   logic [4:0]           lead_pointer_select;
   logic [31:0]          lead_grant;
   logic [4:0]           lead_choice;
@@ -400,17 +401,42 @@ module xsch_match #(
     end
   end
 
+  // Note whether the slot starts a frame
+  // The frame counter steps at the snapshot, so the flag of the slot is
+  // taken there for the passes that follow it.
+  always_ff @(posedge clk) begin
+    if (clear_cycle) begin
+      slot_frame_start <= frame_start;
+    end
+  end
+
   // Move the lead pointers
-  // While the lead hold is set, no lead pointer changes: neither the load
-  // at a frame start nor the step after a pass.
+  // A frame start loads each lead pointer from the frame lead pointer of
+  // its position; a pass steps the lead pointer to one past its lead. While
+  // the lead hold is set, no lead pointer changes.
   always_ff @(posedge clk) begin
     for (int p = 0; p < D; p++) begin
       if (!reset_n) begin
         lead_pointer[p] <= 5'd0;
       end else if (clear_cycle && frame_start && !lead_hold) begin
-        lead_pointer[p] <= lead_value;
+        lead_pointer[p] <= frame_lead_pointer[p];
       end else if (take_cycle && position_select[p] && lead_valid && !lead_hold) begin
         lead_pointer[p] <= lead_index + 5'd1;
+      end
+    end
+  end
+
+  // Move the frame lead pointers
+  // The pass of a slot that starts a frame sets the frame lead pointer of
+  // its position to one past its lead, as it steps the lead pointer, so
+  // that the leads of the frame starts rotate. While the lead hold is set,
+  // no frame lead pointer changes.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < D; p++) begin
+      if (!reset_n) begin
+        frame_lead_pointer[p] <= 5'd0;
+      end else if (take_cycle && position_select[p] && lead_valid && slot_frame_start && !lead_hold) begin
+        frame_lead_pointer[p] <= lead_index + 5'd1;
       end
     end
   end
