@@ -42,6 +42,14 @@ SIM4_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 RUN_SIM4 = $(SIMULATION_TOOL) sim --top bellis_xsch_tb --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(SIM4_DIR)/cache -v $(SIM4_CELLS)
 SIM4_INPUTS = tools/tools.mk
 
+# Bench run at LA_DEPTH 3 (make lead-depth3)
+# -G sets the bench's LA_DEPTH, which the bench hands to the block and the
+# model; the clock gate cell's model is read from the kit, in place, as in
+# sim4.
+LEAD_DEPTH3_DIR = build/lead_depth3
+RUN_LEAD_DEPTH3 = $(SIMULATION_TOOL) sim --top bellis_xsch_tb --timescale 1ns/1ps --threads 2 --build-threads 2 \
+    --cache $(LEAD_DEPTH3_DIR)/cache -v $(SIM4_CELLS) -G LA_DEPTH=3
+
 # Memory port duty of one bench run (make memory-duty)
 # The clock gate cell's model is read from the kit, in place, as in sim4.
 MEMORY_DUTY_DIR = build/memory_duty
