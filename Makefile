@@ -655,6 +655,20 @@ equiv-place-fault: $(PLACED_NETLIST) | $(LOG_DIR)
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(THREADS)
 
+# Run the bench's lead rotation run with the block and the model at
+# LA_DEPTH 3 (the bench's parameter); the log must show depth 3 and end
+# with BENCH PASS
+.PHONY: lead-depth3
+lead-depth3:
+	@tclsh scripts/sim_list.tcl $(DESIGN_JSON) $(LEAD_DEPTH3_DIR)/files.f
+	@$(RUN_LEAD_DEPTH3) -f $(LEAD_DEPTH3_DIR)/files.f +test=lead_rotation +seed=13 +period_ns=1.024 \
+	    > $(LEAD_DEPTH3_DIR)/lead_rotation.log 2>&1; status=$$?; \
+	    grep "^BENCH\|^CHECK" $(LEAD_DEPTH3_DIR)/lead_rotation.log; \
+	    [ $$status -eq 0 ] && grep -q "^BENCH parameters LA_DEPTH 3 " $(LEAD_DEPTH3_DIR)/lead_rotation.log \
+	        && [ "$$(tail -1 $(LEAD_DEPTH3_DIR)/lead_rotation.log)" = "BENCH PASS" ] \
+	        || { echo "make: the lead rotation run at LA_DEPTH 3 failed (status $$status), see $(LEAD_DEPTH3_DIR)/lead_rotation.log"; exit 1; }
+	@echo "make: the lead rotation run passes at LA_DEPTH 3"
+
 # Build the final layout and hand-off, run the own final checks and the
 # whole sign-off, and list every verdict
 # Each check runs even if another failed; a failed build leaves the checks
