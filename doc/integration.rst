@@ -419,11 +419,11 @@ Test modes and scan chains
 The constraints hold ``scan_en`` and ``test_mode`` at these values by case
 analysis. In functional operation you must tie or drive both ports to 0.
 
-``scan_en`` drives the SE pin of every flop. ``test_mode`` opens all 396
-clock gates (184 of the RTL and 212 that synthesis adds over banks of 8 to 64
-registers, each with its test pin joined to ``test_mode``; Run 09's
-synthesis, which Run 11 reuses unchanged) and holds the enables of all 24
-memories low, so that shifting neither writes nor reads a memory. The
+``scan_en`` drives the SE pin of every flop. ``test_mode`` opens every clock
+gate (those of the RTL and those that synthesis adds over banks of 8 to 64
+registers, each with its test pin joined to ``test_mode``) and holds the
+enables of all 24 memories low, so that shifting neither writes nor reads a
+memory. The
 memories are on no chain, and no memory test is built.
 
 There are 16 chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``,

@@ -198,9 +198,8 @@ following holds, checked in this order:
 2. Its group's enqueue FIFO is full (reason FIFO). The FIFO's fill is taken
    after edge e, plus lane 0's admission to the same FIFO at edge e; a pop at
    edge e + 1 does not make room.
-3. Unicast, and the input already holds 64 unicast cells (reason UC_LIMIT).
-4. Multicast, and the input already holds 64 multicast cells in its
-   multicast FIFO (reason MC_LIMIT).
+3. Unicast, and the input's unicast count is 64 (reason UC_LIMIT).
+4. Multicast, and the input's multicast count is 64 (reason MC_LIMIT).
 
 The input's counts in rules 3 and 4 are those after edge e, plus lane 0's
 admission at edge e. The unicast count of an input rises by one for each
@@ -383,7 +382,8 @@ starts a frame. At that snapshot, before the requests are formed:
 
 * ``CTRL.MODE`` and ``FRAME_LEN``, as they stand after edge Z(m) - 1, come into
   force for the frame;
-* every output's budget is set to its ``WEIGHT`` register;
+* every output's budget is set to its ``WEIGHT`` register as it stands after
+  edge Z(m) - 1;
 * every position's lead pointer is set to the frame lead counter, unless
   ``CTRL.LEAD_HOLD`` holds it (see Lead hold); the frame lead counter then
   steps by one in either case.
@@ -491,7 +491,7 @@ increment wins.
      - FRAME_LEN
      - rw
      - 16
-     - [15:0] frame length in slots
+     - [15:0] frame length in slots (0 reads back 0 and is taken as 1)
    * - 0x008
      - STATUS
      - ro
@@ -536,12 +536,12 @@ increment wins.
      - DROP_UC_LIMIT
      - counter
      - 0
-     - dropped, 64 unicast cells held
+     - dropped, unicast count at 64
    * - 0x118
      - DROP_MC_LIMIT
      - counter
      - 0
-     - dropped, 64 multicast cells held
+     - dropped, multicast count at 64
    * - 0x11C
      - GNT_UC
      - counter
@@ -585,9 +585,9 @@ edge a (its address phase). Every transfer has one wait state:
 A write's data is taken from ``ahb_hwdata`` at edge a + 1 and takes effect at
 edge a + 2. A read returns the register as it stands after edge a, so an
 update at edge a is seen and one at edge a + 1 is not. ``ahb_hrdata`` is 0
-except at the completing edge of a read. IDLE and BUSY transfers, and cycles
-with ``ahb_hsel`` 0, get OKAY with no wait state. The next address phase can
-be sampled at the completing edge.
+except at the completing edge of an OKAY read. IDLE and BUSY transfers, and
+cycles with ``ahb_hsel`` 0 or ``ahb_hready`` 0, get OKAY with no wait state.
+The next address phase can be sampled at the completing edge.
 
 Reset
 -----

@@ -199,6 +199,15 @@ Outline and margins
        the frozen netlist, 46.02% for that of Run 09 (122,242 cells of
        17,239.5 um2 and the memories)
      - Run 09, ``floorplan.log`` and ``measure.rpt``
+   * - Starting utilization of later netlists
+     - Held to 44 to 48% of the frozen core, 2 points either side of the
+       46% target (``make measure`` and the floorplan check). 2 points are
+       1,213 um2 of cells, 7% of the frozen netlist's 17,178 um2. Added
+       registers move the figure within the frozen core (release 2.0:
+       46.41%, release 2.1: 46.91%); a netlist outside the band is not the
+       one this outline was planned for, and it would need another outline,
+       which the frozen die does not allow
+     - Release 2.0 and 2.1: Run 16 and Run 21, ``measure.rpt``
    * - Group tile
      - 31.158 x 75.600 um. The west column is 8.37 um wide (unicast store
        above the register file), the pin channel 6.08 um, and the multicast
