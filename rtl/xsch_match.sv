@@ -212,10 +212,14 @@ module xsch_match #(
   end
 
   // Select the lead pointer of the position
+  // A slot that starts a frame leads from the frame lead pointers, every
+  // other slot from the lead pointers.
   always_comb begin
     lead_pointer_select = 5'd0;
     for (int p = 0; p < D; p++) begin
-      lead_pointer_select = lead_pointer_select | ({5{position_select[p]}} & lead_pointer[p]);
+      lead_pointer_select = lead_pointer_select
+                          | ({5{position_select[p] & slot_frame_start}} & frame_lead_pointer[p])
+                          | ({5{position_select[p] & ~slot_frame_start}} & lead_pointer[p]);
     end
   end
 
@@ -405,38 +409,28 @@ module xsch_match #(
   // The frame counter steps at the snapshot, so the flag of the slot is
   // taken there for the passes that follow it.
   always_ff @(posedge clk) begin
-    if (clear_cycle) begin
+    if (!reset_n) begin
+      slot_frame_start <= 1'b1;
+    end else if (clear_cycle) begin
       slot_frame_start <= frame_start;
     end
   end
 
   // Move the lead pointers
-  // A frame start loads each lead pointer from the frame lead pointer of
-  // its position; a pass steps the lead pointer to one past its lead. While
-  // the lead hold is set, no lead pointer changes.
+  // The pass of a slot steps the pointer it led from to one past its lead:
+  // the frame lead pointer in a slot that starts a frame, else the lead
+  // pointer. While the lead hold is set, no pointer of either kind changes.
   always_ff @(posedge clk) begin
     for (int p = 0; p < D; p++) begin
       if (!reset_n) begin
         lead_pointer[p] <= 5'd0;
-      end else if (clear_cycle && frame_start && !lead_hold) begin
-        lead_pointer[p] <= frame_lead_pointer[p];
-      end else if (take_cycle && position_select[p] && lead_valid && !lead_hold) begin
-        lead_pointer[p] <= lead_index + 5'd1;
-      end
-    end
-  end
-
-  // Move the frame lead pointers
-  // The pass of a slot that starts a frame sets the frame lead pointer of
-  // its position to one past its lead, as it steps the lead pointer, so
-  // that the leads of the frame starts rotate. While the lead hold is set,
-  // no frame lead pointer changes.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < D; p++) begin
-      if (!reset_n) begin
         frame_lead_pointer[p] <= 5'd0;
-      end else if (take_cycle && position_select[p] && lead_valid && slot_frame_start && !lead_hold) begin
-        frame_lead_pointer[p] <= lead_index + 5'd1;
+      end else if (take_cycle && position_select[p] && lead_valid && !lead_hold) begin
+        if (slot_frame_start) begin
+          frame_lead_pointer[p] <= lead_index + 5'd1;
+        end else begin
+          lead_pointer[p] <= lead_index + 5'd1;
+        end
       end
     end
   end
