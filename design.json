@@ -41,7 +41,8 @@
       "+test=ahb +seed=9",
       "+test=reset +seed=10",
       "+test=forwarding +seed=11",
-      "+test=lead_hold +seed=12"
+      "+test=lead_hold +seed=12",
+      "+test=shift_hold +seed=14"
     ]
   },
   "spec": "doc/interface.rst",
