@@ -42,7 +42,8 @@
       "+test=reset +seed=10",
       "+test=forwarding +seed=11",
       "+test=lead_hold +seed=12",
-      "+test=lead_rotation +seed=13"
+      "+test=lead_rotation +seed=13",
+      "+test=shift_hold +seed=14"
     ]
   },
   "spec": "doc/interface.rst",
