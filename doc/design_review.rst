@@ -36,8 +36,10 @@ bellis_xsch, section Release 1.2), read from the requirements and the
 changed plan alone; row E5 was found before it, when the plan was
 written. Their results are those of Run 12 (runs/12_release_1_2.rst).
 Rows GS1 to GS5 and GR1 to GR11 come from the reviews of release 2.0,
-the speed grade at 1171.875 MHz; rows P1 to P5 and PR1 to PR7, in the last
-section, from the reviews of release 2.1, its power recovery.
+the speed grade at 1171.875 MHz; rows P1 to P5 and PR1 to PR7 from the
+reviews of release 2.1, its power recovery; rows LS1 to LS5 and LR1 to LR5,
+in the last section, from release 2.2, its lead rule and its checks in
+shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +200,11 @@ section, from the reviews of release 2.1, its power recovery.
        {0}. The lead rotation skips output 0 in every frame, so input 4 is
        never served.
      - high
-     - At each frame start every position's lead pointer is loaded from a
-       frame lead counter that steps by one output a frame.
+     - The slots that start a frame, where the budgets are reloaded, lead
+       from a pointer of their own, which rotates among their requesting
+       outputs from frame to frame (release 2.2; up to release 2.1 every
+       frame start loaded the lead pointers from a frame lead counter that
+       stepped by one output a frame, which rows LS1 and LS2 show failing).
      - Check S1 in ``test=budget``: the case above, input 4 served within a
        bounded number of frames.
      - Pass, bench of commit 5007c54.
@@ -1078,3 +1083,149 @@ the occupancy gates and the threshold stage) and Run 20 (release 2.1 by
      - The plan names Run 09's first SLVT tree on global routes.
      - The clock report of the routed layout.
      - Run 20 (see the README).
+
+Review of the lead rule and the checks in shift mode (release 2.2)
+-------------------------------------------------------------------
+
+Rows LS1 to LS5 are the failing cases that led to release 2.2 (Plan of
+bellis_xsch, section Release 2.2). A review then read the requirements,
+the interface, the plan, this record and Section 4.4 of Traffic Management
+for Next Generation Transport Networks, with no part in writing the change
+and running nothing, and worked cases by hand through a first form of the
+new rule: a frame lead pointer for each position, loaded into the lead
+pointer at every frame start and set one past the lead of the frame
+start's pass. Its findings stand as LR1 to LR5; LR1 and LR2 led to the
+rule of release 2.2, two pointers for each position, one for each kind of
+slot. Results name the run that gave them: Run 22 (release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 20 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Last result
+   * - LS1
+     - Priority mode, D = 2, every ``egr_ready`` bit 1, FRAME_LEN 1. In
+       every slot m: input 1 with fanout {0, 1} at edge Z(m), input 2 with
+       {0, 1} at Z(m) + 1, and in every fourth slot input 3 with {1} at
+       Z(m) + 2. With the frame lead counter, the lead is the first
+       requesting output at or after a counter that steps by one a frame;
+       output 1 follows output 0 and almost never leads, and input 3, which
+       only output 1 chooses, waits until it does. Of input 3's 160 cells
+       over 640 slots, 28 were granted, 70 dropped (MC_LIMIT) and 62 still
+       waiting 60 slots later; the longest wait was 9,524 cycles.
+     - high
+     - Release 2.2's lead rule: the slots that start a frame lead from the
+       frame lead pointers, the others from the lead pointers, each
+       stepped one past the lead of its own slots' passes; no frame start
+       loads a pointer.
+     - Check LS1 in ``test=lead_rotation``: every cell of input 3 granted,
+       none dropped, each within 35 slots of its notification (32 grants
+       of output 1 at one a slot, and three slots from notification to
+       window).
+     - Run 22.
+   * - LS2
+     - Priority mode, FRAME_LEN 3, both depths. In every slot input 2 with
+       {0..5}, input 6 with {3, 5} and input 3 with {4}, on three
+       consecutive edges; input 4 with {3, 5} every seventh slot. With the
+       counter, 31 of input 4's 92 cells were granted and 61 still waited
+       after 700 slots; the longest wait was 7,925 cycles.
+     - high
+     - As LS1.
+     - Check LS2 in ``test=lead_rotation``, at D = 2 and, by ``make
+       lead-depth3``, at D = 3: every cell of input 4 granted within 35
+       slots, none dropped.
+     - Run 22.
+   * - LS3
+     - Finding S1's case with the frame-start load taken out and nothing
+       in its place: with input 1's pair at one of the four phases of the
+       frame and input 4 sending {0} every 16 slots, 19 of input 4's 33
+       cells were granted and the longest wait was 8,312 cycles.
+     - high
+     - As LS1: the frame starts, where the budgets are reloaded, rotate
+       their own lead among their requesting outputs.
+     - Check LS3 in ``test=lead_rotation``: finding S1's case with input
+       1's pair at each of the four phases of the frame.
+     - Run 22.
+   * - LS4
+     - Shift mode entered with cells held: the memory wrappers hold every
+       enable low while the functional pipeline runs on outputs that do
+       not change, and within about ten shift cycles the free list's
+       ``release_valid |-> !free_bits[release_index]`` and the group's
+       source checks stop the simulation.
+     - medium
+     - The assertions of the enqueue unit, the free lists and the groups
+       are disabled with ``test_mode`` as with reset; no synthesized logic
+       changes.
+     - Check shift hold in ``test=shift_hold``: 40 slots of traffic, 256
+       shift cycles at 10 ns with cells held, reset, then a checked run.
+     - Run 22.
+   * - LS5
+     - Leaving shift mode with ``test_mode`` falling before the reset: for
+       the edges between, the logic runs functionally on the shifted
+       state, and the enqueue unit's count checks fire at the first such
+       edge.
+     - medium
+     - The integration notes ask for ``rst_n`` sampled low at two edges or
+       more before ``test_mode`` falls (Integration notes of bellis_xsch,
+       section Test modes and scan chains); the assertions stay on in the
+       functional mode, where they guard that rule.
+     - Check shift hold leaves shift mode under reset.
+     - Run 22.
+   * - LR1
+     - First form, FRAME_LEN 16: inputs 1 and 2 with every output in every
+       slot, input 3 with {1} every 64th slot. Every frame-start lead is
+       the frame lead pointer itself, which rises by one a frame, so each
+       frame's leads are F to F + 15 and output 1 leads again only after
+       287 slots ((34 - n)n - 1 slots at frames of n); input 3 waits about
+       290 slots, against about 34 under the algorithm's rotation. The
+       counter had the same fault.
+     - high
+     - Release 2.2's rule: the lead pointer of the other slots is never
+       loaded, so it rotates across frames.
+     - Check LR1 in ``test=lead_rotation`` at FRAME_LEN 2, 4, 16 and 17:
+       every cell of input 3 within 35 slots.
+     - Run 22.
+   * - LR2
+     - First form, FRAME_LEN 2: every ``egr_ready`` bit 0 at the frame
+       starts and 1 in the other slots (egress at half rate), LS1's
+       traffic with input 3 every 16th slot. The frame starts have no
+       lead, so the frame lead pointer stays 0, every other slot loads 0
+       and leads with output 0, and input 3 is never served and drops
+       (MC_LIMIT).
+     - high
+     - Release 2.2's rule: a frame start without a lead leaves a pointer
+       that only frame starts read.
+     - Check LR2 in ``test=lead_rotation``: every cell of input 3 within
+       35 slots.
+     - Run 22.
+   * - LR3
+     - The review record still described the counter: row A1 expected
+       the lead pointer 5 at slot 28, and row S1's fix named the counter.
+     - medium
+     - Rows A1 and S1 restated for release 2.2's rule.
+     - Checks A1 and S1 in ``test=budget``.
+     - Run 22.
+   * - LR4
+     - The interface gave one lead rule for every release, though releases
+       1.1 to 2.1 use the counter; the change moves grants against release
+       2.1 for the same traffic.
+     - medium
+     - The interface names release 2.2 as the one that brings the two
+       pointers and states the counter of the releases before; the
+       integration notes' section Release 2.2 tells software what moves.
+     - Reading of both documents.
+     - Run 22.
+   * - LR5
+     - Leftover text: the plan's clock gates named "the frame counters",
+       the ``ctrl_lead_hold`` row said "in release 1.2 only", the frame
+       lead pointer was said to step where it is set, and the first form's
+       departure bullet hid what frames longer than one slot cost.
+     - low
+     - Each corrected with the rule of release 2.2.
+     - Reading of the plan and the interface.
+     - Run 22.

@@ -419,6 +419,15 @@ Test modes and scan chains
 The constraints hold ``scan_en`` and ``test_mode`` at these values by case
 analysis. In functional operation you must tie or drive both ports to 0.
 
+Shifting loses the functional state: the memories are held while the
+logic around them shifts. Leave shift mode under reset: drive ``rst_n`` low
+so that it is sampled low at two clock edges or more before ``test_mode``
+returns to 0, and hold it low for at least three cycles of the functional
+clock after that (Interface of bellis_xsch, section Reset). The RTL's
+assertions in the enqueue unit, the free lists and the groups are off
+while ``test_mode`` is 1; in a simulation where ``test_mode`` falls before
+the reset, the logic runs on the shifted state and they fire.
+
 ``scan_en`` drives the SE pin of every flop. ``test_mode`` opens every clock
 gate (those of the RTL and those that synthesis adds over banks of 8 to 64
 registers, each with its test pin joined to ``test_mode``) and holds the

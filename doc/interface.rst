@@ -294,11 +294,11 @@ is 1.
 Matching
 --------
 
-Pointers: each position p has a lead pointer, each output k a multicast
-pointer, each output j a unicast grant pointer and each input i a unicast
-accept pointer. All are 5 bits and 0 after reset. "The first x at or after
-pointer v" means the lowest x >= v with the property, else the lowest x < v
-with it.
+Pointers: each position p has a lead pointer and a frame lead pointer, each
+output k a multicast pointer, each output j a unicast grant pointer and each
+input i a unicast accept pointer. All are 5 bits and 0 after reset. "The
+first x at or after pointer v" means the lowest x >= v with the property,
+else the lowest x < v with it.
 
 Multicast pass, for p = 0, 1, ..., D - 1 in turn. Inputs and outputs reserved
 at a lower position take no part. R(i, k) is 1 when input i takes part, output
@@ -306,16 +306,17 @@ k takes part, and k is in input i's multicast request at p.
 
 1. Every output k with some R(i, k) chooses c(k), the first input i at or after
    its multicast pointer with R(i, k).
-2. The lead is the first output at or after position p's lead pointer that has
-   some R(., k). If there is none, position p does nothing.
+2. The lead is the first output at or after position p's frame lead pointer,
+   if slot m starts a frame, or else its lead pointer, that has some R(., k).
+   If there is none, position p does nothing.
 3. The lead's choice I = c(lead) takes every output k with R(I, k).
 4. Every other output k with a request takes its own choice c(k).
 5. Every output that took an input is reserved. Every input that took at least
    one output is reserved, and sends its position-p cell to those outputs.
-6. Position p's lead pointer becomes lead + 1, unless ``CTRL.LEAD_HOLD``
-   holds it (see Lead hold). The multicast pointer of each output that took
-   its own choice c(k) (in step 3 or 4) becomes c(k) + 1; an output whose
-   choice was overridden in step 3 keeps its pointer.
+6. The pointer that step 2 read becomes lead + 1, unless
+   ``CTRL.LEAD_HOLD`` holds it (see Lead hold). The multicast pointer of each output that took its own
+   choice c(k) (in step 3 or 4) becomes c(k) + 1; an output whose choice
+   was overridden in step 3 keeps its pointer.
 
 The multicast pass is the Multi-Level Round-Robin Multicast Scheduling
 algorithm of Traffic Management for Next Generation Transport Networks,
@@ -334,9 +335,17 @@ The block departs from the algorithm in these points:
   input's cells below p, so that the cells of one input reach each output
   in arrival order. It also leaves out outputs whose ``egr_ready`` is 0 and,
   in budget mode, outputs whose budget is spent.
-* At each frame start the lead pointers are loaded from the frame lead
-  counter (see Budgets and frames), so that no output is skipped as lead in
-  every frame. ``CTRL.LEAD_HOLD`` can hold them instead (see Lead hold).
+* Each position keeps two dictator pointers: the frame lead pointer for
+  the slots that start a frame, where the budgets are reloaded, and the
+  lead pointer for the other slots. Each rotates as in the algorithm over
+  the slots of its kind, so the leads of the frame starts rotate among
+  their requesting outputs from frame to frame, and no output is skipped
+  as lead in every frame. With ``FRAME_LEN`` 1 every slot starts a frame,
+  and the frame lead pointers alone rotate. ``CTRL.LEAD_HOLD`` can hold
+  both (see Lead hold). The two pointers first appear in release 2.2; up
+  to release 2.1 each position had one lead pointer, which every frame
+  start loaded from a frame lead counter that stepped by one output a
+  frame.
 * The unicast pass below follows the multicast pass in the same slot.
 
 Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
@@ -384,9 +393,9 @@ starts a frame. At that snapshot, before the requests are formed:
   force for the frame;
 * every output's budget is set to its ``WEIGHT`` register as it stands after
   edge Z(m) - 1;
-* every position's lead pointer is set to the frame lead counter, unless
-  ``CTRL.LEAD_HOLD`` holds it (see Lead hold); the frame lead counter then
-  steps by one in either case.
+* the multicast pass of the slot leads from the frame lead pointers (steps
+  2 and 6 of the multicast pass); a slot that does not run has no pass and
+  changes no pointer.
 
 The counter then steps: it becomes 0 when it reaches the frame length in force
 less one, else it counts up. The first slot after reset starts a frame.
@@ -407,63 +416,42 @@ Lead hold
 
 ``CTRL.LEAD_HOLD`` (bit 2) first appears in release 1.2. In release 1.1
 CTRL bit 2 reads 0 and ignores writes, and the lead pointers behave as
-with ``LEAD_HOLD`` 0. The bit lets software keep one output as the lead
-while it measures that output's multicast service.
+with ``LEAD_HOLD`` 0. The bit lets software keep the leads where they
+stand while it measures an output's multicast service.
 
-While ``LEAD_HOLD`` is 1, no lead pointer changes: no lead pointer steps
-after a pass (step 6 of the multicast pass), and none is loaded from the
-frame lead counter at a frame start. The frame lead counter still steps at
-every frame start, and the multicast, grant and accept pointers, the
-budgets, the mode and the frame length run as with ``LEAD_HOLD`` 0. A step
-or load that the bit holds is not made later. Once the bit is 0 again, the
-lead pointers step from the values held, and take the frame lead counter at
-the next frame start that reads the bit as 0.
+While ``LEAD_HOLD`` is 1, no lead pointer and no frame lead pointer
+changes: none steps after a pass (step 6 of the multicast pass). Slots that
+start a frame still lead from the frame lead pointers and the other slots
+from the lead pointers, so with ``FRAME_LEN`` above 1 the held leads are
+two, one for each kind of slot; with ``FRAME_LEN`` 1 there is one. The
+multicast, grant and accept pointers, the budgets, the mode, the frame
+length and the frame counter run as with ``LEAD_HOLD`` 0. A step that the
+bit holds is not made later. Once the bit is 0 again, each pointer steps
+from the value held after the next pass that leads from it.
 
-The bit is read at these edges:
-
-* The load at the frame start of slot m is made at edge Z(m) and reads
-  ``LEAD_HOLD`` as it stands after edge Z(m) - 1, as ``ENABLE`` and
-  ``MODE`` are read.
-* The step of position p's lead pointer after the pass of slot m is made at
-  edge Z(m) + 3p + 3 and reads ``LEAD_HOLD`` as it stands after edge
-  Z(m) + 3p + 2. With D = 2 these are edges Z(m) + 3 (position 0) and
-  Z(m) + 6 (position 1); with D = 3 also Z(m) + 9 (position 2).
+The bit is read once for each step: the step of position p's pointer after
+the pass of slot m is made at edge Z(m) + 3p + 3 and reads ``LEAD_HOLD`` as
+it stands after edge Z(m) + 3p + 2. With D = 2 these are edges Z(m) + 3
+(position 0) and Z(m) + 6 (position 1); with D = 3 also Z(m) + 9 (position
+2). No other edge reads it.
 
 A write to CTRL whose address phase is sampled at edge a takes effect at
 edge a + 2 (see Bus timing), so the new value stands after edge a + 2.
-Let a = Z(n) + d with d from 0 to 15, so that edge a lies in slot n. Then:
-
-* Step after a pass: the write applies to the step of position p after the
-  pass of slot m when a <= Z(m) + 3p. The first such pass is slot n's when
-  d <= 3p, else slot n + 1's. So with d = 0 it applies from slot n at every
-  position, with d > 3(D - 1) from slot n + 1 at every position, and in
-  between from slot n at the positions p with 3p >= d and from slot n + 1
-  at the others (with D = 2 and d from 1 to 3: position 1 from slot n,
-  position 0 from slot n + 1).
-* Load at a frame start: the write applies to the load at the frame start
-  of slot m when a <= Z(m) - 3, that is to the frame starts of slot n + 1
-  and later when d <= 13, and of slot n + 2 and later when d is 14 or 15.
-  A frame start at Z(n) itself is never affected.
-
-A write at the edge of a frame start. When slot m starts a frame and the
-write's address phase is sampled at edge Z(m) - 2, Z(m) - 1 or Z(m), the
-load at Z(m) reads the old value and every step after the pass of slot m
-reads the new one. Writing 1 there lets the load at Z(m) happen and holds
-the loaded value from slot m's pass on: slot m and the slots after it use
-it as lead pointer until the bit is cleared. Writing 0 there holds the
-load at Z(m), so slot m's pass uses the held values, and the lead pointers
-step after that pass and take the frame lead counter at the next frame
-start. A write sampled at edge Z(m) - 3 or earlier is in time for the load
-at Z(m).
+Let a = Z(n) + d with d from 0 to 15, so that edge a lies in slot n. The
+write applies to the step of position p after the pass of slot m when a <=
+Z(m) + 3p. The first such pass is slot n's when d <= 3p, else slot n + 1's.
+So with d = 0 it applies from slot n at every position, with d > 3(D - 1)
+from slot n + 1 at every position, and in between from slot n at the
+positions p with 3p >= d and from slot n + 1 at the others (with D = 2 and
+d from 1 to 3: position 1 from slot n, position 0 from slot n + 1). Whether
+slot m starts a frame does not change these edges.
 
 Reset. ``LEAD_HOLD`` is 0 after reset, like the rest of CTRL; a reset while
-it is 1 clears it, and sets the lead pointers and the frame lead counter to
-0 (see Reset). The first slot after reset starts a frame and loads the lead
-pointers from the frame lead counter, 0. A transfer whose address phase is
-sampled at edge 0 is handled normally: a read of CTRL returns 0, and a
-write takes effect at edge 2, so it misses the load at Z(0) = 1 and applies
-from the step after slot 0's pass (slot 0 never runs, as ``ENABLE`` is 0
-after edge 0).
+it is 1 clears it, and sets the lead pointers and the frame lead pointers to
+0 (see Reset). A transfer whose address phase is sampled at edge 0 is
+handled normally: a read of CTRL returns 0, and a write takes effect at
+edge 2, so it applies from the step after slot 0's pass (slot 0 never runs,
+as ``ENABLE`` is 0 after edge 0).
 
 Registers
 ---------
@@ -596,7 +584,7 @@ The logic is reset at every edge that follows an edge at which ``rst_n`` is
 sampled low. So one low sample resets the block, and edge 0 is itself a reset
 edge. After reset: every queue and FIFO is empty, every count is 0, every
 window and staged cell is empty, every pointer, budget and counter is 0, the
-frame counter and frame lead counter are 0, and the registers hold their reset
+frame counter is 0, and the registers hold their reset
 values. Cells held when reset came are lost and are not returned. The datapath
 is reset with the scheduler. SRAM contents are kept but never read before they
 are written again.
@@ -645,8 +633,8 @@ Outcomes where requests meet
    * - CTRL.ENABLE written mid-slot
      - Read only at snapshots; a slot that started completes.
    * - CTRL.LEAD_HOLD written mid-slot or at a frame start
-     - The load at a frame start reads it after edge Z(m) - 1, the step of
-       position p after edge Z(m) + 3p + 2; see Lead hold.
+     - The step of position p reads it after edge Z(m) + 3p + 2, in every
+       slot; see Lead hold.
    * - FRAME_LEN = 0
      - Taken as 1: every slot starts a frame.
    * - ``egr_ready`` changing mid-slot

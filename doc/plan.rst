@@ -301,7 +301,7 @@ Units
        correction, snapshot registers
    * - ``xsch_budget``
      - ``u_budget``
-     - Frame counter, frame lead counter, per-output budgets
+     - Frame counter, per-output budgets
    * - ``xsch_match``
      - ``u_match``
      - Multicast pass and unicast iterations
@@ -409,17 +409,18 @@ Slot schedule
      - Work
    * - +0
      - ``u_request`` loads the snapshot. ``u_budget`` steps the frame
-       counter and, at a frame start, reloads the budgets, brings MODE and
-       FRAME_LEN into force and steps the frame lead counter. ``u_match``
-       clears its reservations and, at a frame start, loads every lead
-       pointer. SLOTS counts a running slot.
+       counter and, at a frame start, reloads the budgets and brings MODE
+       and FRAME_LEN into force. ``u_match`` clears its reservations and
+       notes whether the slot starts a frame, which selects the pointers
+       that the slot's passes lead from. SLOTS counts a running slot.
    * - +1 to +3D
      - Multicast position p in three cycles. At +(3p+1) each output's choice
        and the lead are registered. At +(3p+2) the lead's input I and its
        requested outputs are registered. At +(3p+3) I takes its outputs, the
        other outputs take their own choice, and the reservations, the commit
-       rows of free inputs, the budgeted copies and the lead and multicast
-       pointers load.
+       rows of free inputs, the budgeted copies, the multicast pointers and
+       the position's lead pointer (its frame lead pointer in a slot that
+       starts a frame) load.
    * - +3 to +10
      - Enqueue FIFO pops, one per FIFO per edge
    * - P+2
@@ -572,7 +573,8 @@ request at or after its pointer in one cycle.
        multicast set in reverse bit order, so the arbiter finds the highest
        output of the set.
    * - 1 lead arbiter
-     - lead pointer of the position
+     - frame lead pointer of the position in a slot that starts a frame,
+       else its lead pointer
      - The lead output among the outputs with a multicast request
 
 A multicast position runs in three cycles. In the first, the column arbiters
@@ -735,9 +737,9 @@ Control and registers.
      - 1
      - ``u_ahb``
      - ``u_match`` (its input ``lead_hold``)
-     - CTRL.LEAD_HOLD, in release 1.2 only (``eco/lead_hold.patch``);
-       read at each edge at which a lead pointer would change: the load in
-       phase 0 of a frame start and the step of position p in phase 3p + 3
+     - CTRL.LEAD_HOLD, from release 1.2; read at each edge at which a lead
+       or frame lead pointer would change: the step of position p in phase
+       3p + 3
    * - ``frame_length``
      - 16
      - ``u_ahb``
@@ -929,12 +931,8 @@ Budgets, snapshot and match.
      - 1
      - ``u_budget``
      - ``u_match``
-     - Combinational (frame counter at 0), read in phase 0
-   * - ``lead_value``
-     - 5
-     - ``u_budget``
-     - ``u_match``
-     - Frame lead counter, read in phase 0 at a frame start
+     - Combinational (frame counter at 0), read in phase 0 and noted there
+       for the slot's passes
    * - ``snap_run``
      - 1
      - ``u_request``
@@ -1163,9 +1161,10 @@ The gates of the RTL are:
      - 9
      - Counter c, on its write or a non-zero increment
 
-That makes 184 gates. ``u_enqueue``, the group pipelines and multicast FIFOs,
-the occupancy flags of ``u_request``, the working registers of ``u_match``,
-the frame counters and CTRL run on the ungated clock.
+That makes 184 gates. Release 2.1 adds 32 on the memory clock pins and 64
+on the occupancy flags (section Release 2.1), 280 in all. ``u_enqueue``,
+the group pipelines and multicast FIFOs, the working registers of
+``u_match``, the frame counter and CTRL run on the ungated clock.
 
 Clock and scan
 --------------
@@ -1957,11 +1956,13 @@ estimate with the workload's activity was not run. Should setup fall
 short, the levers held back are release 2.0's RTL levers of the matching
 core (section Release 2.0).
 
-Bench probes. The register file model's probes of checks F1 and F2 count
-their cycles at the edges of the block's clock input, which they find
-upward from the macro, not at ``rclk``: a read that meets a write is
-skipped, so its gated read clock has no edge in exactly the cycles that
-F1 counts. Storage, read and write lines of the model are unchanged.
+Bench probes. A read that meets a write is skipped, so its gated read
+clock has no edge in exactly the cycles that checks F1 and F2 count. The
+register file model's probes therefore read the pins at the first edge of
+either port in a cycle and count the cycles between such edges from the
+time between them and the run's clock period (``+period_ns``), entering a
+cycle without an edge as one that neither wrote nor met a write. Storage,
+read and write lines of the model are unchanged.
 
 Reset cycles. The gates open during reset, so the workload's reset edges
 (7 of 4,406) clock every memory pin: about 0.13 mW of the whole run.
@@ -1976,6 +1977,63 @@ with U = 3 elaborate. The bench and every layout use the defaults.
 The memories' gain is by the kit's views, which charge every clock edge
 the same. A compiled SRAM draws most of its energy per access and little
 when idle, so in silicon the gain of lever 1 would be smaller.
+
+Release 2.2: the lead rule and the checks in shift mode
+-------------------------------------------------------
+
+Release 2.2 changes the lead rule of the multicast pass and the RTL's
+checks in shift mode. It keeps everything else of release 2.1: die, pins,
+pin order, the 24 memories, ports, registers, the slot schedule, the port
+and register edges, one layout signed off at both grades, and every target
+of both.
+
+Lead rule. Up to release 2.1 a frame start loaded every lead pointer from
+a frame lead counter that stepped by one output a frame, so that no output
+was skipped as lead in every frame (finding S1). With short frames that
+load replaced the rotation: the lead was the first requesting output at or
+after a counter that moved by one a frame. An output that follows a gap of
+idle outputs then led for most counter values, one right after another
+requesting output almost never, and an input that only such an output
+chose waited until it led (findings LS1 and LS2 of the design review:
+frames of 1 and 3 slots, an input starved and its cells dropped). Taking
+the load out brings back finding S1 (LS3). A frame lead pointer that a
+frame start loads into the lead pointer, and that the frame start's pass
+sets one past its lead, serves these three cases, but throws away the
+rotation made within each frame (LR1) and freezes when a frame start has
+no lead (LR2). In release 2.2 each position has two pointers, a frame lead
+pointer for the slots that start a frame and a lead pointer for the
+others; a slot's pass leads from the pointer of its kind and sets that one
+alone one past its lead, and no frame start loads a pointer (Interface of
+bellis_xsch, sections Matching, Budgets and frames and Lead hold). Each
+pointer is the algorithm's dictator pointer over the slots of its kind; the
+frame starts, where the budgets are reloaded, rotate their lead among their
+requesting outputs, which serves S1; with ``FRAME_LEN`` 1 the rule is the
+algorithm's rotation.
+
+RTL. ``u_match`` holds the D frame lead pointers of 5 bits beside the lead
+pointers, and a flag, loaded in phase 0, that the slot starts a frame. The
+flag selects, for each position, the pointer that the lead arbiter reads
+and the pointer that loads in phase 3p + 3. ``u_budget`` loses the frame
+lead counter and its port ``lead_value``. At D = 2 that is 11 flops in and
+5 out; the lead arbiter's pointer input gains one select level, from
+flops, beside a request input that is much deeper.
+
+Checks in shift mode. In shift mode the memory wrappers hold every enable
+low, while the functional pipeline runs on memory outputs that do not
+change; its state is lost, and a functional reset follows (Integration
+notes of bellis_xsch, section Test modes and scan chains, which now asks
+for ``rst_n`` low before ``test_mode`` falls). The assertions of
+``u_enqueue``, the free lists and the groups check invariants of that
+pipeline, so they are disabled with ``test_mode`` as with reset (finding
+LS4). ``u_enqueue`` gains a ``test_mode`` input that only its assertions
+read; no synthesized logic changes.
+
+Layout. A new run of the flow from the new synthesis, in the frozen die,
+pins and pin order, in place of an ECO of release 2.1's layout: the lead
+change adds and removes registers in the matching core and their enables,
+the flow rebuilds the whole layout with every stage's checks, and the own
+checks and sign-off then judge the result as for any release. No ECO or
+metal-change script is added for release 2.2.
 
 Power grid
 ----------
