@@ -660,7 +660,7 @@ signoff-bench:
 # Each check runs even if another failed; a failed build leaves the checks
 # unrun, and each is then listed as failed. Logs in build/signoff-own.
 SIGNOFF_OWN_DIR = $(OWN_ROOT)/signoff-own
-SIGNOFF_OWN_CHECKS = sim4 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
+SIGNOFF_OWN_CHECKS = sim4 lead-depth3 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
     model-check model-fault sdc-views sdc-views-fault netlist-bench netlist-bench-fault
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
 SIGNOFF_LOG = $(SIGNOFF_OWN_DIR)/signoff_$(notdir $(basename $(CONFIG))).log
@@ -722,7 +722,7 @@ signoff-whole:
 	    *) echo "FAIL signoff $(CONFIG) ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1;; esac
 
 # Run what CI runs
-ci: signoff-bench sim4 synth place early equiv-place check check-fault equiv-place-fault
+ci: signoff-bench sim4 lead-depth3 synth place early equiv-place check check-fault equiv-place-fault
 
 clean:
 	rm -rf $(BUILD_DIR) $(EARLY_DIR) $(FLUSH_DIR) $(EQUIV_FINAL_DIR) $(SIGNOFF_OWN_DIR)
