@@ -296,6 +296,7 @@ module bellis_xsch #(
     .snap_mreq      (snap_mreq),
     .snap_mbudget   (snap_mbudget),
     .frame_start    (frame_start),
+    .budget_mode    (budget_mode),
     .lead_hold      (ctrl_lead_hold),
     .commit_take    (commit_take),
     .commit_pos     (commit_pos),

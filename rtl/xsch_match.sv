@@ -12,6 +12,7 @@ module xsch_match #(
   input  logic [32*LA_DEPTH*32-1:0] snap_mreq,
   input  logic [32*LA_DEPTH-1:0]    snap_mbudget,
   input  logic                      frame_start,
+  input  logic                      budget_mode,
   input  logic                      lead_hold,
   output logic [31:0]               commit_take,
   output logic [63:0]               commit_pos,
@@ -68,7 +69,7 @@ module xsch_match #(
 
   logic [D-1:0][4:0]    lead_pointer;
   logic [D-1:0][4:0]    frame_lead_pointer;
-  logic                 slot_frame_start;
+  logic                 slot_frame_lead;
   logic [4:0]           lead_pointer_select;
   logic [31:0]          lead_grant;
   logic [4:0]           lead_choice;
@@ -212,14 +213,14 @@ module xsch_match #(
   end
 
   // Select the lead pointer of the position
-  // A slot that starts a frame leads from the frame lead pointers, every
-  // other slot from the lead pointers.
+  // A slot that starts a frame in budget mode leads from the frame lead
+  // pointers, every other slot from the lead pointers.
   always_comb begin
     lead_pointer_select = 5'd0;
     for (int p = 0; p < D; p++) begin
       lead_pointer_select = lead_pointer_select
-                          | ({5{position_select[p] & slot_frame_start}} & frame_lead_pointer[p])
-                          | ({5{position_select[p] & ~slot_frame_start}} & lead_pointer[p]);
+                          | ({5{position_select[p] & slot_frame_lead}} & frame_lead_pointer[p])
+                          | ({5{position_select[p] & ~slot_frame_lead}} & lead_pointer[p]);
     end
   end
 
@@ -405,28 +406,30 @@ module xsch_match #(
     end
   end
 
-  // Note whether the slot starts a frame
-  // The frame counter steps at the snapshot, so the flag of the slot is
-  // taken there for the passes that follow it.
+  // Note whether the slot leads from the frame lead pointers
+  // A slot does when it starts a frame in budget mode. The frame counter
+  // steps at the snapshot, so the flag of the slot is taken there for the
+  // passes that follow it; the mode is the one the frame brings into force.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      slot_frame_start <= 1'b1;
+      slot_frame_lead <= 1'b0;
     end else if (clear_cycle) begin
-      slot_frame_start <= frame_start;
+      slot_frame_lead <= frame_start & budget_mode;
     end
   end
 
   // Move the lead pointers
   // The pass of a slot steps the pointer it led from to one past its lead:
-  // the frame lead pointer in a slot that starts a frame, else the lead
-  // pointer. While the lead hold is set, no pointer of either kind changes.
+  // the frame lead pointer in a slot that starts a frame in budget mode,
+  // else the lead pointer. While the lead hold is set, no pointer of either
+  // kind changes.
   always_ff @(posedge clk) begin
     for (int p = 0; p < D; p++) begin
       if (!reset_n) begin
         lead_pointer[p] <= 5'd0;
         frame_lead_pointer[p] <= 5'd0;
       end else if (take_cycle && position_select[p] && lead_valid && !lead_hold) begin
-        if (slot_frame_start) begin
+        if (slot_frame_lead) begin
           frame_lead_pointer[p] <= lead_index + 5'd1;
         end else begin
           lead_pointer[p] <= lead_index + 5'd1;
