@@ -13,8 +13,14 @@ set setup_margin [flow_setting ECO_SETUP_MARGIN 3]
 set hold_margin [flow_setting ECO_HOLD_MARGIN 3]
 
 # Time the routed layout on extracted wires
-# The timer takes the extracted wires only with -for_timing.
+# The timer takes the extracted wires only with -for_timing. The port
+# budgets count from the mean clock arrival, which the constraints take
+# when they are read, so they are read again on the extracted clock wires.
+# Read only before the extraction, they counted from the arrival on
+# estimated wires: the repair then left an input port path at -6.5 ps at
+# SS that its own reading did not show, and the next stage did.
 extract_parasitics -for_timing -ext_model_file $rules
+read_constraints
 set routed [report_corner_slack "routed, extracted"]
 
 # Find whether any corner misses setup or hold by the margins
@@ -60,6 +66,7 @@ if {$missed} {
         -top_routing_layer [flow_setting MAX_ROUTING_LAYER] \
         -verbose 1
     extract_parasitics -for_timing -ext_model_file $rules
+    read_constraints
     report_corner_slack "repaired, extracted"
     if {[limits_broken]} {
         error "flow: slew or load limits are still broken after the repair"
