@@ -662,10 +662,12 @@ signoff-bench:
 SIGNOFF_OWN_DIR = $(OWN_ROOT)/signoff-own
 SIGNOFF_OWN_CHECKS = sim4 lead-depth3 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
     model-check model-fault sdc-views sdc-views-fault netlist-bench netlist-bench-fault
-SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
+# Each whole run applies the release bars, under which an open item of
+# signoff/pending fails, and records its figures in runs/signoff.csv.
+SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record --release
 SIGNOFF_LOG = $(SIGNOFF_OWN_DIR)/signoff_$(notdir $(basename $(CONFIG))).log
 
-# Sign off release 2.0 at both grades
+# Sign off the release at both grades
 # The build, the hand-off and the own checks come first, with release 1.2's
 # floorplan, which the faster grade's frozen pins and outline are held to;
 # then the whole sign-off at 1171.875 MHz and at 976.5625 MHz, one after
