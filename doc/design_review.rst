@@ -1094,9 +1094,11 @@ for Next Generation Transport Networks, with no part in writing the change
 and running nothing, and worked cases by hand through a first form of the
 new rule: a frame lead pointer for each position, loaded into the lead
 pointer at every frame start and set one past the lead of the frame
-start's pass. Its findings stand as LR1 to LR5; LR1 and LR2 led to the
-rule of release 2.2, two pointers for each position, one for each kind of
-slot. Results name the run that gave them: Run 22 (release 2.2).
+start's pass. Its findings stand as LR1 to LR5. LR1 and LR2 led to a
+second form, two pointers for each position, one for the slots that start
+a frame and one for the others; its bench check LR1 failed (row LR1), and
+the rule of release 2.2 keeps the two pointers for budget mode alone.
+Results name the run that gave them: Run 22 (release 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -1119,10 +1121,11 @@ slot. Results name the run that gave them: Run 22 (release 2.2).
        over 640 slots, 28 were granted, 70 dropped (MC_LIMIT) and 62 still
        waiting 60 slots later; the longest wait was 9,524 cycles.
      - high
-     - Release 2.2's lead rule: the slots that start a frame lead from the
-       frame lead pointers, the others from the lead pointers, each
-       stepped one past the lead of its own slots' passes; no frame start
-       loads a pointer.
+     - Release 2.2's lead rule: no frame start loads a pointer; in priority
+       mode every slot leads from the lead pointer, the algorithm's
+       dictator pointer; in budget mode the slots that start a frame lead
+       from the frame lead pointers and the others from the lead pointers,
+       each set one past the lead of its own slots' passes.
      - Check LS1 in ``test=lead_rotation``: every cell of input 3 granted,
        none dropped, each within 35 slots of its notification (32 grants
        of output 1 at one a slot, and three slots from notification to
@@ -1146,8 +1149,8 @@ slot. Results name the run that gave them: Run 22 (release 2.2).
        frame and input 4 sending {0} every 16 slots, 19 of input 4's 33
        cells were granted and the longest wait was 8,312 cycles.
      - high
-     - As LS1: the frame starts, where the budgets are reloaded, rotate
-       their own lead among their requesting outputs.
+     - As LS1: in budget mode the frame starts, where the budgets are
+       reloaded, rotate their own lead among their requesting outputs.
      - Check LS3 in ``test=lead_rotation``: finding S1's case with input
        1's pair at each of the four phases of the frame.
      - Run 22.
@@ -1156,7 +1159,7 @@ slot. Results name the run that gave them: Run 22 (release 2.2).
        enable low while the functional pipeline runs on outputs that do
        not change, and within about ten shift cycles the free list's
        ``release_valid |-> !free_bits[release_index]`` and the group's
-       source checks stop the simulation.
+       source checks fire, and the run fails.
      - medium
      - The assertions of the enqueue unit, the free lists and the groups
        are disabled with ``test_mode`` as with reset; no synthesized logic
@@ -1185,10 +1188,15 @@ slot. Results name the run that gave them: Run 22 (release 2.2).
        290 slots, against about 34 under the algorithm's rotation. The
        counter had the same fault.
      - high
-     - Release 2.2's rule: the lead pointer of the other slots is never
-       loaded, so it rotates across frames.
-     - Check LR1 in ``test=lead_rotation`` at FRAME_LEN 2, 4, 16 and 17:
-       every cell of input 3 within 35 slots.
+     - Release 2.2's rule: no pointer is loaded. The second form, two
+       pointers in both modes, still failed the check below: each pointer
+       rotated over its own kind of slot, and at frames of 2, 4 and 16
+       slots input 3 waited up to 64, 64 and 41 slots. In release 2.2
+       priority mode leads every slot from the lead pointer. In budget mode
+       the two pointers stay, and an output requested in every slot leads
+       once in 32 frame starts and once in 32 other slots.
+     - Check LR1 in ``test=lead_rotation``, priority mode, at FRAME_LEN 2,
+       4, 16 and 17: every cell of input 3 within 35 slots.
      - Run 22.
    * - LR2
      - First form, FRAME_LEN 2: every ``egr_ready`` bit 0 at the frame

@@ -307,8 +307,8 @@ k takes part, and k is in input i's multicast request at p.
 1. Every output k with some R(i, k) chooses c(k), the first input i at or after
    its multicast pointer with R(i, k).
 2. The lead is the first output at or after position p's frame lead pointer,
-   if slot m starts a frame, or else its lead pointer, that has some R(., k).
-   If there is none, position p does nothing.
+   if slot m starts a frame in budget mode, or else its lead pointer, that
+   has some R(., k). If there is none, position p does nothing.
 3. The lead's choice I = c(lead) takes every output k with R(I, k).
 4. Every other output k with a request takes its own choice c(k).
 5. Every output that took an input is reserved. Every input that took at least
@@ -335,17 +335,20 @@ The block departs from the algorithm in these points:
   input's cells below p, so that the cells of one input reach each output
   in arrival order. It also leaves out outputs whose ``egr_ready`` is 0 and,
   in budget mode, outputs whose budget is spent.
-* Each position keeps two dictator pointers: the frame lead pointer for
-  the slots that start a frame, where the budgets are reloaded, and the
-  lead pointer for the other slots. Each rotates as in the algorithm over
-  the slots of its kind, so the leads of the frame starts rotate among
-  their requesting outputs from frame to frame, and no output is skipped
-  as lead in every frame. With ``FRAME_LEN`` 1 every slot starts a frame,
-  and the frame lead pointers alone rotate. ``CTRL.LEAD_HOLD`` can hold
-  both (see Lead hold). The two pointers first appear in release 2.2; up
-  to release 2.1 each position had one lead pointer, which every frame
-  start loaded from a frame lead counter that stepped by one output a
-  frame.
+* In budget mode each position keeps two dictator pointers: the frame
+  lead pointer for the slots that start a frame, where the budgets are
+  reloaded, and the lead pointer for the other slots. Each rotates as in
+  the algorithm over the slots of its kind, so the leads of the frame
+  starts rotate among their requesting outputs from frame to frame, and no
+  output is skipped as lead in every frame; an output requested in every
+  slot leads once in every 32 frame starts and once in every 32 other
+  slots. In priority mode every slot leads from the lead pointer, which is
+  the algorithm's dictator pointer, and the frame lead pointer is neither
+  read nor changed. ``CTRL.LEAD_HOLD`` can hold both pointers (see Lead
+  hold). The frame lead pointers first appear in release 2.2; up to
+  release 2.1 each position had one lead pointer, which every frame start,
+  in either mode, loaded from a frame lead counter that stepped by one
+  output a frame.
 * The unicast pass below follows the multicast pass in the same slot.
 
 Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
@@ -393,9 +396,10 @@ starts a frame. At that snapshot, before the requests are formed:
   force for the frame;
 * every output's budget is set to its ``WEIGHT`` register as it stands after
   edge Z(m) - 1;
-* the multicast pass of the slot leads from the frame lead pointers (steps
-  2 and 6 of the multicast pass); a slot that does not run has no pass and
-  changes no pointer.
+* if the mode that comes into force is budget mode, the multicast pass of
+  the slot leads from the frame lead pointers (steps 2 and 6 of the
+  multicast pass); a slot that does not run has no pass and changes no
+  pointer.
 
 The counter then steps: it becomes 0 when it reaches the frame length in force
 less one, else it counts up. The first slot after reset starts a frame.
@@ -420,12 +424,12 @@ with ``LEAD_HOLD`` 0. The bit lets software keep the leads where they
 stand while it measures an output's multicast service.
 
 While ``LEAD_HOLD`` is 1, no lead pointer and no frame lead pointer
-changes: none steps after a pass (step 6 of the multicast pass). Slots that
-start a frame still lead from the frame lead pointers and the other slots
-from the lead pointers, so with ``FRAME_LEN`` above 1 the held leads are
-two, one for each kind of slot; with ``FRAME_LEN`` 1 there is one. The
-multicast, grant and accept pointers, the budgets, the mode, the frame
-length and the frame counter run as with ``LEAD_HOLD`` 0. A step that the
+changes: none steps after a pass (step 6 of the multicast pass). In budget
+mode the slots that start a frame still lead from the frame lead pointers
+and the other slots from the lead pointers, so the held leads are two, one
+for each kind of slot (one with ``FRAME_LEN`` 1); in priority mode there is
+one. The multicast, grant and accept pointers, the budgets, the mode, the
+frame length and the frame counter run as with ``LEAD_HOLD`` 0. A step that the
 bit holds is not made later. Once the bit is 0 again, each pointer steps
 from the value held after the next pass that leads from it.
 

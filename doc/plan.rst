@@ -411,8 +411,9 @@ Slot schedule
      - ``u_request`` loads the snapshot. ``u_budget`` steps the frame
        counter and, at a frame start, reloads the budgets and brings MODE
        and FRAME_LEN into force. ``u_match`` clears its reservations and
-       notes whether the slot starts a frame, which selects the pointers
-       that the slot's passes lead from. SLOTS counts a running slot.
+       notes whether the slot starts a frame in budget mode, which selects
+       the pointers that the slot's passes lead from. SLOTS counts a
+       running slot.
    * - +1 to +3D
      - Multicast position p in three cycles. At +(3p+1) each output's choice
        and the lead are registered. At +(3p+2) the lead's input I and its
@@ -420,7 +421,7 @@ Slot schedule
        other outputs take their own choice, and the reservations, the commit
        rows of free inputs, the budgeted copies, the multicast pointers and
        the position's lead pointer (its frame lead pointer in a slot that
-       starts a frame) load.
+       starts a frame in budget mode) load.
    * - +3 to +10
      - Enqueue FIFO pops, one per FIFO per edge
    * - P+2
@@ -573,8 +574,8 @@ request at or after its pointer in one cycle.
        multicast set in reverse bit order, so the arbiter finds the highest
        output of the set.
    * - 1 lead arbiter
-     - frame lead pointer of the position in a slot that starts a frame,
-       else its lead pointer
+     - frame lead pointer of the position in a slot that starts a frame in
+       budget mode, else its lead pointer
      - The lead output among the outputs with a multicast request
 
 A multicast position runs in three cycles. In the first, the column arbiters
@@ -924,9 +925,9 @@ Budgets, snapshot and match.
    * - ``budget_mode``
      - 1
      - ``u_budget``
-     - ``u_request``
+     - ``u_request``, ``u_match``
      - Combinational; CTRL.MODE when the snapshot starts a frame, else the
-       mode in force
+       mode in force; ``u_match`` notes it in phase 0 with ``frame_start``
    * - ``frame_start``
      - 1
      - ``u_budget``
@@ -1995,28 +1996,36 @@ after a counter that moved by one a frame. An output that follows a gap of
 idle outputs then led for most counter values, one right after another
 requesting output almost never, and an input that only such an output
 chose waited until it led (findings LS1 and LS2 of the design review:
-frames of 1 and 3 slots, an input starved and its cells dropped). Taking
-the load out brings back finding S1 (LS3). A frame lead pointer that a
+frames of 1 and 3 slots in priority mode, an input starved and its cells
+dropped). Taking the load out brings back finding S1 (LS3). Two forms were
+tried before the rule of the release. A frame lead pointer that every
 frame start loads into the lead pointer, and that the frame start's pass
 sets one past its lead, serves these three cases, but throws away the
 rotation made within each frame (LR1) and freezes when a frame start has
-no lead (LR2). In release 2.2 each position has two pointers, a frame lead
-pointer for the slots that start a frame and a lead pointer for the
-others; a slot's pass leads from the pointer of its kind and sets that one
-alone one past its lead, and no frame start loads a pointer (Interface of
-bellis_xsch, sections Matching, Budgets and frames and Lead hold). Each
-pointer is the algorithm's dictator pointer over the slots of its kind; the
-frame starts, where the budgets are reloaded, rotate their lead among their
-requesting outputs, which serves S1; with ``FRAME_LEN`` 1 the rule is the
-algorithm's rotation.
+no lead (LR2). Two pointers, one for the frame starts and one for the
+other slots, in both modes, serve LR1 and LR2 too, but each pointer
+rotates over its own kind of slot only, so with every output requested
+and frames of 2 slots an output led once in 64 slots (LR1 at 35 slots
+failed at frames of 2, 4 and 16). In release 2.2 the two pointers are used
+in budget mode alone: a slot that starts a frame in budget mode leads from
+the frame lead pointer, every other slot from the lead pointer, and the
+pass sets the pointer it read one past its lead; no frame start loads a
+pointer (Interface of bellis_xsch, sections Matching, Budgets and frames
+and Lead hold). In priority mode the lead pointer is the algorithm's
+dictator pointer. In budget mode the frame starts, where the budgets are
+reloaded, rotate their lead among their requesting outputs, which serves
+S1; the cost is that an output requested in every slot leads once in 32
+frame starts and once in 32 other slots.
 
 RTL. ``u_match`` holds the D frame lead pointers of 5 bits beside the lead
-pointers, and a flag, loaded in phase 0, that the slot starts a frame. The
-flag selects, for each position, the pointer that the lead arbiter reads
-and the pointer that loads in phase 3p + 3. ``u_budget`` loses the frame
-lead counter and its port ``lead_value``. At D = 2 that is 11 flops in and
-5 out; the lead arbiter's pointer input gains one select level, from
-flops, beside a request input that is much deeper.
+pointers, and a flag, loaded in phase 0 from the frame start and the mode
+that it brings into force (``budget_mode``), that the slot leads from the
+frame lead pointers. The flag selects, for each position, the pointer that
+the lead arbiter reads and the pointer that loads in phase 3p + 3.
+``u_budget`` loses the frame lead counter and its port ``lead_value``. At
+D = 2 that is 11 flops in and 5 out; the lead arbiter's pointer input
+gains one select level, from flops, beside a request input that is much
+deeper.
 
 Checks in shift mode. In shift mode the memory wrappers hold every enable
 low, while the functional pipeline runs on memory outputs that do not
