@@ -655,12 +655,19 @@ equiv-place-fault: $(PLACED_NETLIST) | $(LOG_DIR)
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(THREADS)
 
-# Run the bench's lead rotation run with the block and the model at
-# LA_DEPTH 3 (the bench's parameter); the log must show depth 3 and end
-# with BENCH PASS
+# Run the bench's lead rotation test with the block and the model at
+# LA_DEPTH 3: a copy of the bench hands the bench's parameter LA_DEPTH,
+# set to 3, to the block as well as to the model. The log must show depth 3
+# and end with BENCH PASS
 .PHONY: lead-depth3
 lead-depth3:
 	@tclsh scripts/sim_list.tcl $(DESIGN_JSON) $(LEAD_DEPTH3_DIR)/files.f
+	@sed 's/^  bellis_xsch dut ($$/  bellis_xsch #(.LA_DEPTH(LA_DEPTH)) dut (/' tb/bellis_xsch_tb.sv > $(LEAD_DEPTH3_DIR)/bellis_xsch_tb.sv
+	@[ "$$(grep -c '^  bellis_xsch #(.LA_DEPTH(LA_DEPTH)) dut ($$' $(LEAD_DEPTH3_DIR)/bellis_xsch_tb.sv)" = 1 ] \
+	    || { echo "make: the block's instance of the bench was not found for the copy at LA_DEPTH 3"; exit 1; }
+	@sed -i 's|^tb/bellis_xsch_tb.sv$$|$(LEAD_DEPTH3_DIR)/bellis_xsch_tb.sv|' $(LEAD_DEPTH3_DIR)/files.f
+	@grep -qx '$(LEAD_DEPTH3_DIR)/bellis_xsch_tb.sv' $(LEAD_DEPTH3_DIR)/files.f \
+	    || { echo "make: the bench's copy is not in $(LEAD_DEPTH3_DIR)/files.f"; exit 1; }
 	@$(RUN_LEAD_DEPTH3) -f $(LEAD_DEPTH3_DIR)/files.f +test=lead_rotation +seed=13 +period_ns=1.024 \
 	    > $(LEAD_DEPTH3_DIR)/lead_rotation.log 2>&1; status=$$?; \
 	    grep "^BENCH\|^CHECK" $(LEAD_DEPTH3_DIR)/lead_rotation.log; \

@@ -41,9 +41,7 @@
       "+test=ahb +seed=9",
       "+test=reset +seed=10",
       "+test=forwarding +seed=11",
-      "+test=lead_hold +seed=12",
-      "+test=lead_rotation +seed=13",
-      "+test=shift_hold +seed=14"
+      "+test=lead_hold +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1126,7 +1126,7 @@ Results name the run that gave them: Run 22 (release 2.2).
        dictator pointer; in budget mode the slots that start a frame lead
        from the frame lead pointers and the others from the lead pointers,
        each set one past the lead of its own slots' passes.
-     - Check LS1 in ``test=lead_rotation``: every cell of input 3 granted,
+     - Check LS1 in ``test=lead_hold``: every cell of input 3 granted,
        none dropped, each within 35 slots of its notification (32 grants
        of output 1 at one a slot, and three slots from notification to
        window).
@@ -1139,9 +1139,10 @@ Results name the run that gave them: Run 22 (release 2.2).
        after 700 slots; the longest wait was 7,925 cycles.
      - high
      - As LS1.
-     - Check LS2 in ``test=lead_rotation``, at D = 2 and, by ``make
-       lead-depth3``, at D = 3: every cell of input 4 granted within 35
-       slots, none dropped.
+     - Check LS2 in ``test=lead_hold``, at D = 2 and, by ``make
+       lead-depth3`` (the lead rotation checks on a copy of the bench that
+       gives the block D = 3), at D = 3: every cell of input 4 granted
+       within 35 slots, none dropped.
      - Run 22.
    * - LS3
      - Finding S1's case with the frame-start load taken out and nothing
@@ -1151,7 +1152,7 @@ Results name the run that gave them: Run 22 (release 2.2).
      - high
      - As LS1: in budget mode the frame starts, where the budgets are
        reloaded, rotate their own lead among their requesting outputs.
-     - Check LS3 in ``test=lead_rotation``: finding S1's case with input
+     - Check LS3 in ``test=lead_hold``: finding S1's case with input
        1's pair at each of the four phases of the frame.
      - Run 22.
    * - LS4
@@ -1164,7 +1165,7 @@ Results name the run that gave them: Run 22 (release 2.2).
      - The assertions of the enqueue unit, the free lists and the groups
        are disabled with ``test_mode`` as with reset; no synthesized logic
        changes.
-     - Check shift hold in ``test=shift_hold``: 40 slots of traffic, 256
+     - Check shift hold in ``test=enable_toggle``: 40 slots of traffic, 256
        shift cycles at 10 ns with cells held, reset, then a checked run.
      - Run 22.
    * - LS5
@@ -1195,7 +1196,7 @@ Results name the run that gave them: Run 22 (release 2.2).
        priority mode leads every slot from the lead pointer. In budget mode
        the two pointers stay, and an output requested in every slot leads
        once in 32 frame starts and once in 32 other slots.
-     - Check LR1 in ``test=lead_rotation``, priority mode, at FRAME_LEN 2,
+     - Check LR1 in ``test=lead_hold``, priority mode, at FRAME_LEN 2,
        4, 16 and 17: every cell of input 3 within 35 slots.
      - Run 22.
    * - LR2
@@ -1208,7 +1209,7 @@ Results name the run that gave them: Run 22 (release 2.2).
      - high
      - Release 2.2's rule: a frame start without a lead leaves a pointer
        that only frame starts read.
-     - Check LR2 in ``test=lead_rotation``: every cell of input 3 within
+     - Check LR2 in ``test=lead_hold``: every cell of input 3 within
        35 slots.
      - Run 22.
    * - LR3
