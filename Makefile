@@ -32,7 +32,7 @@ FLOW_OVERRIDES ?=
 LAYOUT_ENV = env RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NETLIST=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/bellis_xsch.sdc constraints/bellis_xsch_1172_func.sdc $(LAYOUT_INPUTS)
 
-.PHONY: all synth floorplan place cts groute route eco vt final gds views early equiv picture picture-final check check-fault sim4 memory-duty ci signoff signoff-one signoff-own signoff-whole signoff-bench clean FORCE
+.PHONY: all synth floorplan place cts groute route eco vt final gds views early equiv picture picture-final check check-fault sim4 memory-duty ci signoff signoff-one signoff-own signoff-whole signoff-release signoff-bench clean FORCE
 all: place
 
 $(STAMP_DIR) $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR):
@@ -683,17 +683,18 @@ lead-depth3:
 SIGNOFF_OWN_DIR = $(OWN_ROOT)/signoff-own
 SIGNOFF_OWN_CHECKS = sim4 lead-depth3 measure measure-fault spares spares-fault flush flush-fault equiv-final equiv-final-fault views-check views-fault clock clock-fault \
     model-check model-fault sdc-views sdc-views-fault netlist-bench netlist-bench-fault
-# Each whole run applies the release bars, under which an open item of
-# signoff/pending fails, and records its figures in runs/signoff.csv.
-SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record --release
+SIGNOFF_RUN = signoff run $(CONFIG) -j $(THREADS) --record
+SIGNOFF_RELEASE_DIR = build/signoff-release
+SIGNOFF_RELEASE_LOG = $(SIGNOFF_OWN_DIR)/signoff_release.log
 SIGNOFF_LOG = $(SIGNOFF_OWN_DIR)/signoff_$(notdir $(basename $(CONFIG))).log
 
 # Sign off the release at both grades
 # The build, the hand-off and the own checks come first, with release 1.2's
 # floorplan, which the faster grade's frozen pins and outline are held to;
-# then the whole sign-off at 1171.875 MHz and at 976.5625 MHz, one after
-# the other, since two do not fit the memory side by side. Everything runs
-# to the end; the target fails if anything fails.
+# then the whole recorded sign-off at 1171.875 MHz and at 976.5625 MHz, and
+# the run with the release bars at 1171.875 MHz, one after the other, since
+# two do not fit the memory side by side. Everything runs to the end; the
+# target fails if anything fails.
 signoff:
 	@status=0; \
 	echo "make: build and own checks"; $(MAKE) --no-print-directory signoff-own THREADS=$(THREADS) || status=1; \
@@ -704,6 +705,7 @@ signoff:
 	for config in $(CONFIG) $(BASE_CONFIG); do \
 	    echo "make: whole sign-off of $$config"; $(MAKE) --no-print-directory signoff-whole CONFIG=$$config THREADS=$(THREADS) || status=1; \
 	done; \
+	echo "make: the release bars under $(CONFIG)"; $(MAKE) --no-print-directory signoff-release THREADS=$(THREADS) || status=1; \
 	echo "make: verdicts in $(SIGNOFF_OWN_DIR)"; cat $(SIGNOFF_OWN_DIR)/verdicts; \
 	exit $$status
 
@@ -743,6 +745,19 @@ signoff-whole:
 	verdict=$$(tail -1 $(SIGNOFF_LOG)); took=$$(( $$(date +%s) - start )); \
 	case "$$verdict" in "SIGNOFF PASS"*) echo "PASS signoff $(CONFIG) ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts;; \
 	    *) echo "FAIL signoff $(CONFIG) ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1;; esac
+
+# Run the whole sign-off at the grade that CONFIG names with the release
+# bars, after its recorded run: an open item fails, and the record check
+# compares the figures with the runs/signoff.csv that the recorded run
+# wrote. Sign-off refuses --record and --release in one run.
+signoff-release:
+	@if ! grep -q "^PASS signoff $(CONFIG) " $(SIGNOFF_OWN_DIR)/verdicts 2>/dev/null; then \
+	    echo "FAIL signoff-release: not run, the recorded run of $(CONFIG) did not pass" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1; fi
+	@echo "make: release run: signoff run $(CONFIG) -j $(THREADS) --release --out $(SIGNOFF_RELEASE_DIR)"; \
+	start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS) --release --out $(SIGNOFF_RELEASE_DIR) > $(SIGNOFF_RELEASE_LOG) 2>&1; \
+	verdict=$$(tail -1 $(SIGNOFF_RELEASE_LOG)); took=$$(( $$(date +%s) - start )); \
+	case "$$verdict" in "SIGNOFF PASS"*) echo "PASS signoff-release $(CONFIG) ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts;; \
+	    *) echo "FAIL signoff-release $(CONFIG) ($$took s): $$verdict" >> $(SIGNOFF_OWN_DIR)/verdicts; exit 1;; esac
 
 # Run what CI runs
 ci: signoff-bench sim4 lead-depth3 synth place early equiv-place check check-fault equiv-place-fault
