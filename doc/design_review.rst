@@ -200,14 +200,16 @@ shift mode.
        {0}. The lead rotation skips output 0 in every frame, so input 4 is
        never served.
      - high
-     - The slots that start a frame, where the budgets are reloaded, lead
-       from a pointer of their own, which rotates among their requesting
-       outputs from frame to frame (release 2.2; up to release 2.1 every
+     - In budget mode the slots that start a frame, where the budgets are
+       reloaded, lead from a pointer of their own, which rotates among their
+       requesting outputs from frame to frame (release 2.2; up to release
+       2.1 every
        frame start loaded the lead pointers from a frame lead counter that
        stepped by one output a frame, which rows LS1 and LS2 show failing).
-     - Check S1 in ``test=budget``: the case above, input 4 served within a
-       bounded number of frames.
-     - Pass, bench of commit 5007c54.
+     - Check S1 in ``test=budget``: the case above, input 4 served within
+       8 frames of 4 slots; from release 2.2 also check LS3, the case at
+       every phase of the frame, within 24 slots.
+     - Pass (Run 22).
    * - S2
      - One notification in ten slots dropped: each drop kept one datapath
        buffer for ever, and all 65,536 pointers were gone after 10.7 ms.
@@ -395,24 +397,27 @@ complete. Faults found and their fixes:
        nothing.
      - low
      - Frame starts happen at every snapshot, running or not.
-     - Check A1 in ``test=budget``, first after reset, with ENABLE 0 up to
-       slot 28 and FRAME_LEN 3 and MODE 1 written in slot 0. STATUS must
-       read MODE 0 in slot 15 and 1 in slot 16, whose frame start brings
-       MODE and FRAME_LEN into force; MODE 0, written in slot 16, must read
-       1 in slot 18 and 0 in slot 19, the frame start that FRAME_LEN 3
-       placed. At slot 28, the first that runs, the lead pointer must be 5,
-       one step for each earlier frame start: input 1 with {5} and input 2
-       with {4, 5} must get output 5 and output 4 in slot 28 and input 2
-       output 5 in slot 29, and nothing else.
-     - Pass, bench of commit 4eae171 (9 items checked).
-       Planted in a scratch copy of the RTL, run in Verilator as the bench
-       check builds it: the budget unit skips the frame start, the frame
-       counter and the budget reload at a snapshot whose slot does not
-       run. It fails the budget run in check A1: "MODEL mismatch at
-       282000, edge 262 (slot 16 phase 5): ahb_hrdata expected 0x00000002
-       got 0x00000000 [test budget, during check A1, ...]". It also fails
-       the workload, mc_split, ready_mask, enable_toggle, ahb and reset
-       runs.
+     - Check A1 in ``test=budget``, first after reset, FRAME_LEN 3 and MODE
+       1 written in slot 0: STATUS must read MODE 0 in slot 15 and 1 in
+       slot 16, whose frame start brings MODE and FRAME_LEN into force, and
+       MODE 0, written in slot 16, 1 in slot 18 and 0 in slot 19. From
+       release 2.2 it also judges the pointers of frame starts in budget
+       mode, with every WEIGHT at 255 so that no budget runs out: a pass in
+       slot 21 sets the lead pointer apart from the frame lead pointer,
+       which the budget-mode frame start of slot 22 sets; slots 24 and 25
+       do not run, and 25 starts a frame; probes at slots 26 and 29 must
+       find the lead pointer and at slot 28 the frame lead pointer as those
+       passes left them, which fails if a frame start that does not run
+       loads or steps a pointer. MODE 0, in force from the frame start of
+       slot 34, and MODE 1, written too late for slot 37 and in force from
+       slot 40, must make the frame start of slot 34 lead from the lead
+       pointer and that of slot 40 from the frame lead pointer.
+     - Pass (Run 22). On scratch copies of the RTL and model: the first
+       two forms of release 2.2's rule fail it at slot 34, a copy that
+       takes the mode in force before the frame start fails it at slot 26,
+       and one whose frame starts lead from the lead pointer but step the
+       frame lead pointer at slot 28. Up to release 2.1 it expected the
+       frame lead counter's value at slot 28 (bench of commit 4eae171).
    * - A2
      - The read value's edge was stated one edge late.
      - low
@@ -1097,8 +1102,10 @@ pointer at every frame start and set one past the lead of the frame
 start's pass. Its findings stand as LR1 to LR5. LR1 and LR2 led to a
 second form, two pointers for each position, one for the slots that start
 a frame and one for the others; its bench check LR1 failed (row LR1), and
-the rule of release 2.2 keeps the two pointers for budget mode alone.
-Results name the run that gave them: Run 22 (release 2.2).
+the rule of release 2.2 keeps the two pointers for budget mode alone. A
+second review, in the same way, read the rule of release 2.2 as written
+in the interface, the plan and this record; its findings stand as LQ1 to
+LQ8. Results name the run that gave them: Run 22 (release 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -1238,3 +1245,83 @@ Results name the run that gave them: Run 22 (release 2.2).
      - Each corrected with the rule of release 2.2.
      - Reading of the plan and the interface.
      - Run 22.
+   * - LQ1
+     - Budget mode with budgets that never run out, LR1's traffic: the
+       frame starts lead from the frame lead pointer and the other slots
+       from the lead pointer, so each pointer goes round over its own kind
+       of slot, and how far apart the two stand decides the wait, which
+       software can neither read nor set. On a scratch copy of check LR1
+       in budget mode with every WEIGHT at 255 (not part of the bench):
+       input 3 waited up to 69, 66, 42 and 34 slots at frames of 2, 4, 16
+       and 17 slots, against 35 in priority mode; every cell was granted
+       and none dropped.
+     - high
+     - Open. The interface states the cost in budget mode (an output
+       requested in every slot leads once in 32 frame starts and once in
+       32 other slots); no rule was found that serves finding S1 and
+       rotates as one pointer. Proposed test: LR1, LS1 and LS2 in budget
+       mode from equal pointers, with a bound that the rule gives.
+     - Not in the bench.
+     - Open (README).
+   * - LQ2
+     - "No output is skipped as lead in every frame" holds when the frame
+       start runs and the output takes part in it. Finding S1's case with
+       ``egr_ready[0]`` 0 at every frame-start snapshot, or ENABLE 0 at
+       every frame start, falls back on the lead pointer of the other
+       slots.
+     - medium
+     - Open for ENABLE 0. On a scratch copy of check LS3 with output 0 not
+       ready at every frame start (not part of the bench), input 4 was
+       served within 5 slots at every phase.
+     - Not in the bench.
+     - Open (README).
+   * - LQ3
+     - The interface's section Requests still said that lead pointers are
+       reloaded at a frame start.
+     - medium
+     - It now says that no frame start loads a lead pointer.
+     - Reading of the interface.
+     - Done.
+   * - LQ4
+     - Row A1 still expected the counter's lead pointer at slot 28, rows
+       A1 and S1 gave results of the counter's bench, and S1 stated no
+       bound.
+     - medium
+     - Rows A1 and S1 restated for the check of release 2.2, with S1's
+       bound of 8 frames and LS3's of 24 slots.
+     - Checks A1, S1 and LS3.
+     - Run 22.
+   * - LQ5
+     - The integration notes said that unicast grants and budgets are as in
+       release 2.1; the unicast pass takes what the multicast pass leaves
+       free, and multicast copies spend the budgets, so a different lead
+       moves both.
+     - medium
+     - The integration notes' section Release 2.2 says so.
+     - Reading of the integration notes.
+     - Done.
+   * - LQ6
+     - LEAD_HOLD set, then MODE changed: a frame lead pointer held since an
+       earlier budget-mode frame leads the budget-mode frame starts again.
+     - low
+     - Open: it follows from the rule as written; no Outcomes row and no
+       check covers it.
+     - Not in the bench.
+     - Open.
+   * - LQ7
+     - Wording: the reset paragraph of Lead hold named slot 0's pass, which
+       never happens; LR2's reason holds in budget mode only; the Outcomes
+       row for MODE did not say that the MODE chooses the frame start's
+       pointer.
+     - low
+     - The interface's Lead hold and Outcomes rows corrected; row LR2's
+       reason holds as written for the first form, which had no mode.
+     - Reading of the interface.
+     - Done.
+   * - LQ8
+     - The bus-timing sentence on cycles with ``ahb_hready`` 0 read as if it
+       also covered the block's own wait-state and ERROR cycles.
+     - low
+     - The sentence excepts the cycles of the block's own responses.
+     - Reading of the interface.
+     - Done.

@@ -423,10 +423,15 @@ Shifting loses the functional state: the memories are held while the
 logic around them shifts. Leave shift mode under reset: drive ``rst_n`` low
 so that it is sampled low at two clock edges or more before ``test_mode``
 returns to 0, and hold it low for at least three cycles of the functional
-clock after that (Interface of bellis_xsch, section Reset). The RTL's
-assertions in the enqueue unit, the free lists and the groups are off
-while ``test_mode`` is 1; in a simulation where ``test_mode`` falls before
-the reset, the logic runs on the shifted state and they fire.
+clock after that (Interface of bellis_xsch, section Reset). In shift mode
+every flop takes its scan input, so in the layout netlist the samples of
+``rst_n`` there reset nothing: the reset acts from the first edge after
+``scan_en`` falls, and the grant and drop outputs are 0 from the second
+edge after shift mode ends (the RTL, which has no scan chains, is reset in
+shift mode already). The RTL's assertions in the enqueue unit, the free
+lists and the groups are off while ``test_mode`` is 1; in a simulation
+where ``test_mode`` falls before the reset, the logic runs on the shifted
+state and they fire.
 
 ``scan_en`` drives the SE pin of every flop. ``test_mode`` opens every clock
 gate (those of the RTL and those that synthesis adds over banks of 8 to 64

@@ -278,8 +278,9 @@ scheduler grants each output at most one cell a slot.
 Requests
 --------
 
-At the snapshot of slot m the block forms these requests. Budgets and lead
-pointers are first reloaded if the slot starts a frame (see Budgets).
+At the snapshot of slot m the block forms these requests. Budgets are first
+reloaded if the slot starts a frame (see Budgets and frames); no frame
+start loads a lead pointer.
 
 Multicast request of input i at window position p (p = 0 to D - 1), a 32-bit
 set: the residue of the cell at position p, less every output in the residues
@@ -307,16 +308,17 @@ k takes part, and k is in input i's multicast request at p.
 1. Every output k with some R(i, k) chooses c(k), the first input i at or after
    its multicast pointer with R(i, k).
 2. The lead is the first output at or after position p's frame lead pointer,
-   if slot m starts a frame in budget mode, or else its lead pointer, that
-   has some R(., k). If there is none, position p does nothing.
+   if slot m starts a frame and the mode that comes into force with it is
+   budget mode, or else its lead pointer, that has some R(., k). If there is
+   none, position p does nothing.
 3. The lead's choice I = c(lead) takes every output k with R(I, k).
 4. Every other output k with a request takes its own choice c(k).
 5. Every output that took an input is reserved. Every input that took at least
    one output is reserved, and sends its position-p cell to those outputs.
-6. The pointer that step 2 read becomes lead + 1, unless
-   ``CTRL.LEAD_HOLD`` holds it (see Lead hold). The multicast pointer of each output that took its own
-   choice c(k) (in step 3 or 4) becomes c(k) + 1; an output whose choice
-   was overridden in step 3 keeps its pointer.
+6. The pointer that step 2 read becomes lead + 1, unless ``CTRL.LEAD_HOLD``
+   holds it (see Lead hold). The multicast pointer of each output that took
+   its own choice c(k) (in step 3 or 4) becomes c(k) + 1; an output whose
+   choice was overridden in step 3 keeps its pointer.
 
 The multicast pass is the Multi-Level Round-Robin Multicast Scheduling
 algorithm of Traffic Management for Next Generation Transport Networks,
@@ -454,8 +456,9 @@ Reset. ``LEAD_HOLD`` is 0 after reset, like the rest of CTRL; a reset while
 it is 1 clears it, and sets the lead pointers and the frame lead pointers to
 0 (see Reset). A transfer whose address phase is sampled at edge 0 is
 handled normally: a read of CTRL returns 0, and a write takes effect at
-edge 2, so it applies from the step after slot 0's pass (slot 0 never runs,
-as ``ENABLE`` is 0 after edge 0).
+edge 2, before any step: slot 0 never runs, as ``ENABLE`` is 0 after edge
+0, so it has no pass and no step, and the write applies to every step from
+the first pass on.
 
 Registers
 ---------
@@ -578,7 +581,8 @@ A write's data is taken from ``ahb_hwdata`` at edge a + 1 and takes effect at
 edge a + 2. A read returns the register as it stands after edge a, so an
 update at edge a is seen and one at edge a + 1 is not. ``ahb_hrdata`` is 0
 except at the completing edge of an OKAY read. IDLE and BUSY transfers, and
-cycles with ``ahb_hsel`` 0 or ``ahb_hready`` 0, get OKAY with no wait state.
+cycles with ``ahb_hsel`` 0 or ``ahb_hready`` 0, get OKAY with no wait state,
+except the cycles of the block's own responses in the table above.
 The next address phase can be sampled at the completing edge.
 
 Reset
@@ -626,14 +630,16 @@ Outcomes where requests meet
    * - Enqueue and dequeue of one VOQ in one slot
      - The grant takes the head cell; the new cell joins the tail. Which cells
        a snapshot counts follows Unicast queues.
-   * - Full enqueue FIFO, 64 unicast cells, 64 multicast cells, zero fanout
+   * - Full enqueue FIFO, unicast or multicast count at 64, zero fanout
      - The notification is dropped, returned on its lane at edge e + 2, and
        counted by reason.
    * - Counter increment and AHB access to it in one cycle
      - A read at address edge a sees increments up to edge a. A write takes
        effect at edge a + 2 and replaces that edge's increment.
    * - CTRL.MODE, WEIGHT or FRAME_LEN written mid-frame
-     - Comes into force at the next frame start.
+     - Comes into force at the next frame start; the MODE that comes into
+       force also chooses the pointer that the frame start's pass leads
+       from.
    * - CTRL.ENABLE written mid-slot
      - Read only at snapshots; a slot that started completes.
    * - CTRL.LEAD_HOLD written mid-slot or at a frame start
