@@ -822,6 +822,43 @@ would be smaller than these tables show, and the release 2.0 figures
 would have been lower too. Plan your supply for the figures of this
 section as estimates.
 
+Release 2.2: the lead rule and the checks in shift mode
+-------------------------------------------------------
+
+Release 2.2 changes which output leads the multicast pass and stops the
+RTL's assertions in shift mode (Plan of bellis_xsch, section Release 2.2).
+Die, pins, pin order, ports, registers, their edges, the port budgets and
+the test modes are release 2.1's. Its layout is a new run of the flow in
+that frozen floorplan: Run 22 (runs/22_release_2_2.rst), final DEF SHA-256
+``fac0e06064afc1dbb15fd8c5f2f95ef5747c15e4851d84e46d7e673c93d219da``; the figures of this section are that layout's.
+
+* Multicast grants. In priority mode every slot's lead comes from one
+  rotating pointer per position, as in the published algorithm; in budget
+  mode the slots that start a frame rotate a pointer of their own
+  (Interface of bellis_xsch, sections Matching and Budgets and frames).
+  No frame start loads a pointer, and the frame lead counter of release
+  2.1 is gone. For the same traffic, the multicast grants differ from
+  release 2.1's, and with them the unicast grants, which take what the
+  multicast pass leaves free, and the budgets, which the multicast copies
+  spend; every port and register edge is as before.
+* Software. ``CTRL.LEAD_HOLD`` holds both pointers of every position; in
+  budget mode the held leads are two, one for the slots that start a
+  frame and one for the others (section Lead hold of the interface).
+* Test. Leave shift mode under reset, with ``rst_n`` sampled low at two
+  edges or more before ``test_mode`` falls (section Test modes and scan
+  chains above). The assertions of the RTL are off while ``test_mode`` is
+  1; no synthesized logic changed for it.
+* The hand-off views are rebuilt on this layout: GDS, netlist, LEF, SPEF,
+  the Liberty models of both modes at SS, TT and FF, and the constraints
+  of each mode at each grade; the scan chains are stitched again on its
+  placement (``scan_chains.rpt``): 29,452 flops, chains 0, 4, 8 and 12 of 1,840 flops and the other twelve of 1,841, so twelve chains deliver their input inverted.
+* Figures (Run 22, sign-off at 1171.875 MHz): power 93.61 mW at TT on
+  the workload (release 2.1: 95.03 mW), of which the memories 57.98 mW;
+  setup +24.7 ps at SS, hold +8.3 ps at FF; static drop 1.16% on VSS and
+  0.87% on VDD; clock skew 49.3 ps and latest clock pin 272.3 ps at SS by
+  the clock report. At 976.5625 MHz: 78.61 mW (release 2.1:
+  79.79 mW), setup +195.7 ps at SS.
+
 Port budgets
 ------------
 

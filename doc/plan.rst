@@ -2053,6 +2053,12 @@ the flow rebuilds the whole layout with every stage's checks, and the own
 checks and sign-off then judge the result as for any release. No ECO or
 metal-change script is added for release 2.2.
 
+Results. Run 22 (runs/22_release_2_2.rst) gives the release's figures,
+which the README's section Targets and results lists against release
+2.1's: setup +24.7 ps at SS at 0.853 ns by sign-off against the goal of
++16 ps, power 93.61 mW against 100 mW, and 157,356 cells in the final
+layout against release 2.1's 160,550.
+
 Power grid
 ----------
 

@@ -20,3 +20,8 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,worst_hold_ps,drc_count,cell_are
 19_occupancy_gates,Run 18 with the occupancy flags behind 64 gates (commit 066bc3c) and the threshold stage (commit 1b67c64),"final layout; sign-off power (failed), slack and logic checks",29.4,0.0,2,7.0,,22496.4,156297,,"flow +25.4 ps SS and +7.3 ps FF; threshold stage 7,592 cells to LVT, SLVT 13.1% to 8.2%; sign-off slack +29.4/+7.0 ps; power failed: the workload failed on the final netlist, group 3's register file branch hung below a u_enqueue gate (equiv named the two memory gates); rtl could not read the occupancy flags written as unpacked arrays ($mem_v2); coverage 100% lines 99.6% branches, mutants 28 of 30 and 20 of 20"
 20_release_2_1_first,release 2.1 (commit 48eb46d): make signoff in a clean clone,whole sign-off at 1171.875 MHz (stopped: macros error),,,,,,22784.7,160550,55.49,"final DEF 5ac20679...; flow +21.1 ps SS, +3.7 ps FF; own checks 18 of 20 (the spare check: 176 groups against 169, a free spare flop 37.66 um from an ungated leaf against 37); sign-off macros: the register file model's upward reference to bellis_xsch.clk cannot be read alone (fixed in 27ec2d7); 21 checks passed before the stop, among them power (95.0 mW by its instance list), slack, gatesim, rtl, equiv, ir, routing, lvs"
 21_release_2_1,release 2.1 (commit 27ec2d7): make signoff in a clean clone,"recorded sign-off at both grades (SIGNOFF PASS); own checks 18 of 20 (spares, measure)",33.4,0.0,,3.7,0,22784.7,160550,55.49,"the same final DEF as Run 20 (5ac20679...); SIGNOFF PASS at 1171.875 MHz with 29 checks (power 95.03 mW against at most 100, setup +33.4 ps against at least +16, hold +3.7 ps FF, drop 1.31%) and at 976.5625 MHz with 28 (79.79 mW, +204.4 ps); the spare check fails on 176 groups and one free spare flop 37.66 um from an ungated leaf; release bars not run; CI 10 of 10 in 743 s on dc257ef after the floorplan check's band"
+22a_first_form,"release 2.2's first lead rule, a frame lead pointer loaded at every frame start (commit b87099e)",final layout; sign-off slack alone,18.6,0.0,9,3.2,,22244.7,154543,,"flow +4.3 ps SS against sign-off +18.6 ps (the flow 14.3 ps worse); spare check 168 groups, 22.79 and 33.08 um; a review of the rule then found LR1 (the load throws each frame's rotation away) and LR2 (a frame start without a lead freezes the pointer)"
+22b_two_pointers,"release 2.2's second lead rule, two pointers in both modes (commit 4adeb69)",final layout,-6.5,-42.5,7,3.3,,22697.3,158753,,"the routed repair ended at +4.3 ps by its own reading and the next stage read -6.5 ps: the repair counted the port budgets from the clock arrival on estimated wires (ahb_hwdata[18] through five hold buffers); reading the constraints after the extraction (commit 9869cd9) gave +4.3 ps and, with a repair margin of 10 ps, +12.0 ps; bench check LR1 failed on this rule at frames of 2, 4 and 16 slots (64, 64, 41 slots against 35)"
+22c_release_rule,"release 2.2's lead rule, the frame lead pointer in budget mode alone (commit 1bf6001), with the routed repair of commit 9869cd9",final layout; own checks,16.3,0.0,1,8.3,,22518.6,157356,55.05,"final DEF fac0e060...; spare check at release 2.1's bounds: 170 groups against 169, a free spare flop 40.58 um from the ungated clock against 37; bounds set by the plan's rule to 170, 20 and 45 um (commit 0a8767e)"
+22d_bench_runs,"the bench of commit df4a8cc, then commit 77f6088","sign-off lock, design, bench, coverage, mutants; CI",,,,,,,,,"sign-off design failed on 14 runs (at most 12) and the bench's override of LA_DEPTH; 77f6088 folds the new checks into the runs lead_hold and enable_toggle and keeps the block's parameters (make lead-depth3 uses a copy of the bench): lock, design, bench, coverage (100% lines and branches) and mutants (100%) pass; CI 11 of 11 in 842 s on a clean clone"
+22_release_2_2,"release 2.2 (commit 123b8d9): make signoff in a clean clone, made twice (the first make's machine was shut down during its release run)","recorded sign-off at both grades and release sign-off (SIGNOFF PASS)",24.7,0.0,1,8.3,0,22518.6,157356,55.05,"final DEF fac0e060... in both makes; hand-off and 21 own checks pass; recorded SIGNOFF PASS at 1171.875 MHz (power 93.61 mW, setup +24.7 ps SS, hold +8.3 ps FF, drop 1.16%) and at 976.5625 MHz (78.61 mW, +195.7 ps); the repeat's clone stood apart from the locked files, so its recorded runs had lock not applicable (28 and 27 checks) and lock ran alone (pass); release bars SIGNOFF PASS with 30 checks, record equal; CI 11 of 11 in 840 s on 123b8d9"
