@@ -197,3 +197,6 @@ started empty. This clone did not stand beside the locked files.
 CI: ``.ci/run`` on a clean clone of commit 123b8d9 (home folder empty, no
 standard input): 11 of 11 steps in 840 s, beside the hand-off build of
 the release run.
+
+CI on a clean clone of commit b1b670e, which records this run, on the new machine
+(home folder empty, no standard input): 11 of 11 steps in 1,295 s.
