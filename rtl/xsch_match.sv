@@ -70,6 +70,7 @@ module xsch_match #(
   logic [D-1:0][4:0]    lead_pointer;
   logic [D-1:0][4:0]    frame_lead_pointer;
   logic                 slot_frame_lead;
+  logic                 slot_budget_mode;
   logic [4:0]           lead_pointer_select;
   logic [31:0]          lead_grant;
   logic [4:0]           lead_choice;
@@ -91,6 +92,12 @@ module xsch_match #(
   logic [31:0]          position_budget;
   logic [31:0]          budget_copy;
   logic [31:0]          own_choice;
+  logic [31:0]          overridden;
+  logic                 lead_step;
+  logic [D-1:0]         lead_step_select;
+  logic [4:0]           lead_step_base;
+  logic [4:0]           overridden_choice;
+  logic [4:0]           lead_step_value;
 
   logic [31:0][31:0]    reversed_set;
   logic [31:0][31:0]    accept_request;
@@ -408,31 +415,75 @@ module xsch_match #(
 
   // Note whether the slot leads from the frame lead pointers
   // A slot does when it starts a frame in budget mode. The frame counter
-  // steps at the snapshot, so the flag of the slot is taken there for the
+  // steps at the snapshot, so the flags of the slot are taken there for the
   // passes that follow it; the mode is the one the frame brings into force.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_frame_lead <= 1'b0;
+      slot_budget_mode <= 1'b0;
     end else if (clear_cycle) begin
       slot_frame_lead <= frame_start & budget_mode;
+      slot_budget_mode <= budget_mode;
     end
   end
 
+  // Mark the outputs whose own choice was overridden
+  // At each take, every output that took part is marked when the lead's
+  // input took it in place of its own choice c(k), and unmarked when it
+  // took c(k). An output that took no part keeps its mark.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++) begin
+      if (!reset_n) begin
+        overridden[k] <= 1'b0;
+      end else if (take_cycle && column_valid[k]) begin
+        overridden[k] <= ~own_choice[k];
+      end
+    end
+  end
+
+  // Note the step of the lead pointer at the take
+  // A pass with a lead steps the pointer it led from unless the lead hold
+  // is set. The step is made at the next edge, from the marks that the
+  // take left.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lead_step <= 1'b0;
+    end else begin
+      lead_step <= take_cycle & lead_valid & ~lead_hold;
+    end
+    lead_step_select <= position_select;
+    lead_step_base <= lead_index + 5'd1;
+  end
+
+  // Find the first marked output at or after one past the lead
+  /* verilator lint_off PINCONNECTEMPTY */
+  xsch_rr_arb u_overridden_arb (
+    .request     (overridden),
+    .pointer     (lead_step_base),
+    .grant       (),
+    .grant_index (overridden_choice)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Choose the value of the step
+  // In budget mode the pointer becomes the first marked output at or after
+  // one past the lead, or one past the lead when no output is marked; in
+  // priority mode always one past the lead.
+  assign lead_step_value = (slot_budget_mode && (|overridden)) ? overridden_choice : lead_step_base;
+
   // Move the lead pointers
-  // The pass of a slot steps the pointer it led from to one past its lead:
-  // the frame lead pointer in a slot that starts a frame in budget mode,
-  // else the lead pointer. While the lead hold is set, no pointer of either
-  // kind changes.
+  // The step goes to the frame lead pointer in a slot that starts a frame
+  // in budget mode, else to the lead pointer.
   always_ff @(posedge clk) begin
     for (int p = 0; p < D; p++) begin
       if (!reset_n) begin
         lead_pointer[p] <= 5'd0;
         frame_lead_pointer[p] <= 5'd0;
-      end else if (take_cycle && position_select[p] && lead_valid && !lead_hold) begin
+      end else if (lead_step && lead_step_select[p]) begin
         if (slot_frame_lead) begin
-          frame_lead_pointer[p] <= lead_index + 5'd1;
+          frame_lead_pointer[p] <= lead_step_value;
         end else begin
-          lead_pointer[p] <= lead_index + 5'd1;
+          lead_pointer[p] <= lead_step_value;
         end
       end
     end
