@@ -139,12 +139,15 @@ if {$returned != 0} {
     error "flow: cells still fall under the floor of $slack_floor ps after eight rounds"
 }
 
-# Check that the worst slack did not move
+# Check that the worst slack did not move below the floor
+# A worst slack under the floor must stay as it was; one above it may come
+# down to the floor, where the swapped paths end, and no lower.
 set after [report_corner_slack "after the swap"]
 lassign [dict get $before ss] setup_before
 lassign [dict get $after ss] setup_after
-if {$setup_after < $setup_before - 0.5} {
-    error [format "flow: the swap took setup at SS from %.1f to %.1f ps" $setup_before $setup_after]
+set setup_bound [expr {min($setup_before, $slack_floor)}]
+if {$setup_after < $setup_bound - 0.5} {
+    error [format "flow: the swap took setup at SS from %.1f to %.1f ps, under %.1f ps" $setup_before $setup_after $setup_bound]
 }
 dict for {corner figures} $after {
     lassign $figures setup setup_total hold hold_total
