@@ -297,9 +297,10 @@ Matching
 
 Pointers: each position p has a lead pointer and a frame lead pointer, each
 output k a multicast pointer, each output j a unicast grant pointer and each
-input i a unicast accept pointer. All are 5 bits and 0 after reset. "The
-first x at or after pointer v" means the lowest x >= v with the property,
-else the lowest x < v with it.
+input i a unicast accept pointer. All are 5 bits and 0 after reset. Each
+output k also has an override mark, 1 bit and 0 after reset. "The first x at
+or after pointer v" means the lowest x >= v with the property, else the
+lowest x < v with it.
 
 Multicast pass, for p = 0, 1, ..., D - 1 in turn. Inputs and outputs reserved
 at a lower position take no part. R(i, k) is 1 when input i takes part, output
@@ -315,10 +316,16 @@ k takes part, and k is in input i's multicast request at p.
 4. Every other output k with a request takes its own choice c(k).
 5. Every output that took an input is reserved. Every input that took at least
    one output is reserved, and sends its position-p cell to those outputs.
-6. The pointer that step 2 read becomes lead + 1, unless ``CTRL.LEAD_HOLD``
-   holds it (see Lead hold). The multicast pointer of each output that took
-   its own choice c(k) (in step 3 or 4) becomes c(k) + 1; an output whose
-   choice was overridden in step 3 keeps its pointer.
+6. The multicast pointer of each output that took its own choice c(k) (in
+   step 3 or 4) becomes c(k) + 1, and its override mark becomes 0. An output
+   whose choice was overridden in step 3 (I took it and I is not c(k)) keeps
+   its multicast pointer, and its override mark becomes 1. An output that
+   took no part keeps both.
+7. The pointer that step 2 read steps, unless ``CTRL.LEAD_HOLD`` holds it
+   (see Lead hold). In budget mode (the mode in force for slot m) it
+   becomes the first output at or after lead + 1 whose override mark, as
+   step 6 left it, is 1, or lead + 1 if no override mark is 1. In priority
+   mode it becomes lead + 1.
 
 The multicast pass is the Multi-Level Round-Robin Multicast Scheduling
 algorithm of Traffic Management for Next Generation Transport Networks,
@@ -339,18 +346,25 @@ The block departs from the algorithm in these points:
   in budget mode, outputs whose budget is spent.
 * In budget mode each position keeps two dictator pointers: the frame
   lead pointer for the slots that start a frame, where the budgets are
-  reloaded, and the lead pointer for the other slots. Each rotates as in
-  the algorithm over the slots of its kind, so the leads of the frame
-  starts rotate among their requesting outputs from frame to frame, and no
-  output is skipped as lead in every frame; an output requested in every
-  slot leads once in every 32 frame starts and once in every 32 other
-  slots. In priority mode every slot leads from the lead pointer, which is
-  the algorithm's dictator pointer, and the frame lead pointer is neither
-  read nor changed. ``CTRL.LEAD_HOLD`` can hold both pointers (see Lead
-  hold). The frame lead pointers first appear in release 2.2; up to
-  release 2.1 each position had one lead pointer, which every frame start,
-  in either mode, loaded from a frame lead counter that stepped by one
-  output a frame.
+  reloaded, and the lead pointer for the other slots. A step of either
+  goes to the first output whose choice was overridden at its last pass
+  (step 7), where the algorithm steps one past the lead. In budget mode an
+  output's budget can be spent by the lead's input in place of its own
+  choice, and then it takes no part until the next frame start; the marks
+  make such an output the next lead of either pointer, wherever its first
+  pass of the next frame falls. While only one output is marked and
+  ``LEAD_HOLD`` is 0, both pointers step to it, so it is overridden at most once more, at a pass
+  of the pointer that has not yet stepped since the first override, and
+  then leads at its next pass. With no output marked each pointer rotates
+  as in the algorithm over the slots of its kind. In priority mode every
+  slot leads from the lead pointer, which steps one past the lead as the
+  algorithm's dictator pointer does, and the frame lead pointer and the
+  marks are not read. ``CTRL.LEAD_HOLD`` can hold both pointers (see Lead
+  hold). The override marks first appear in release 2.3; in release 2.2 a
+  step in budget mode went to lead + 1. The frame lead pointers first
+  appear in release 2.2; up to release 2.1 each position had one lead
+  pointer, which every frame start, in either mode, loaded from a frame
+  lead counter that stepped by one output a frame.
 * The unicast pass below follows the multicast pass in the same slot.
 
 Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
@@ -399,7 +413,7 @@ starts a frame. At that snapshot, before the requests are formed:
 * every output's budget is set to its ``WEIGHT`` register as it stands after
   edge Z(m) - 1;
 * if the mode that comes into force is budget mode, the multicast pass of
-  the slot leads from the frame lead pointers (steps 2 and 6 of the
+  the slot leads from the frame lead pointers (steps 2 and 7 of the
   multicast pass); a slot that does not run has no pass and changes no
   pointer.
 
@@ -426,17 +440,18 @@ with ``LEAD_HOLD`` 0. The bit lets software keep the leads where they
 stand while it measures an output's multicast service.
 
 While ``LEAD_HOLD`` is 1, no lead pointer and no frame lead pointer
-changes: none steps after a pass (step 6 of the multicast pass). In budget
+changes: none steps after a pass (step 7 of the multicast pass). In budget
 mode the slots that start a frame still lead from the frame lead pointers
 and the other slots from the lead pointers, so the held leads are two, one
 for each kind of slot (one with ``FRAME_LEN`` 1); in priority mode there is
-one. The multicast, grant and accept pointers, the budgets, the mode, the
-frame length and the frame counter run as with ``LEAD_HOLD`` 0. A step that the
-bit holds is not made later. Once the bit is 0 again, each pointer steps
+one. The multicast, grant and accept pointers, the override marks, the
+budgets, the mode, the frame length and the frame counter run as with
+``LEAD_HOLD`` 0. A step that the bit holds is not made later. Once the bit is 0 again, each pointer steps
 from the value held after the next pass that leads from it.
 
 The bit is read once for each step: the step of position p's pointer after
-the pass of slot m is made at edge Z(m) + 3p + 3 and reads ``LEAD_HOLD`` as
+the pass of slot m is decided at edge Z(m) + 3p + 3, the pass's take, and
+reads ``LEAD_HOLD`` as
 it stands after edge Z(m) + 3p + 2. With D = 2 these are edges Z(m) + 3
 (position 0) and Z(m) + 6 (position 1); with D = 3 also Z(m) + 9 (position
 2). No other edge reads it.
@@ -453,8 +468,8 @@ d from 1 to 3: position 1 from slot n, position 0 from slot n + 1). Whether
 slot m starts a frame does not change these edges.
 
 Reset. ``LEAD_HOLD`` is 0 after reset, like the rest of CTRL; a reset while
-it is 1 clears it, and sets the lead pointers and the frame lead pointers to
-0 (see Reset). A transfer whose address phase is sampled at edge 0 is
+it is 1 clears it, and sets the lead pointers, the frame lead pointers and
+the override marks to 0 (see Reset). A transfer whose address phase is sampled at edge 0 is
 handled normally: a read of CTRL returns 0, and a write takes effect at
 edge 2, before any step: slot 0 never runs, as ``ENABLE`` is 0 after edge
 0, so it has no pass and no step, and the write applies to every step from
@@ -591,8 +606,8 @@ Reset
 The logic is reset at every edge that follows an edge at which ``rst_n`` is
 sampled low. So one low sample resets the block, and edge 0 is itself a reset
 edge. After reset: every queue and FIFO is empty, every count is 0, every
-window and staged cell is empty, every pointer, budget and counter is 0, the
-frame counter is 0, and the registers hold their reset
+window and staged cell is empty, every pointer, override mark, budget and
+counter is 0, the frame counter is 0, and the registers hold their reset
 values. Cells held when reset came are lost and are not returned. The datapath
 is reset with the scheduler. SRAM contents are kept but never read before they
 are written again.

@@ -307,7 +307,8 @@ Units
      - Multicast pass and unicast iterations
    * - ``xsch_rr_arb``
      - ``u_match.g_column[k].u_column_arb`` (32),
-       ``u_match.g_row[i].u_accept_arb`` (32), ``u_match.u_lead_arb``
+       ``u_match.g_row[i].u_accept_arb`` (32), ``u_match.u_lead_arb``,
+       ``u_match.u_overridden_arb``
      - 32-way round-robin arbiter in one cycle
    * - ``xsch_grant``
      - ``u_grant``
@@ -412,7 +413,8 @@ Slot schedule
        counter and, at a frame start, reloads the budgets and brings MODE
        and FRAME_LEN into force. ``u_match`` clears its reservations and
        notes whether the slot starts a frame in budget mode, which selects
-       the pointers that the slot's passes lead from. SLOTS counts a
+       the pointers that the slot's passes lead from, and whether the slot
+       runs in budget mode, which chooses how they step. SLOTS counts a
        running slot.
    * - +1 to +3D
      - Multicast position p in three cycles. At +(3p+1) each output's choice
@@ -420,8 +422,9 @@ Slot schedule
        requested outputs are registered. At +(3p+3) I takes its outputs, the
        other outputs take their own choice, and the reservations, the commit
        rows of free inputs, the budgeted copies, the multicast pointers and
-       the position's lead pointer (its frame lead pointer in a slot that
-       starts a frame in budget mode) load.
+       the override marks load. At +(3p+4) the position's lead pointer (its
+       frame lead pointer in a slot that starts a frame in budget mode)
+       loads its step, from the marks of +(3p+3).
    * - +3 to +10
      - Enqueue FIFO pops, one per FIFO per edge
    * - P+2
@@ -551,8 +554,8 @@ of the coming cycle and registers the decoded selects, so that its wide select
 nets start from its own flops rather than from ``u_slot``. Each input row also
 registers its own request selects from the reservations of the coming cycle.
 
-The core has 65 arbiters of one kind, ``xsch_rr_arb``. Each grants the first
-request at or after its pointer in one cycle.
+The core has 66 arbiters of one kind, ``xsch_rr_arb`` (65 up to release
+2.2). Each grants the first request at or after its pointer in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -577,13 +580,24 @@ request at or after its pointer in one cycle.
      - frame lead pointer of the position in a slot that starts a frame in
        budget mode, else its lead pointer
      - The lead output among the outputs with a multicast request
+   * - 1 step arbiter (release 2.3)
+     - one past the lead
+     - The first output with an override mark, the step of the pointer
+       that the pass led from in budget mode
 
 A multicast position runs in three cycles. In the first, the column arbiters
 choose and the lead arbiter finds the lead. In the second, the lead's choice I
 and the outputs that I requests are registered. In the third, every output
 that I requests takes I, and every other output with a request takes its own
 choice. An output that I requests and whose own choice was I also counts as
-having taken its own choice, so its multicast pointer moves.
+having taken its own choice, so its multicast pointer moves. Each output with
+a request also loads its override mark: 1 when I took it in place of its own
+choice, else 0. In the cycle after the third, a further round-robin
+arbiter finds the first marked output at or after one past the lead, from
+the marks and the registered lead, and the pointer that the pass led from
+loads it in budget mode (one past the lead in priority mode, or with no
+output marked). No lead pointer is read again before the next slot's
+first position, so the step a cycle later changes no lead.
 
 Each input has a commit row (take, position, set) behind its own clock gate.
 The row loads at every take edge while its input is still free. It therefore
@@ -738,9 +752,8 @@ Control and registers.
      - 1
      - ``u_ahb``
      - ``u_match`` (its input ``lead_hold``)
-     - CTRL.LEAD_HOLD, from release 1.2; read at each edge at which a lead
-       or frame lead pointer would change: the step of position p in phase
-       3p + 3
+     - CTRL.LEAD_HOLD, from release 1.2; read once for each step of a lead
+       or frame lead pointer, at the take of position p in phase 3p + 3
    * - ``frame_length``
      - 16
      - ``u_ahb``
