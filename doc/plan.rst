@@ -1360,12 +1360,15 @@ the count, reach figures and the check's bounds below are release 1.1's,
 and section Release 2.0 gives the new ones (169 groups, 23 and 37 um).
 Release 2.1's layout (Run 21) had 176 groups and a free spare flop 37.66
 um from the ungated clock, over release 2.0's bound. Release 2.2's layout
-(Run 22, ``make spares``) has 170 groups, every register within 17.28 um
+(Run 22, ``make spares``) had 170 groups, every register within 17.28 um
 of a free spare flop and every free spare flop within 40.58 um of a leaf
-of the ungated clock; the check holds these at 20 and 45 um by the rule
-below. The reach to the clock follows where the clock tree puts the leaves
-of the ungated clock, fewer since release 2.1 gated the occupancy flags:
-300 in Run 21, 240 in Run 22. A 45 um net adds about 8 fF and 6 ps of
+of the ungated clock. Release 2.3's layout (Run 23, ``make spares``) has
+173 groups, every register within 19.06 um of a free spare flop and every
+free spare flop within 40.04 um of a leaf of the ungated clock; the check
+holds these at 21 and 45 um by the rule below. The reach to the clock
+follows where the clock tree puts the leaves of the ungated clock, fewer
+since release 2.1 gated the occupancy flags: 300 in Run 21, 240 in Run 22,
+265 in Run 23. A 45 um net adds about 8 fF and 6 ps of
 wire delay by the wire values below.
 
 Reach. On the layout of release 1.1 (Run 11, ``make spares``), no
