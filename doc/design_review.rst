@@ -37,9 +37,10 @@ changed plan alone; row E5 was found before it, when the plan was
 written. Their results are those of Run 12 (runs/12_release_1_2.rst).
 Rows GS1 to GS5 and GR1 to GR11 come from the reviews of release 2.0,
 the speed grade at 1171.875 MHz; rows P1 to P5 and PR1 to PR7 from the
-reviews of release 2.1, its power recovery; rows LS1 to LS5 and LR1 to LR5,
-in the last section, from release 2.2, its lead rule and its checks in
-shift mode.
+reviews of release 2.1, its power recovery; rows LS1 to LS5, LR1 to LR5
+and LQ1 to LQ8 from release 2.2, its lead rule and its checks in shift
+mode; rows LT1 to LT10, in the last section, from release 2.3, the
+override marks of the lead rule.
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +202,18 @@ shift mode.
        never served.
      - high
      - In budget mode the slots that start a frame, where the budgets are
-       reloaded, lead from a pointer of their own, which rotates among their
-       requesting outputs from frame to frame (release 2.2; up to release
-       2.1 every
+       reloaded, lead from a pointer of their own (release 2.2), and from
+       release 2.3 every step in budget mode goes to the first output whose
+       own choice was overridden at its last pass, so an output whose budget
+       the lead's input spent leads next, wherever its pass falls (rows LT1
+       and LT2 show release 2.2's rule failing; up to release 2.1 every
        frame start loaded the lead pointers from a frame lead counter that
        stepped by one output a frame, which rows LS1 and LS2 show failing).
      - Check S1 in ``test=budget``: the case above, input 4 served within
        8 frames of 4 slots; from release 2.2 also check LS3, the case at
-       every phase of the frame, within 24 slots.
-     - Pass (Run 22).
+       every phase of the frame, within 24 slots; from release 2.3 also
+       checks LT1 and LT2.
+     - Pass (Run 23).
    * - S2
      - One notification in ten slots dropped: each drop kept one datapath
        buffer for ever, and all 65,536 pointers were gone after 10.7 ms.
@@ -1260,9 +1264,12 @@ LQ8. Results name the run that gave them: Run 22 (release 2.2).
        requested in every slot leads once in 32 frame starts and once in
        32 other slots); no rule was found that serves finding S1 and
        rotates as one pointer. Proposed test: LR1, LS1 and LS2 in budget
-       mode from equal pointers, with a bound that the rule gives.
+       mode from equal pointers, with a bound that the rule gives. Release
+       2.3's marks send both pointers to the overridden output (row LT7):
+       on the same scratch copy input 3 waited at most 10 slots at each
+       frame length, and LS1 and LS2 in budget mode at most 5.
      - Not in the bench.
-     - Open (README).
+     - Served on scratch runs of release 2.3; no bench check (README).
    * - LQ2
      - "No output is skipped as lead in every frame" holds when the frame
        start runs and the output takes part in it. Finding S1's case with
@@ -1270,11 +1277,15 @@ LQ8. Results name the run that gave them: Run 22 (release 2.2).
        every frame start, falls back on the lead pointer of the other
        slots.
      - medium
-     - Open for ENABLE 0. On a scratch copy of check LS3 with output 0 not
-       ready at every frame start (not part of the bench), input 4 was
-       served within 5 slots at every phase.
-     - Not in the bench.
-     - Open (README).
+     - Release 2.3's override marks (rows LT1 and LT2). On a scratch copy
+       of check LS3 with output 0 not ready at every frame start, release
+       2.2 served input 4 within 5 slots at every phase; that copy kept
+       LS3's traffic, which sends input 1's next pair only when the last
+       is done, and with a pair in every fourth slot release 2.2 failed at
+       one phase (row LT2).
+     - Checks LT1 (ENABLE 0) and LT2 (output 0 not ready) in
+       ``test=lead_hold``.
+     - Run 23.
    * - LQ3
      - The interface's section Requests still said that lead pointers are
        reloaded at a frame start.
@@ -1325,3 +1336,167 @@ LQ8. Results name the run that gave them: Run 22 (release 2.2).
      - The sentence excepts the cycles of the block's own responses.
      - Reading of the interface.
      - Done.
+
+Review of the override marks (release 2.3)
+-------------------------------------------
+
+Rows LT1 and LT2 are the failing cases that led to release 2.3 (Plan of
+bellis_xsch, section Release 2.3). A review then read the requirements,
+the interface, the plan, this record, the RTL and the model of the lead
+rule and Section 4.4 of Traffic Management for Next Generation Transport
+Networks, with no part in writing the change and running nothing, and
+worked cases by hand through the rule of release 2.3; its findings stand
+as LT3 to LT10. Results name the run that gave them: Run 23 (release
+2.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 20 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Last result
+   * - LT1
+     - Budget mode, FRAME_LEN 4, WEIGHT 1, 2 and 2 on outputs 0 to 2,
+       both depths. Input 1 sends {0, 1, 2} and {1, 2} at edge Z(s) of
+       every fourth slot, input 4 {0} every sixteenth slot, and CTRL is
+       written 2 and then 3 around every frame start, so no frame start
+       runs. Release 2.2's frame lead pointer never steps, the lead
+       pointer comes back to output 2 at the first running slot of every
+       frame, input 1 takes output 0 there and spends its budget, and of
+       input 4's 33 cells 19 were granted and 14 still waited at the end,
+       the longest for 525 slots, at all four phases of input 1's pair.
+     - high
+     - Release 2.3's override marks: an output that the lead's input took
+       in place of its own choice is marked, and in budget mode every step
+       of a lead or frame lead pointer goes to the first marked output at
+       or after one past the lead.
+     - Check LT1 in ``test=lead_hold`` at every phase, at D = 2 and by
+       ``make lead-depth3`` at D = 3: every cell of input 4 granted, none
+       dropped, each within 131 slots (32 frames of output 0 and three
+       slots from notification to window).
+     - Run 23: longest wait 13 slots at every phase and both depths.
+   * - LT2
+     - As LT1 with ENABLE 1 throughout and ``egr_ready[0]`` 0 when sampled
+       at edges Z(s) - 1 to Z(s) + 13 of every frame start s: the frame
+       starts run without output 0. With input 1's pair in the slots just
+       before the frame starts, release 2.2 gave the same result as LT1.
+     - high
+     - As LT1.
+     - Check LT2 in ``test=lead_hold``, as LT1.
+     - Run 23: longest wait 9 to 13 slots.
+   * - LT3
+     - The output's requesters reserved at a lower position. The marks
+       serve it, since every position and both kinds of pointer read the
+       same marks, but a waiting cell can move between positions, so with
+       one output marked it can be overridden once at each of the 2D
+       pointers that has not stepped since the first override: up to 2D -
+       1 more times. A waiting cell at a position above 0 whose output a
+       lower position's requesters take is served by the output's own
+       choice, which clears its mark: that is the order of positions with
+       one multicast pointer an output, not the lead rule.
+     - low
+     - The bound of 2D - 1 is stated in the interface (section Matching)
+       and the plan. Proposed test: finding S1's case with output 0 not
+       ready at the frame starts of every other frame, so that its passes
+       alternate between the two kinds of pointer, bound about 17 slots.
+     - Not in the bench.
+     - Open.
+   * - LT4
+     - Variants of the rule. Keyed to one slot of the frame (the first
+       pass of each frame with a lead): serves LT1, not LT2, where that
+       pass is the frame start without the output. Keyed to one pointer's
+       position alone: led round by finding S1's own traffic (LS3). Marked
+       outputs first in the lead search: a second search and select in the
+       first cycle of the position, and led round by the traffic of row
+       LT6. A pointer that stays on a marked output until it leads: a
+       paused output freezes the leads, and the lead is then always the
+       first requesting output after it.
+     - none
+     - Release 2.3 keeps the step to the first marked output; the plan's
+       section Release 2.3 gives the variants.
+     - Reading of the plan.
+     - Done.
+   * - LT5
+     - Wording of the interface's first text of the rule: the departure
+       bullet said the marks make the output the next lead of either
+       pointer and that it is overridden at most once more, which holds at
+       one position and not at a pointer that has not stepped; step 6 left
+       out the outputs without a request; the slots that do not run, the
+       time at which a mark takes effect, the step after the lead hold and
+       the MODE row of Outcomes did not name the marks; the reset of the
+       marks was stated twice.
+     - medium
+     - Each corrected in the interface's sections Requests, Matching,
+       Budgets and frames, Lead hold and Outcomes.
+     - Reading of the interface.
+     - Done.
+   * - LT6
+     - The rule can be led round. Budget mode, FRAME_LEN 1, D = 2: input 1
+       waits with {2}; inputs 10 and 20 keep {1, 2} cells; input 25 has a
+       {0, 1} cell in the window only in slots 4q + 1 and input 15 only in
+       slots 4q + 3; ``egr_ready[2]`` is 0 at the snapshots of the odd
+       slots. The leads repeat 1, 0, 1, 0 with the marks of outputs 1 and
+       2 alternating, output 2 is overridden in every even slot and input
+       1 is never served. With FRAME_LEN 3, LT1's ENABLE writes and
+       WEIGHT[2] 1, the budget takes the place of the ready toggling
+       (period of 6 slots). Each form needs four inputs timed to the slot
+       and an output's absence locked to the pointers; any change of it
+       ends the cycle, and the marks then serve input 1 within a few
+       passes. Release 2.2's rule, and priority mode, are led round by
+       simpler forms of the same traffic.
+     - high
+     - Open. Proposed: one designated marked output, the first marked at
+       or after a pointer that moves only when that output leads or its
+       mark clears, leads whenever it takes part; its select can be made
+       in the position's second cycle, beside the lead's input.
+     - Not in the bench; worked by hand, not run.
+     - Open (README).
+   * - LT7
+     - Finding LQ1 under the marks: with budgets that never run out and
+       LR1's traffic, the overridden output's mark sends both pointers to
+       it, so it leads within two passes of the first override, whatever
+       the distance between the pointers that decided LQ1.
+     - low
+     - None needed. Proposed test: LR1 in budget mode with every WEIGHT at
+       255, bound about 10 slots.
+     - Scratch copy of check LR1 in budget mode (not in the bench).
+     - Release 2.3: at most 10 slots at frames of 2, 4, 16 and 17 (release
+       2.2: 69, 66, 42 and 34).
+   * - LT8
+     - A mark stays while its output takes no part (a paused port, or
+       WEIGHT 0 with no class 3 cells); while it is the only one every
+       step in budget mode returns to it, and the lead is the first
+       requesting output after it. Other overridden outputs are still
+       served through their own marks.
+     - low
+     - Stated in the interface's section Matching.
+     - Reading of the interface.
+     - Done.
+   * - LT9
+     - The documents were behind the change: no section of this record for
+       release 2.3, the integration notes without the change of grants,
+       the README's open list with release 2.2's LQ1 and LQ2, and the
+       bound argument in the bench's comment of case LS3, which describes
+       release 2.2's step to one past the lead.
+     - medium
+     - This section, the integration notes' section Release 2.3 and the
+       README. The bench's comments are left as they stand: the bench
+       change of this release is held to checks LT1 and LT2.
+     - Reading of the documents.
+     - Done, but for the bench comment (open, README).
+   * - LT10
+     - The bench does not reach the weak cases: LT1 and LT2 never put an
+       override at one kind of pointer before a pass at the other, no
+       check moves the waiting cell between positions or has two marked
+       outputs, and the bound of 131 slots would pass a rule that serves
+       input 4 once in eight frames.
+     - low
+     - Open: the checks LT1 and LT2 keep the bound of the failing case's
+       statement, and print the longest wait (13 slots in Run 23).
+       Proposed tests as in rows LT3 and LT6.
+     - Not in the bench.
+     - Open.

@@ -174,8 +174,8 @@ alone. The matching of slot m is sent as grant beats 0 to 7, which the datapath
 samples at edges Z(m) + 25 to Z(m) + 32.
 
 A slot runs only if ``CTRL.ENABLE`` is 1 after edge Z(m) - 1. A slot that does
-not run grants nothing, sends no beats, and its matching moves no pointer and
-takes nothing from a budget. Frame starts (see Budgets) happen at every
+not run grants nothing, sends no beats, and its matching moves no pointer,
+changes no override mark and takes nothing from a budget. Frame starts (see Budgets) happen at every
 snapshot, running or not.
 A slot that runs always sends all eight beats, even with no grant. The enable
 is read at no other time, so a slot that started completes whatever
@@ -319,8 +319,8 @@ k takes part, and k is in input i's multicast request at p.
 6. The multicast pointer of each output that took its own choice c(k) (in
    step 3 or 4) becomes c(k) + 1, and its override mark becomes 0. An output
    whose choice was overridden in step 3 (I took it and I is not c(k)) keeps
-   its multicast pointer, and its override mark becomes 1. An output that
-   took no part keeps both.
+   its multicast pointer, and its override mark becomes 1. An output with
+   no R(., k) keeps both.
 7. The pointer that step 2 read steps, unless ``CTRL.LEAD_HOLD`` holds it
    (see Lead hold). In budget mode (the mode in force for slot m) it
    becomes the first output at or after lead + 1 whose override mark, as
@@ -346,25 +346,37 @@ The block departs from the algorithm in these points:
   in budget mode, outputs whose budget is spent.
 * In budget mode each position keeps two dictator pointers: the frame
   lead pointer for the slots that start a frame, where the budgets are
-  reloaded, and the lead pointer for the other slots. A step of either
-  goes to the first output whose choice was overridden at its last pass
-  (step 7), where the algorithm steps one past the lead. In budget mode an
-  output's budget can be spent by the lead's input in place of its own
-  choice, and then it takes no part until the next frame start; the marks
-  make such an output the next lead of either pointer, wherever its first
-  pass of the next frame falls. While only one output is marked and
-  ``LEAD_HOLD`` is 0, both pointers step to it, so it is overridden at most once more, at a pass
-  of the pointer that has not yet stepped since the first override, and
-  then leads at its next pass. With no output marked each pointer rotates
-  as in the algorithm over the slots of its kind. In priority mode every
-  slot leads from the lead pointer, which steps one past the lead as the
-  algorithm's dictator pointer does, and the frame lead pointer and the
-  marks are not read. ``CTRL.LEAD_HOLD`` can hold both pointers (see Lead
-  hold). The override marks first appear in release 2.3; in release 2.2 a
-  step in budget mode went to lead + 1. The frame lead pointers first
-  appear in release 2.2; up to release 2.1 each position had one lead
-  pointer, which every frame start, in either mode, loaded from a frame
-  lead counter that stepped by one output a frame.
+  reloaded, and the lead pointer for the other slots. Where the algorithm
+  steps a pointer to one past the lead, step 7 in budget mode steps it to
+  the first marked output at or after one past the lead, if any output is
+  marked. In budget mode the lead's input can take an output in place of
+  its own choice and spend the output's budget; the mark then sends the
+  next step of every pointer to that output, whichever slot of the frame,
+  kind of pointer and position the step follows. While that output is
+  the only marked one, budget mode is in force and ``LEAD_HOLD`` is 0,
+  each of the 2D pointers steps to it at its first step after the
+  override, and a pass that reads a pointer so stepped and in which the
+  output takes part leads with it: the output can be overridden at most
+  2D - 1 more times, once at each pointer that had not stepped since the
+  first override, before it leads. With several marked outputs the steps
+  go round them in ring order, and traffic can be arranged, with inputs
+  timed to the slot and an output's readiness or budget following the
+  pointers, that keeps one marked output from leading (finding LT6 of
+  the design review). A mark stays while its output takes no part,
+  so while the mark of a paused output is the only one, every step
+  returns to it and the lead is the first requesting output after it.
+  With no output marked each pointer rotates as in the algorithm over the
+  slots of its kind. In priority mode every slot leads from the lead
+  pointer, which steps one past the lead as the algorithm's dictator
+  pointer does; the frame lead pointer is neither read nor changed, and
+  the marks change but are not read, so the first steps in budget mode
+  after a MODE change read marks that priority mode left.
+  ``CTRL.LEAD_HOLD`` can hold both pointers (see Lead hold). The override
+  marks first appear in release 2.3; in release 2.2 a step in budget mode
+  went to lead + 1. The frame lead pointers first appear in release 2.2;
+  up to release 2.1 each position had one lead pointer, which every frame
+  start, in either mode, loaded from a frame lead counter that stepped by
+  one output a frame.
 * The unicast pass below follows the multicast pass in the same slot.
 
 Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
@@ -375,8 +387,9 @@ accept pointer; each accepted pair is matched. After the first iteration only,
 for each accepted pair (i, j), output j's grant pointer becomes i + 1 and input
 i's accept pointer becomes j + 1.
 
-Every pointer change takes effect for the next slot. Pointer arithmetic is
-modulo 32.
+Every pointer change takes effect for the next slot. An override mark takes
+effect at once: step 7 of the same pass and the passes of the higher
+positions of the slot read it. Pointer arithmetic is modulo 32.
 
 Commit and grant entries
 ------------------------
@@ -415,7 +428,7 @@ starts a frame. At that snapshot, before the requests are formed:
 * if the mode that comes into force is budget mode, the multicast pass of
   the slot leads from the frame lead pointers (steps 2 and 7 of the
   multicast pass); a slot that does not run has no pass and changes no
-  pointer.
+  pointer or override mark.
 
 The counter then steps: it becomes 0 when it reaches the frame length in force
 less one, else it counts up. The first slot after reset starts a frame.
@@ -446,8 +459,9 @@ and the other slots from the lead pointers, so the held leads are two, one
 for each kind of slot (one with ``FRAME_LEN`` 1); in priority mode there is
 one. The multicast, grant and accept pointers, the override marks, the
 budgets, the mode, the frame length and the frame counter run as with
-``LEAD_HOLD`` 0. A step that the bit holds is not made later. Once the bit is 0 again, each pointer steps
-from the value held after the next pass that leads from it.
+``LEAD_HOLD`` 0. A step that the bit holds is not made later. Once the bit
+is 0 again, each pointer steps again by step 7 after the next pass that
+leads from it.
 
 The bit is read once for each step: the step of position p's pointer after
 the pass of slot m is decided at edge Z(m) + 3p + 3, the pass's take, and
@@ -468,8 +482,8 @@ d from 1 to 3: position 1 from slot n, position 0 from slot n + 1). Whether
 slot m starts a frame does not change these edges.
 
 Reset. ``LEAD_HOLD`` is 0 after reset, like the rest of CTRL; a reset while
-it is 1 clears it, and sets the lead pointers, the frame lead pointers and
-the override marks to 0 (see Reset). A transfer whose address phase is sampled at edge 0 is
+it is 1 clears it, and sets the lead pointers and the frame lead pointers to
+0 (see Reset). A transfer whose address phase is sampled at edge 0 is
 handled normally: a read of CTRL returns 0, and a write takes effect at
 edge 2, before any step: slot 0 never runs, as ``ENABLE`` is 0 after edge
 0, so it has no pass and no step, and the write applies to every step from
@@ -654,7 +668,7 @@ Outcomes where requests meet
    * - CTRL.MODE, WEIGHT or FRAME_LEN written mid-frame
      - Comes into force at the next frame start; the MODE that comes into
        force also chooses the pointer that the frame start's pass leads
-       from.
+       from and how the pointers step (step 7 of the multicast pass).
    * - CTRL.ENABLE written mid-slot
      - Read only at snapshots; a slot that started completes.
    * - CTRL.LEAD_HOLD written mid-slot or at a frame start

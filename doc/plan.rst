@@ -2075,6 +2075,70 @@ which the README's section Targets and results lists against release
 +16 ps, power 93.61 mW against 100 mW, and 157,356 cells in the final
 layout against release 2.1's 160,550.
 
+Release 2.3: override marks in the lead rule
+--------------------------------------------
+
+Release 2.3 changes how a lead pointer steps in budget mode. It keeps
+everything else of release 2.2: die, pins, pin order, the 24 memories,
+ports, registers, the slot schedule, the port and register edges, the
+frame lead pointers, priority mode, one layout signed off at both grades,
+and every target of both.
+
+Lead rule. In release 2.2 the frame lead pointer served finding S1 only
+when the frame start's pass ran and the starved output took part in it:
+the pointer is read and stepped by that pass alone. Where an output's
+first pass with its budget falls elsewhere, in a slot that reads the lead
+pointer, the lead pointer's rotation over the other slots can come back to
+the same value at that pass in every frame and skip the output every
+frame. Findings LT1 (ENABLE 0 at every frame start, so no frame start
+runs) and LT2 (the output not ready at every frame start) of the design
+review show it, with the cell waiting for the whole run. What starves the
+output is always the same event: the lead's input takes the output in
+place of its own choice and spends its budget. Release 2.3 records that
+event for each output, in an override mark, and makes the next step of
+whichever pointer a pass reads go to the first marked output after the
+lead (Interface of bellis_xsch, section Matching, steps 6 and 7). The mark
+does not depend on which slot of the frame the pass falls in or on which
+pointer it reads, so it serves the frame starts that do not run, the
+outputs not ready at them and the outputs whose requesters a lower
+position reserved alike; with one output marked, it can be overridden at
+most 2D - 1 more times, once at each pointer that has not stepped since
+the first override, before it leads. With no output marked, each pointer steps to
+one past its lead as in release 2.2. In priority mode the marks are not
+read, and the lead pointer stays the algorithm's dictator pointer.
+
+The review of the change (design review, section Review of the override
+marks) worked cases LT1 and LT2 by hand through the rule, and the
+variants. A rule keyed to one slot of the frame (the first pass of each
+frame with a lead, say) serves LT1 but not LT2, where that pass is the
+frame start without the output; a rule keyed to one pointer's position
+alone is led round by finding S1's own traffic; a search that puts marked
+outputs first adds a search and select to the first cycle of the
+position, the matching core's critical one, and is led round by the same
+timed traffic as the rule of the release; a pointer that stays on a
+marked output until it leads freezes the leads while that output is
+paused. The marks do not close every case: with several marked outputs,
+traffic timed to the slot can keep one of them from leading (finding
+LT6), which stays open.
+
+RTL. ``u_match`` gains 32 mark flops, loaded at each take from the own
+choice flags that already move the multicast pointers; a step request,
+the position, and one past the lead, registered at the take; a 66th
+round-robin arbiter (``u_overridden_arb``) on the marks from one past the
+lead; and a flag of the slot's mode, loaded in phase 0 beside the frame
+lead flag. The lead or frame lead pointer loads the arbiter's result one
+edge after the take, at +(3p+4), from flops alone. No lead pointer is read
+between that edge and the next slot's first position, so the leads of
+every slot are those of the rule. At D = 2 that is 41 flops and one
+arbiter more. The lead arbiter and its select are unchanged.
+
+Layout. A new run of the flow from the new synthesis, in the frozen die,
+pins and pin order, as for release 2.2. The threshold recovery stage
+allows the worst setup slack at SS to come down to its floor of 30 ps when
+it starts above it (41.9 ps on this layout); it had held the worst slack
+where it stood, which only held while that slack was under the floor. No
+ECO or metal-change script is added for release 2.3.
+
 Power grid
 ----------
 
