@@ -859,6 +859,48 @@ that frozen floorplan: Run 22 (runs/22_release_2_2.rst), final DEF SHA-256
   the clock report. At 976.5625 MHz: 78.61 mW (release 2.1:
   79.79 mW), setup +195.7 ps at SS.
 
+Release 2.3: override marks in the lead rule
+--------------------------------------------
+
+Release 2.3 changes how the lead pointers step in budget mode (Plan of
+bellis_xsch, section Release 2.3). Die, pins, pin order, ports,
+registers, their edges, the port budgets and the test modes are release
+2.2's. Its layout is a new run of the flow in that frozen floorplan: Run
+23 (runs/23_release_2_3.rst), final DEF SHA-256 ``68fa0e983d2021d1cc6d4a4784094d7a62bb3c9e469da820da626670f3620390``; the figures of
+this section are that layout's.
+
+* Multicast grants in budget mode. Each output keeps an override mark,
+  set when the lead's input takes it in place of its own choice; every
+  step of a lead or frame lead pointer in budget mode goes to the first
+  marked output after the lead (Interface of bellis_xsch, section
+  Matching). An output whose budget another output's lead spent now leads
+  at its next pass, also where no frame start runs or the output is not
+  ready at the frame starts. For the same traffic in budget mode the
+  multicast grants differ from release 2.2's wherever an output was
+  overridden, and with them the unicast grants and the budgets; in
+  priority mode, and in budget mode while no output has been overridden,
+  they are release 2.2's. Every port and register edge is as before.
+* Software. ``CTRL.LEAD_HOLD`` holds the pointers but not the marks, so
+  the first steps after the hold read the marks of the held passes; marks
+  left by priority mode are read by the first steps in budget mode (section
+  Lead hold of the interface).
+* Open: traffic timed to the slot, with an output's readiness or budget
+  locked to the pointers, can still keep one overridden output from
+  leading (design review, finding LT6), as it can under the published
+  algorithm's single rotation in priority mode.
+* The hand-off views are rebuilt on this layout: GDS, netlist, LEF, SPEF,
+  the Liberty models of both modes at SS, TT and FF, and the constraints
+  of each mode at each grade; the scan chains are stitched again on its
+  placement (``scan_chains.rpt``).
+* Figures (Run 23, sign-off at 1171.875 MHz): power 94.16 mW at TT on
+  the workload (release 2.2: 93.61 mW), of which the memories 57.99 mW;
+  setup +32.5 ps at SS, hold +5.0 ps at FF; static drop 1.11% on VSS and
+  0.87% on VDD; clock skew 55.0 ps and latest clock pin 290.8 ps at SS by
+  the clock report. At 976.5625 MHz: 79.07 mW (release 2.2: 78.61 mW),
+  setup +203.5 ps at SS. The scan chains hold 29,493 flops: chains 3,
+  6, 9, 12 and 15 of 1,844 flops and the other eleven of 1,843, which
+  deliver their input inverted.
+
 Port budgets
 ------------
 

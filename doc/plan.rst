@@ -2139,6 +2139,12 @@ it starts above it (41.9 ps on this layout); it had held the worst slack
 where it stood, which only held while that slack was under the floor. No
 ECO or metal-change script is added for release 2.3.
 
+Results. Run 23 (runs/23_release_2_3.rst) gives the release's figures,
+which the README's section Targets and results lists against release
+2.2's: setup +32.5 ps at SS at 0.853 ns by sign-off against the goal of
++16 ps, power 94.16 mW against 100 mW, and 160,491 cells in the final
+layout against release 2.2's 157,356.
+
 Power grid
 ----------
 

@@ -25,3 +25,6 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,worst_hold_ps,drc_count,cell_are
 22c_release_rule,"release 2.2's lead rule, the frame lead pointer in budget mode alone (commit 1bf6001), with the routed repair of commit 9869cd9",final layout; own checks,16.3,0.0,1,8.3,,22518.6,157356,55.05,"final DEF fac0e060...; spare check at release 2.1's bounds: 170 groups against 169, a free spare flop 40.58 um from the ungated clock against 37; bounds set by the plan's rule to 170, 20 and 45 um (commit 0a8767e)"
 22d_bench_runs,"the bench of commit df4a8cc, then commit 77f6088","sign-off lock, design, bench, coverage, mutants; CI",,,,,,,,,"sign-off design failed on 14 runs (at most 12) and the bench's override of LA_DEPTH; 77f6088 folds the new checks into the runs lead_hold and enable_toggle and keeps the block's parameters (make lead-depth3 uses a copy of the bench): lock, design, bench, coverage (100% lines and branches) and mutants (100%) pass; CI 11 of 11 in 842 s on a clean clone"
 22_release_2_2,"release 2.2 (commit 123b8d9): make signoff in a clean clone, made twice (the first make's machine was shut down during its release run)","recorded sign-off at both grades and release sign-off (SIGNOFF PASS)",24.7,0.0,1,8.3,0,22518.6,157356,55.05,"final DEF fac0e060... in both makes; hand-off and 21 own checks pass; recorded SIGNOFF PASS at 1171.875 MHz (power 93.61 mW, setup +24.7 ps SS, hold +8.3 ps FF, drop 1.16%) and at 976.5625 MHz (78.61 mW, +195.7 ps); the repeat's clone stood apart from the locked files, so its recorded runs had lock not applicable (28 and 27 checks) and lock ran alone (pass); release bars SIGNOFF PASS with 30 checks, record equal; CI 11 of 11 in 840 s on 123b8d9"
+23a_threshold_check,"release 2.3's lead rule, override marks (commit 94dc0c7): make handoff in a clean clone",threshold recovery (stopped),41.9,0.0,4,9.5,,,,,"global route 4 crowded places; routed +42.2 ps SS, repaired +41.9 ps; the threshold swap brought the worst slack to its floor, +30.1 ps, and the stage's check, which held the worst slack where it stood, stopped the flow; commit d6e0053 holds it to the lower of its value before the swap and the floor"
+23b_spare_count,"release 2.3 (commit d6e0053): make signoff in a clean clone beside the locked files","hand-off; own checks 19 of 21 (measure, spares); recorded sign-off at 1171.875 MHz (SIGNOFF PASS); stopped during the base grade's run",32.5,0.0,4,5.0,0,22913.9,160491,55.70,"final DEF 68fa0e98...; the spare check held release 2.2's 170 groups and failed on 173 (every other item passed: 19.06 and 40.04 um); commit 34dabe7 sets 173 groups, 21 and 45 um by the plan's rule; SIGNOFF PASS at 1171.875 MHz with 29 checks (94.16 mW, setup +32.5 ps SS, hold +5.0 ps FF)"
+23_release_2_3,"release 2.3 (commit 3727802): make signoff in a clean clone beside the locked files","recorded sign-off at both grades and release sign-off (SIGNOFF PASS)",32.5,0.0,4,5.0,0,22913.9,160491,55.70,"final DEF 68fa0e98..., that of Run 23b; hand-off and 21 own checks pass; recorded SIGNOFF PASS at 1171.875 MHz with 29 checks (power 94.16 mW, setup +32.5 ps SS, hold +5.0 ps FF, drop 1.11%) and at 976.5625 MHz with 28 (79.07 mW, +203.5 ps); release bars SIGNOFF PASS with 30 checks, lock passed, record equal"
