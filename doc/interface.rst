@@ -297,10 +297,24 @@ Matching
 
 Pointers: each position p has a lead pointer and a frame lead pointer, each
 output k a multicast pointer, each output j a unicast grant pointer and each
-input i a unicast accept pointer. All are 5 bits and 0 after reset. Each
-output k also has an override mark, 1 bit and 0 after reset. "The first x at
+input i a unicast accept pointer, and the block has one turn pointer. All
+are 5 bits and 0 after reset. Each output k also has an override mark, and
+the turn pointer an age bit, each 1 bit and 0 after reset. "The first x at
 or after pointer v" means the lowest x >= v with the property, else the
 lowest x < v with it.
+
+The turn. At the snapshot of every slot, running or not, after the frame
+start's loads (see Budgets and frames), the turn pointer T moves if the
+override mark of output T is 0, or if the slot starts a frame and the age
+bit is 1. When it moves, it becomes the first output at or after T + 1
+whose override mark is 1 (it stays at T if no mark is 1), and the age bit
+becomes 0. When it does not move and the slot starts a frame, the age bit
+becomes 1. So a turn pointer that names a marked output stands until that
+output's mark is 0 or until the second frame start after it moved there.
+The output with the turn of slot m is output T, after this step, if the
+mode in force for slot m is budget mode and the override mark of output T
+is 1; otherwise slot m has no output with the turn. The turn pointer, its
+age bit and the override marks change in both modes.
 
 Multicast pass, for p = 0, 1, ..., D - 1 in turn. Inputs and outputs reserved
 at a lower position take no part. R(i, k) is 1 when input i takes part, output
@@ -308,10 +322,11 @@ k takes part, and k is in input i's multicast request at p.
 
 1. Every output k with some R(i, k) chooses c(k), the first input i at or after
    its multicast pointer with R(i, k).
-2. The lead is the first output at or after position p's frame lead pointer,
-   if slot m starts a frame and the mode that comes into force with it is
-   budget mode, or else its lead pointer, that has some R(., k). If there is
-   none, position p does nothing.
+2. The lead is the output with the turn, if slot m has one and it has some
+   R(., k). Otherwise the lead is the first output at or after position p's
+   frame lead pointer, if slot m starts a frame and the mode that comes
+   into force with it is budget mode, or else its lead pointer, that has
+   some R(., k). If no output has some R(., k), position p does nothing.
 3. The lead's choice I = c(lead) takes every output k with R(I, k).
 4. Every other output k with a request takes its own choice c(k).
 5. Every output that took an input is reserved. Every input that took at least
@@ -321,11 +336,9 @@ k takes part, and k is in input i's multicast request at p.
    whose choice was overridden in step 3 (I took it and I is not c(k)) keeps
    its multicast pointer, and its override mark becomes 1. An output with
    no R(., k) keeps both.
-7. The pointer that step 2 read steps, unless ``CTRL.LEAD_HOLD`` holds it
-   (see Lead hold). In budget mode (the mode in force for slot m) it
-   becomes the first output at or after lead + 1 whose override mark, as
-   step 6 left it, is 1, or lead + 1 if no override mark is 1. In priority
-   mode it becomes lead + 1.
+7. If the lead came from a pointer, that pointer becomes lead + 1, unless
+   ``CTRL.LEAD_HOLD`` holds it (see Lead hold). If the output with the turn
+   led, no pointer changes.
 
 The multicast pass is the Multi-Level Round-Robin Multicast Scheduling
 algorithm of Traffic Management for Next Generation Transport Networks,
@@ -346,37 +359,44 @@ The block departs from the algorithm in these points:
   in budget mode, outputs whose budget is spent.
 * In budget mode each position keeps two dictator pointers: the frame
   lead pointer for the slots that start a frame, where the budgets are
-  reloaded, and the lead pointer for the other slots. Where the algorithm
-  steps a pointer to one past the lead, step 7 in budget mode steps it to
-  the first marked output at or after one past the lead, if any output is
-  marked. In budget mode the lead's input can take an output in place of
-  its own choice and spend the output's budget; the mark then sends the
-  next step of every pointer to that output, whichever slot of the frame,
-  kind of pointer and position the step follows. While that output is
-  the only marked one, budget mode is in force and ``LEAD_HOLD`` is 0,
-  each of the 2D pointers steps to it at its first step after the
-  override, and a pass that reads a pointer so stepped and in which the
-  output takes part leads with it: the output can be overridden at most
-  2D - 1 more times, once at each pointer that had not stepped since the
-  first override, before it leads. With several marked outputs the steps
-  go round them in ring order, and traffic can be arranged, with inputs
-  timed to the slot and an output's readiness or budget following the
-  pointers, that keeps one marked output from leading (finding LT6 of
-  the design review). A mark stays while its output takes no part,
-  so while the mark of a paused output is the only one, every step
-  returns to it and the lead is the first requesting output after it.
-  With no output marked each pointer rotates as in the algorithm over the
-  slots of its kind. In priority mode every slot leads from the lead
-  pointer, which steps one past the lead as the algorithm's dictator
-  pointer does; the frame lead pointer is neither read nor changed, and
-  the marks change but are not read, so the first steps in budget mode
-  after a MODE change read marks that priority mode left.
-  ``CTRL.LEAD_HOLD`` can hold both pointers (see Lead hold). The override
-  marks first appear in release 2.3; in release 2.2 a step in budget mode
-  went to lead + 1. The frame lead pointers first appear in release 2.2;
-  up to release 2.1 each position had one lead pointer, which every frame
-  start, in either mode, loaded from a frame lead counter that stepped by
-  one output a frame.
+  reloaded, and the lead pointer for the other slots. In budget mode the
+  lead's input can take an output in place of its own choice and spend
+  the output's budget, so the output's own choice loses its copy, and an
+  output that takes part in few passes could be overridden in each of
+  them while the dictator pointers pass it by. The override marks and the
+  turn pointer stop that: the output with the turn leads at every pass in
+  which it takes part, whichever slot of the frame, kind of pointer and
+  position the pass reads, and the algorithm's dictator pointer does not
+  step at that pass. What the rule guarantees in budget mode, whatever the
+  other inputs and outputs do and with ``LEAD_HOLD`` 0 or 1:
+
+  - The output with the turn is never overridden: it leads, or takes its
+    own choice, at every pass in which it takes part, and its mark then
+    becomes 0.
+  - An output that is overridden is marked, and its mark stays until it
+    takes its own choice. The turn pointer moves in ring order over the
+    marked outputs and passes none of them, so an overridden output gets
+    the turn after at most 31 moves. Each move comes when the output with
+    the turn took its own choice, or at the second frame start after the
+    turn pointer came to it.
+  - So an output that is overridden, and that then takes part in at least
+    one pass in every frame, leads or takes its own choice before the
+    63rd frame start after the override: at most 31 outputs hold the turn
+    before it, each to at most the second frame start after it came, and
+    it then holds the turn for a whole frame. While it is the only marked
+    output, it has the turn from the next slot on and is not overridden
+    again before it leads or takes its own choice.
+  - An output that takes part in no pass keeps its mark, so it gets the
+    turn again at each round of the turn pointer, and holds it for at
+    most two frame starts each time.
+
+  Class 3 copies, which use no budget, and priority mode follow the same
+  passes; in priority mode there is no output with the turn, every slot
+  leads from the lead pointer, which steps one past the lead as the
+  algorithm's dictator pointer does, and the frame lead pointer is
+  neither read nor changed. The marks, the turn pointer and its age bit
+  change in priority mode too, so the first slots in budget mode after a
+  MODE change can give the turn to an output that priority mode marked.
 * The unicast pass below follows the multicast pass in the same slot.
 
 Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
@@ -387,9 +407,9 @@ accept pointer; each accepted pair is matched. After the first iteration only,
 for each accepted pair (i, j), output j's grant pointer becomes i + 1 and input
 i's accept pointer becomes j + 1.
 
-Every pointer change takes effect for the next slot. An override mark takes
-effect at once: step 7 of the same pass and the passes of the higher
-positions of the slot read it. Pointer arithmetic is modulo 32.
+Every pointer change takes effect for the next slot; the turn pointer
+reads the override marks as the last pass before the snapshot left them.
+Pointer arithmetic is modulo 32.
 
 Commit and grant entries
 ------------------------
@@ -428,7 +448,10 @@ starts a frame. At that snapshot, before the requests are formed:
 * if the mode that comes into force is budget mode, the multicast pass of
   the slot leads from the frame lead pointers (steps 2 and 7 of the
   multicast pass); a slot that does not run has no pass and changes no
-  pointer or override mark.
+  pointer or override mark;
+* the turn pointer moves if its age bit is 1 (see Matching, The turn),
+  whether the slot runs or not, so that a frame start that does not run
+  still counts for the turn.
 
 The counter then steps: it becomes 0 when it reaches the frame length in force
 less one, else it counts up. The first slot after reset starts a frame.
@@ -457,9 +480,11 @@ changes: none steps after a pass (step 7 of the multicast pass). In budget
 mode the slots that start a frame still lead from the frame lead pointers
 and the other slots from the lead pointers, so the held leads are two, one
 for each kind of slot (one with ``FRAME_LEN`` 1); in priority mode there is
-one. The multicast, grant and accept pointers, the override marks, the
-budgets, the mode, the frame length and the frame counter run as with
-``LEAD_HOLD`` 0. A step that the bit holds is not made later. Once the bit
+one. In budget mode the output with the turn still leads at a pass in
+which it takes part (step 2), in place of the held lead. The multicast,
+grant and accept pointers, the override marks, the turn pointer and its
+age bit, the budgets, the mode, the frame length and the frame counter run
+as with ``LEAD_HOLD`` 0. A step that the bit holds is not made later. Once the bit
 is 0 again, each pointer steps again by step 7 after the next pass that
 leads from it.
 
@@ -620,8 +645,8 @@ Reset
 The logic is reset at every edge that follows an edge at which ``rst_n`` is
 sampled low. So one low sample resets the block, and edge 0 is itself a reset
 edge. After reset: every queue and FIFO is empty, every count is 0, every
-window and staged cell is empty, every pointer, override mark, budget and
-counter is 0, the frame counter is 0, and the registers hold their reset
+window and staged cell is empty, every pointer, override mark, age bit,
+budget and counter is 0, the frame counter is 0, and the registers hold their reset
 values. Cells held when reset came are lost and are not returned. The datapath
 is reset with the scheduler. SRAM contents are kept but never read before they
 are written again.
