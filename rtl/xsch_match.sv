@@ -70,13 +70,14 @@ module xsch_match #(
   logic [D-1:0][4:0]    lead_pointer;
   logic [D-1:0][4:0]    frame_lead_pointer;
   logic                 slot_frame_lead;
-  logic                 slot_budget_mode;
   logic [4:0]           lead_pointer_select;
   logic [31:0]          lead_grant;
   logic [4:0]           lead_choice;
   logic [31:0]          lead_onehot;
   logic [4:0]           lead_index;
   logic                 lead_valid;
+  logic                 turn_hit;
+  logic                 lead_from_turn;
   logic [4:0]           lead_input_next;
   logic [4:0]           lead_input_index;
   logic [31:0]          lead_input_decoded;
@@ -93,10 +94,14 @@ module xsch_match #(
   logic [31:0]          budget_copy;
   logic [31:0]          own_choice;
   logic [31:0]          overridden;
+  logic [4:0]           turn;
+  logic                 turn_aged;
+  logic [31:0]          turn_mask;
+  logic                 turn_move;
+  logic [4:0]           overridden_choice;
+  logic [4:0]           turn_next;
   logic                 lead_step;
   logic [D-1:0]         lead_step_select;
-  logic [4:0]           lead_step_base;
-  logic [4:0]           overridden_choice;
   logic [4:0]           lead_step_value;
 
   logic [31:0][31:0]    reversed_set;
@@ -239,11 +244,20 @@ module xsch_match #(
     .grant_index (lead_choice)
   );
 
+  // Find whether the output with the turn takes part
+  // The turn mask is zero outside budget mode and while no output is
+  // marked, so it names at most one output.
+  assign turn_hit = |(turn_mask & column_any);
+
   // Register the lead
+  // The output with the turn leads when it takes part; else the search
+  // from the pointer gives the lead. The index is only read for the
+  // pointer's step, which a lead with the turn does not make.
   always_ff @(posedge clk) begin
-    lead_onehot <= lead_grant;
+    lead_onehot <= turn_hit ? turn_mask : lead_grant;
     lead_index <= lead_choice;
     lead_valid <= |column_any;
+    lead_from_turn <= turn_hit;
   end
 
   // Select the input of the lead
@@ -415,15 +429,13 @@ module xsch_match #(
 
   // Note whether the slot leads from the frame lead pointers
   // A slot does when it starts a frame in budget mode. The frame counter
-  // steps at the snapshot, so the flags of the slot are taken there for the
+  // steps at the snapshot, so the flag of the slot is taken there for the
   // passes that follow it; the mode is the one the frame brings into force.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_frame_lead <= 1'b0;
-      slot_budget_mode <= 1'b0;
     end else if (clear_cycle) begin
       slot_frame_lead <= frame_start & budget_mode;
-      slot_budget_mode <= budget_mode;
     end
   end
 
@@ -441,35 +453,52 @@ module xsch_match #(
     end
   end
 
-  // Note the step of the lead pointer at the take
-  // A pass with a lead steps the pointer it led from unless the lead hold
-  // is set. The step is made at the next edge, from the marks that the
-  // take left.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      lead_step <= 1'b0;
-    end else begin
-      lead_step <= take_cycle & lead_valid & ~lead_hold;
-    end
-    lead_step_select <= position_select;
-    lead_step_base <= lead_index + 5'd1;
-  end
-
-  // Find the first marked output at or after one past the lead
+  // Find the first marked output at or after one past the turn
   /* verilator lint_off PINCONNECTEMPTY */
   xsch_rr_arb u_overridden_arb (
     .request     (overridden),
-    .pointer     (lead_step_base),
+    .pointer     (turn + 5'd1),
     .grant       (),
     .grant_index (overridden_choice)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Choose the value of the step
-  // In budget mode the pointer becomes the first marked output at or after
-  // one past the lead, or one past the lead when no output is marked; in
-  // priority mode always one past the lead.
-  assign lead_step_value = (slot_budget_mode && (|overridden)) ? overridden_choice : lead_step_base;
+  // Decide the turn of the slot
+  // At the snapshot the turn moves on when its output is not marked, or
+  // when a frame starts and the turn has stood since the frame start
+  // before. It moves to the first marked output at or after one past it,
+  // and stays where it is when no output is marked.
+  assign turn_move = ~overridden[turn] | (frame_start & turn_aged);
+  assign turn_next = (turn_move && (|overridden)) ? overridden_choice : turn;
+
+  // Move the turn at the snapshot
+  // The turn runs in both modes; the mask, which the lead search reads,
+  // names the output with the turn in budget mode only.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      turn <= 5'd0;
+      turn_aged <= 1'b0;
+      turn_mask <= '0;
+    end else if (clear_cycle) begin
+      turn <= turn_next;
+      turn_aged <= ~turn_move & (turn_aged | frame_start);
+      turn_mask <= {32{budget_mode & (|overridden)}} & (32'd1 << turn_next);
+    end
+  end
+
+  // Note the step of the lead pointer at the take
+  // A pass with a lead steps the pointer it led from, unless the lead hold
+  // is set or the output with the turn led. The step is made at the next
+  // edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lead_step <= 1'b0;
+    end else begin
+      lead_step <= take_cycle & lead_valid & ~lead_hold & ~lead_from_turn;
+    end
+    lead_step_select <= position_select;
+    lead_step_value <= lead_index + 5'd1;
+  end
 
   // Move the lead pointers
   // The step goes to the frame lead pointer in a slot that starts a frame
