@@ -413,9 +413,10 @@ Slot schedule
        counter and, at a frame start, reloads the budgets and brings MODE
        and FRAME_LEN into force. ``u_match`` clears its reservations and
        notes whether the slot starts a frame in budget mode, which selects
-       the pointers that the slot's passes lead from, and whether the slot
-       runs in budget mode, which chooses how they step. SLOTS counts a
-       running slot.
+       the pointers that the slot's passes lead from. It moves the turn
+       pointer and its age bit, from the marks that the last take left, and
+       loads the turn mask, the output with the turn in budget mode or
+       none. SLOTS counts a running slot.
    * - +1 to +3D
      - Multicast position p in three cycles. At +(3p+1) each output's choice
        and the lead are registered. At +(3p+2) the lead's input I and its
@@ -424,7 +425,7 @@ Slot schedule
        rows of free inputs, the budgeted copies, the multicast pointers and
        the override marks load. At +(3p+4) the position's lead pointer (its
        frame lead pointer in a slot that starts a frame in budget mode)
-       loads its step, from the marks of +(3p+3).
+       loads one past the lead, unless the output with the turn led.
    * - +3 to +10
      - Enqueue FIFO pops, one per FIFO per edge
    * - P+2
@@ -579,25 +580,30 @@ The core has 66 arbiters of one kind, ``xsch_rr_arb`` (65 up to release
    * - 1 lead arbiter
      - frame lead pointer of the position in a slot that starts a frame in
        budget mode, else its lead pointer
-     - The lead output among the outputs with a multicast request
-   * - 1 step arbiter (release 2.3)
-     - one past the lead
-     - The first output with an override mark, the step of the pointer
-       that the pass led from in budget mode
+     - The lead output among the outputs with a multicast request, unless
+       the output with the turn has one
+   * - 1 turn arbiter
+     - one past the turn pointer
+     - The first output with an override mark, where the turn pointer
+       moves at the snapshot (phase 0)
 
 A multicast position runs in three cycles. In the first, the column arbiters
-choose and the lead arbiter finds the lead. In the second, the lead's choice I
+choose and the lead arbiter finds the lead; the lead register takes the turn
+mask in its place when the output that the mask names has a request (an
+AND-OR of the mask and the requests beside the lead arbiter, and a
+multiplexer before the flops). In the second, the lead's choice I
 and the outputs that I requests are registered. In the third, every output
 that I requests takes I, and every other output with a request takes its own
 choice. An output that I requests and whose own choice was I also counts as
 having taken its own choice, so its multicast pointer moves. Each output with
 a request also loads its override mark: 1 when I took it in place of its own
-choice, else 0. In the cycle after the third, a further round-robin
-arbiter finds the first marked output at or after one past the lead, from
-the marks and the registered lead, and the pointer that the pass led from
-loads it in budget mode (one past the lead in priority mode, or with no
-output marked). No lead pointer is read again before the next slot's
-first position, so the step a cycle later changes no lead.
+choice, else 0. In the cycle after the third, the pointer that the pass led
+from loads one past the lead, registered at the take, unless the output
+with the turn led. No lead pointer is read again before the next slot's
+first position, so the step a cycle later changes no lead. At the next
+snapshot (phase 0), the turn arbiter finds the first marked output at or
+after one past the turn pointer; the turn pointer, its age bit and the
+turn mask load there, 16 - 3D edges after the last take of the slot.
 
 Each input has a commit row (take, position, set) behind its own clock gate.
 The row loads at every take edge while its input is still free. It therefore
