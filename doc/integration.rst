@@ -872,10 +872,14 @@ this section are that layout's.
 * Multicast grants in budget mode. Each output keeps an override mark,
   set when the lead's input takes it in place of its own choice; every
   step of a lead or frame lead pointer in budget mode goes to the first
-  marked output after the lead (Interface of bellis_xsch, section
-  Matching). An output whose budget another output's lead spent now leads
-  at its next pass, also where no frame start runs or the output is not
-  ready at the frame starts. For the same traffic in budget mode the
+  marked output after the lead (interface of release 2.3, section
+  Matching). While it is the only marked output, an output whose budget
+  another output's lead spent leads at its next pass from a pointer that
+  stepped after the override (after at most 2D - 1 more overrides), also
+  where no frame start runs or the output is not ready at the frame
+  starts. With two outputs overridden in turn, one of them can be passed
+  over at every step and never lead (design review, finding LT6, and
+  section Release 2.4 below). For the same traffic in budget mode the
   multicast grants differ from release 2.2's wherever an output was
   overridden, and with them the unicast grants and the budgets; in
   priority mode, and in budget mode while no output has been overridden,

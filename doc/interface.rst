@@ -174,8 +174,10 @@ alone. The matching of slot m is sent as grant beats 0 to 7, which the datapath
 samples at edges Z(m) + 25 to Z(m) + 32.
 
 A slot runs only if ``CTRL.ENABLE`` is 1 after edge Z(m) - 1. A slot that does
-not run grants nothing, sends no beats, and its matching moves no pointer,
-changes no override mark and takes nothing from a budget. Frame starts (see Budgets) happen at every
+not run grants nothing, sends no beats, and has no multicast or unicast
+pass: no lead, frame lead, multicast, grant or accept pointer moves, no
+override mark changes and no budget is spent. Frame starts (see Budgets and
+frames) and the move of the turn pointer (see Matching) happen at every
 snapshot, running or not.
 A slot that runs always sends all eight beats, even with no grant. The enable
 is read at no other time, so a slot that started completes whatever
@@ -297,9 +299,9 @@ Matching
 
 Pointers: each position p has a lead pointer and a frame lead pointer, each
 output k a multicast pointer, each output j a unicast grant pointer and each
-input i a unicast accept pointer, and the block has one turn pointer. All
-are 5 bits and 0 after reset. Each output k also has an override mark, and
-the turn pointer an age bit, each 1 bit and 0 after reset. "The first x at
+input i a unicast accept pointer, and the block has one turn pointer, all of
+5 bits. Each output k also has an override mark, and the turn pointer an
+age bit, of 1 bit each (see Reset for their values after reset). "The first x at
 or after pointer v" means the lowest x >= v with the property, else the
 lowest x < v with it.
 
@@ -307,14 +309,16 @@ The turn. At the snapshot of every slot, running or not, after the frame
 start's loads (see Budgets and frames), the turn pointer T moves if the
 override mark of output T is 0, or if the slot starts a frame and the age
 bit is 1. When it moves, it becomes the first output at or after T + 1
-whose override mark is 1 (it stays at T if no mark is 1), and the age bit
-becomes 0. When it does not move and the slot starts a frame, the age bit
-becomes 1. So a turn pointer that names a marked output stands until that
-output's mark is 0 or until the second frame start after it moved there.
-The output with the turn of slot m is output T, after this step, if the
-mode in force for slot m is budget mode and the override mark of output T
-is 1; otherwise slot m has no output with the turn. The turn pointer, its
-age bit and the override marks change in both modes.
+whose override mark is 1 (T itself when no other output is marked, and T
+unchanged when no output is marked), and the age bit becomes 0. When it
+does not move and the slot starts a frame, the age bit becomes 1. So a
+turn pointer that names a marked output stands until that output's mark is
+0 or until the second frame start after it moved there. The output with the
+turn of slot m is output T, after this step, if the mode in force for slot
+m is budget mode and the override mark of output T is 1; otherwise slot m
+has no output with the turn. The move reads the override marks as the last
+pass before the snapshot left them, and applies to slot m itself. The turn
+pointer, its age bit and the override marks change in both modes.
 
 Multicast pass, for p = 0, 1, ..., D - 1 in turn. Inputs and outputs reserved
 at a lower position take no part. R(i, k) is 1 when input i takes part, output
@@ -323,7 +327,7 @@ k takes part, and k is in input i's multicast request at p.
 1. Every output k with some R(i, k) chooses c(k), the first input i at or after
    its multicast pointer with R(i, k).
 2. The lead is the output with the turn, if slot m has one and it has some
-   R(., k). Otherwise the lead is the first output at or after position p's
+   R(., T). Otherwise the lead is the first output at or after position p's
    frame lead pointer, if slot m starts a frame and the mode that comes
    into force with it is budget mode, or else its lead pointer, that has
    some R(., k). If no output has some R(., k), position p does nothing.
@@ -338,7 +342,7 @@ k takes part, and k is in input i's multicast request at p.
    no R(., k) keeps both.
 7. If the lead came from a pointer, that pointer becomes lead + 1, unless
    ``CTRL.LEAD_HOLD`` holds it (see Lead hold). If the output with the turn
-   led, no pointer changes.
+   led, no lead or frame lead pointer changes.
 
 The multicast pass is the Multi-Level Round-Robin Multicast Scheduling
 algorithm of Traffic Management for Next Generation Transport Networks,
@@ -370,33 +374,39 @@ The block departs from the algorithm in these points:
   step at that pass. What the rule guarantees in budget mode, whatever the
   other inputs and outputs do and with ``LEAD_HOLD`` 0 or 1:
 
-  - The output with the turn is never overridden: it leads, or takes its
-    own choice, at every pass in which it takes part, and its mark then
-    becomes 0.
+  - The output with the turn is never overridden: at the first pass of
+    the slot in which it takes part it leads, so it takes its own choice,
+    and its mark becomes 0.
   - An output that is overridden is marked, and its mark stays until it
     takes its own choice. The turn pointer moves in ring order over the
     marked outputs and passes none of them, so an overridden output gets
-    the turn after at most 31 moves. Each move comes when the output with
-    the turn took its own choice, or at the second frame start after the
-    turn pointer came to it.
+    the turn after at most 31 moves. The turn pointer leaves an output at
+    the first snapshot after its mark became 0, or at the second frame
+    start after the turn pointer came to it, whichever is first.
   - So an output that is overridden, and that then takes part in at least
     one pass in every frame, leads or takes its own choice before the
-    63rd frame start after the override: at most 31 outputs hold the turn
-    before it, each to at most the second frame start after it came, and
-    it then holds the turn for a whole frame. While it is the only marked
-    output, it has the turn from the next slot on and is not overridden
-    again before it leads or takes its own choice.
-  - An output that takes part in no pass keeps its mark, so it gets the
-    turn again at each round of the turn pointer, and holds it for at
-    most two frame starts each time.
+    63rd frame start after the override, while budget mode stays in
+    force: at most 31 outputs hold the turn before it, each to at most the
+    second frame start after it came, and it then holds the turn for a
+    whole frame. While it is the only marked output, it has the turn from
+    the next slot on and is not overridden again before it leads or takes
+    its own choice. Each own choice moves the output's multicast pointer
+    past the input it served, so an input that requests the output at
+    every pass in which the output takes its own choice is served within
+    32 of them.
+  - An output that takes part in no pass (not ready, or with its budget
+    spent in every pass) keeps its mark. While another output is marked
+    too, it gets the turn at each round of the turn pointer and holds it
+    to at most the second frame start each time, so each such output adds
+    at most two frames to the bound above, which is stated in frames and
+    so grows with ``FRAME_LEN``.
 
-  Class 3 copies, which use no budget, and priority mode follow the same
-  passes; in priority mode there is no output with the turn, every slot
-  leads from the lead pointer, which steps one past the lead as the
-  algorithm's dictator pointer does, and the frame lead pointer is
-  neither read nor changed. The marks, the turn pointer and its age bit
-  change in priority mode too, so the first slots in budget mode after a
-  MODE change can give the turn to an output that priority mode marked.
+  Class 3 copies, which use no budget, follow the same passes. In priority
+  mode there is no output with the turn, every slot leads from the lead
+  pointer, which steps one past the lead as the algorithm's dictator
+  pointer does, and the frame lead pointer is neither read nor changed; a
+  MODE change can give the turn, in the first slots in budget mode, to an
+  output that priority mode marked.
 * The unicast pass below follows the multicast pass in the same slot.
 
 Unicast pass: iSLIP over the inputs and outputs not reserved, U iterations.
@@ -407,9 +417,9 @@ accept pointer; each accepted pair is matched. After the first iteration only,
 for each accepted pair (i, j), output j's grant pointer becomes i + 1 and input
 i's accept pointer becomes j + 1.
 
-Every pointer change takes effect for the next slot; the turn pointer
-reads the override marks as the last pass before the snapshot left them.
-Pointer arithmetic is modulo 32.
+Every change that a pass makes takes effect for the next slot; the turn
+pointer moves at the snapshot, for the slot itself (see The turn). Pointer
+arithmetic is modulo 32.
 
 Commit and grant entries
 ------------------------
@@ -449,9 +459,8 @@ starts a frame. At that snapshot, before the requests are formed:
   the slot leads from the frame lead pointers (steps 2 and 7 of the
   multicast pass); a slot that does not run has no pass and changes no
   pointer or override mark;
-* the turn pointer moves if its age bit is 1 (see Matching, The turn),
-  whether the slot runs or not, so that a frame start that does not run
-  still counts for the turn.
+* the frame start counts for the turn pointer's age bit, running or not
+  (see Matching, The turn).
 
 The counter then steps: it becomes 0 when it reaches the frame length in force
 less one, else it counts up. The first slot after reset starts a frame.
@@ -470,10 +479,8 @@ output takes.
 Lead hold
 ---------
 
-``CTRL.LEAD_HOLD`` (bit 2) first appears in release 1.2. In release 1.1
-CTRL bit 2 reads 0 and ignores writes, and the lead pointers behave as
-with ``LEAD_HOLD`` 0. The bit lets software keep the leads where they
-stand while it measures an output's multicast service.
+``CTRL.LEAD_HOLD`` (bit 2) lets software keep the leads where they stand
+while it measures an output's multicast service.
 
 While ``LEAD_HOLD`` is 1, no lead pointer and no frame lead pointer
 changes: none steps after a pass (step 7 of the multicast pass). In budget
@@ -484,9 +491,9 @@ one. In budget mode the output with the turn still leads at a pass in
 which it takes part (step 2), in place of the held lead. The multicast,
 grant and accept pointers, the override marks, the turn pointer and its
 age bit, the budgets, the mode, the frame length and the frame counter run
-as with ``LEAD_HOLD`` 0. A step that the bit holds is not made later. Once the bit
-is 0 again, each pointer steps again by step 7 after the next pass that
-leads from it.
+as with ``LEAD_HOLD`` 0. A step that the bit holds is not made later. Once
+the bit is 0 again, each pointer steps again by step 7 after the next pass
+that leads from it.
 
 The bit is read once for each step: the step of position p's pointer after
 the pass of slot m is decided at edge Z(m) + 3p + 3, the pass's take, and
@@ -535,7 +542,7 @@ increment wins.
      - rw
      - 0
      - [0] ENABLE, [1] MODE (0 priority, 1 budget), [2] LEAD_HOLD (see
-       Lead hold; release 1.2, reads 0 before)
+       Lead hold)
    * - 0x004
      - FRAME_LEN
      - rw
@@ -646,8 +653,8 @@ The logic is reset at every edge that follows an edge at which ``rst_n`` is
 sampled low. So one low sample resets the block, and edge 0 is itself a reset
 edge. After reset: every queue and FIFO is empty, every count is 0, every
 window and staged cell is empty, every pointer, override mark, age bit,
-budget and counter is 0, the frame counter is 0, and the registers hold their reset
-values. Cells held when reset came are lost and are not returned. The datapath
+budget and counter is 0, the frame counter is 0, and the registers hold
+their reset values. Cells held when reset came are lost and are not returned. The datapath
 is reset with the scheduler. SRAM contents are kept but never read before they
 are written again.
 
@@ -693,7 +700,8 @@ Outcomes where requests meet
    * - CTRL.MODE, WEIGHT or FRAME_LEN written mid-frame
      - Comes into force at the next frame start; the MODE that comes into
        force also chooses the pointer that the frame start's pass leads
-       from and how the pointers step (step 7 of the multicast pass).
+       from and whether the frame's slots have an output with the turn
+       (steps 2 and 7 of the multicast pass).
    * - CTRL.ENABLE written mid-slot
      - Read only at snapshots; a slot that started completes.
    * - CTRL.LEAD_HOLD written mid-slot or at a frame start
