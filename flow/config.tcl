@@ -98,11 +98,13 @@ dict set flow_config PLACE_SEED 1
 dict set flow_config SETUP_SLACK_MARGIN 0
 
 # Repair the routed layout to a setup margin
-# The faster grade's locked goal is +16 ps of setup at SS by sign-off, and
-# the flow reads setup at SS 12 to 15 ps worse than sign-off (release 2.1:
-# +21.1 against +33.4 ps; release 2.2's first layout: +4.3 against +18.6
-# ps), so the routed layout is repaired to 10 ps by the flow's reading.
-dict set flow_config ECO_SETUP_MARGIN 10
+# The faster grade's locked goal is +16 ps of setup at SS by sign-off. The
+# flow has read setup at SS from 2 to 15 ps worse than sign-off (release
+# 2.1: +21.1 against +33.4 ps; release 2.2's first layout: +4.3 against
+# +18.6 ps; release 2.3: +30.1 against +32.5 ps; the first layout of
+# release 2.4: +13.1 against +18.6 ps), so the routed layout is repaired
+# to 20 ps by the flow's reading, which holds the goal at the smallest gap.
+dict set flow_config ECO_SETUP_MARGIN 20
 
 # Stitch the scan chains
 dict set flow_config SCAN_CHAINS 16
