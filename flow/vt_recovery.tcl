@@ -58,23 +58,46 @@ foreach inst [$block getInsts] {
 }
 flow_note "[dict size $clock_cells] cells drive the clock network and keep their flavour"
 
-# Give the worst setup slack of the paths through a cell, in ps
+# Give the setup slack at an output pin of a cell, in ps, or "" if none
+proc iterm_slack {iterm} {
+    set inst [$iterm getInst]
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\] \\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+        return ""
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF"} {
+        return ""
+    }
+    return $slack
+}
+
+# Give the worst setup slack that a swap of a cell can touch, in ps
+# That is every path through the cell's outputs, and every path through
+# the drivers of its inputs: the twin's input pins load those drivers
+# differently, so paths that only share a driver with the cell move too.
 proc cell_slack {inst} {
     set worst ""
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
             continue
         }
-        set pin [get_pins -quiet "[string map {[ \\[ ] \\] \\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
-        if {$pin eq ""} {
-            continue
+        set drivers {}
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } else {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers $other
+                }
+            }
         }
-        set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack eq "INF"} {
-            continue
-        }
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
+        foreach driver $drivers {
+            set slack [iterm_slack $driver]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
         }
     }
     return $worst
@@ -102,7 +125,7 @@ flow_note "[llength $candidates] SLVT data cells have an LVT twin"
 # Swap every cell with slack above the floor, then put back those below it
 # A path through several swapped cells loses the sum of their delays, so
 # the cells that end under the floor go back, round by round, until every
-# swapped cell keeps the floor.
+# swapped cell, and every driver of its inputs, keeps the floor.
 set swapped {}
 foreach entry $candidates {
     lassign $entry inst slvt lvt
