@@ -1368,14 +1368,17 @@ Release 2.1's layout (Run 21) had 176 groups and a free spare flop 37.66
 um from the ungated clock, over release 2.0's bound. Release 2.2's layout
 (Run 22, ``make spares``) had 170 groups, every register within 17.28 um
 of a free spare flop and every free spare flop within 40.58 um of a leaf
-of the ungated clock. Release 2.3's layout (Run 23, ``make spares``) has
+of the ungated clock. Release 2.3's layout (Run 23, ``make spares``) had
 173 groups, every register within 19.06 um of a free spare flop and every
-free spare flop within 40.04 um of a leaf of the ungated clock; the check
-holds these at 21 and 45 um by the rule below. The reach to the clock
-follows where the clock tree puts the leaves of the ungated clock, fewer
-since release 2.1 gated the occupancy flags: 300 in Run 21, 240 in Run 22,
-265 in Run 23. A 45 um net adds about 8 fF and 6 ps of
-wire delay by the wire values below.
+free spare flop within 40.04 um of a leaf of the ungated clock. Release
+2.4's layout (Run 24, ``make spares``) has 178 groups, every register
+within 18.74 um of a free spare flop and every free spare flop within
+30.24 um of a leaf of the ungated clock; the check holds these at 21 and
+34 um by the rule below. The reach to the clock follows where the clock
+tree puts the leaves of the ungated clock, fewer since release 2.1 gated
+the occupancy flags: 300 in Run 21, 240 in Run 22, 265 in Run 23, 465 in
+Run 24. A 34 um net adds about 6 fF and 4 ps of wire delay by the wire
+values below.
 
 Reach. On the layout of release 1.1 (Run 11, ``make spares``), no
 register lies farther than 19.06 um (Manhattan, centre to centre) from a
@@ -2150,6 +2153,74 @@ which the README's section Targets and results lists against release
 2.2's: setup +32.5 ps at SS at 0.853 ns by sign-off against the goal of
 +16 ps, power 94.16 mW against 100 mW, and 160,491 cells in the final
 layout against release 2.2's 157,356.
+
+Release 2.4: the turn pointer in the lead rule
+----------------------------------------------
+
+Release 2.4 changes which output leads a pass in budget mode and how the
+lead pointers step. It keeps everything else of release 2.3: die, pins,
+pin order, the 24 memories, ports, registers, the slot schedule, the port
+and register edges, the override marks, the frame lead pointers,
+priority mode, one layout signed off at both grades, and every target of
+both.
+
+Lead rule. Release 2.3 sent the next step of every lead pointer to the
+first marked output after the lead. That serves one marked output. With
+two outputs overridden in turn, the step can go to the other output
+whenever the first has its turn at a pass in which it takes no part, and
+the first output is then never led (design review, row LU1: budget mode,
+no frame start run, output 2 overridden at the first running slot of every
+frame and absent at the second for want of budget). Release 2.4 gives one
+marked output at a time the turn (Interface of bellis_xsch, section
+Matching, The turn and step 2): a turn pointer, moved at every snapshot,
+running or not, from an output whose mark is 0, or at the second frame
+start after it came, to the first marked output after it. In budget mode
+the marked output that it names leads at every pass in which it takes
+part, so it takes its own choice and its mark clears; a pass so led steps
+no lead pointer, and every other pass steps its pointer to one past the
+lead, as the algorithm's dictator pointer does. The turn does not depend
+on which slot of the frame, which kind of pointer or which position a pass
+reads, and the second frame start lets an output that takes part once a
+frame keep the turn for a whole frame, whether the frame start runs or
+not. An overridden output that then takes part in a pass in every frame
+leads or takes its own choice before the 63rd frame start; a lone marked
+output has the turn from the next slot on.
+
+The review of the change (design review, section Review of the turn
+pointer) worked row LU1's case by hand through the rule, the guarantees
+and the variants. Ageing the turn at every frame start is led round when
+the turn comes to an output in a slot where it has no budget and leaves
+at the frame start before its pass; ageing after a count of passes is
+beaten by a longer frame; a turn that moves only when its output leads is
+frozen by one paused marked output; keeping release 2.3's step as well
+adds the step arbiter back and no bound; a lead search that puts marked
+outputs first loops on row LU1's case as release 2.3 does; a turn that
+also steps the pointer moves the dictator pointer away from the algorithm
+for no gain.
+
+RTL. ``u_match`` keeps release 2.3's 32 mark flops and its 66th
+round-robin arbiter, which now searches the marks from one past the turn
+pointer in phase 0 (``u_overridden_arb``, the turn arbiter), 16 - 3D edges
+after the last take of the slot. The turn pointer (5 flops), its age bit
+and a 32-bit turn mask, zero outside budget mode and with no mark, load
+there beside the frame lead flag. In the first cycle of each position an
+AND-OR of the mask and the outputs' requests, beside the lead arbiter,
+selects the mask in place of the arbiter's grant before the lead register,
+and a flop notes the pass led by the turn, which clears its step. The step
+is one past the lead, registered at the take and loaded at +(3p+4) as in
+release 2.3. Release 2.3's flag of the slot's mode goes. At D = 2 that is
+38 flops more than release 2.3 and the same arbiters.
+
+Layout. A new run of the flow from the new synthesis, in the frozen die,
+pins and pin order, as for releases 2.2 and 2.3. The routed repair's setup
+margin rises from 10 to 20 ps by the flow's reading: the flow read 13.1 ps
+at SS on the first layout of the release, where sign-off read +18.6 ps,
+2.6 ps above the goal, and the gap between the two readings has been 2 to
+15 ps. No ECO or metal-change script is added for release 2.4.
+
+Results. Run 24 (runs/24_release_2_4.rst) gives the release's figures,
+which the README's section Targets and results lists against release
+2.3's.
 
 Power grid
 ----------

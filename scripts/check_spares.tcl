@@ -20,12 +20,12 @@ set report_lines {}
 # The count of groups is what the flow gives on the final layout. The
 # distance bounds are the largest distances measured on the final layout
 # with spares, plus a margin of 10 percent, rounded up to a whole um. Of
-# release 2.3 (Run 23): 173 groups; register to free spare flop 19.06 um
-# (21), free spare flop to a leaf of the ungated clock 40.04 um (45). The
+# release 2.4 (Run 24): 178 groups; register to free spare flop 18.74 um
+# (21), free spare flop to a leaf of the ungated clock 30.24 um (34). The
 # figures of earlier releases are in the plan (Plan of bellis_xsch,
 # section Spare cells).
 set plan_prefix spare_
-set plan_groups 173
+set plan_groups 178
 set plan_flavour _ASAP7_75t_R
 set plan_group {
     flop SDFHx1 2
@@ -43,7 +43,7 @@ set plan_group {
     tie_lo TIELOx1 1
 }
 set plan_register_distance 21.0
-set plan_clock_distance 45.0
+set plan_clock_distance 34.0
 # A change from spares takes at most the plan's estimate for release 1.2
 # (Plan of bellis_xsch, section Release 1.2): 9 cells and one more
 # buffer for hold or slew.
