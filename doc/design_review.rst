@@ -1449,12 +1449,14 @@ as LT3 to LT10. Results name the run that gave them: Run 23 (release
        passes. Release 2.2's rule, and priority mode, are led round by
        simpler forms of the same traffic.
      - high
-     - Open. Proposed: one designated marked output, the first marked at
-       or after a pointer that moves only when that output leads or its
-       mark clears, leads whenever it takes part; its select can be made
-       in the position's second cycle, beside the lead's input.
-     - Not in the bench; worked by hand, not run.
-     - Open (README).
+     - Release 2.4's turn pointer (row LU1): the marked output that the
+       turn pointer names leads at every pass in which it takes part, and
+       the turn moves on when that output's mark clears or at the second
+       frame start after it came.
+     - Check LT6 in ``test=lead_hold`` at D = 2 and by ``make
+       lead-depth3`` at D = 3, the budget form of this row's case (row
+       LU1); the form with ``egr_ready[2]`` toggled is not in the bench.
+     - Release 2.4: longest wait 21 slots at both depths (row LU1).
    * - LT7
      - Finding LQ1 under the marks: with budgets that never run out and
        LR1's traffic, the overridden output's mark sends both pointers to
@@ -1484,10 +1486,10 @@ as LT3 to LT10. Results name the run that gave them: Run 23 (release
        release 2.2's step to one past the lead.
      - medium
      - This section, the integration notes' section Release 2.3 and the
-       README. The bench's comments are left as they stand: the bench
-       change of this release is held to checks LT1 and LT2.
+       README. The bench's comment of case LS3 argues its bound from the
+       turn pointer since release 2.4.
      - Reading of the documents.
-     - Done, but for the bench comment (open, README).
+     - Done.
    * - LT10
      - The bench does not reach the weak cases: LT1 and LT2 never put an
        override at one kind of pointer before a pass at the other, no
@@ -1498,5 +1500,163 @@ as LT3 to LT10. Results name the run that gave them: Run 23 (release
      - Open: the checks LT1 and LT2 keep the bound of the failing case's
        statement, and print the longest wait (13 slots in Run 23).
        Proposed tests as in rows LT3 and LT6.
+     - Not in the bench.
+     - Open.
+
+
+Review of the turn pointer (release 2.4)
+-----------------------------------------
+
+Row LU1 is the failing case that led to release 2.4 (Plan of bellis_xsch,
+section Release 2.4). A review then read the requirements' lead rule, the
+interface's sections Slots, Requests, Matching, Budgets and frames, Lead
+hold, Registers, Reset and Outcomes, the RTL of the matching core and of
+the units it reads, the model's turn, rows LT1 to LT10 and the change's
+commits, with no part in writing the change and running nothing, and
+worked the case and its variants by hand through the rule of release 2.4;
+its findings stand as LU2 to LU9. Results name the run that gave them:
+Run 24 (release 2.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 20 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Last result
+   * - LU1
+     - Budget mode, both depths, every output ready. WEIGHT 1, 2 and 1 on
+       outputs 0 to 2, FRAME_LEN 3, and CTRL written 2 and then 3 around
+       every frame start f from slot 25 on, so no frame start runs.
+       Inputs 10 and 20 keep {1, 2} cells; input 25 or 15, in alternate
+       frames, sends {0, 1} at edge Z(f) + 1; input 1 sends {2} every
+       sixteenth slot. In slot f + 1 the lead 1's input takes output 2 in
+       place of its own choice, input 1, and marks it; in slot f + 2
+       output 2 has no budget, the lead 0's input overrides output 1, and
+       release 2.3's step goes to output 1 again: output 2 is marked in
+       every frame and never leads. Release 2.3's RTL and model: of input
+       1's 39 cells none was granted during the 600 slots of traffic; by
+       the check's end 9 were, 30 still waited, the longest for 621 slots.
+     - high
+     - The turn pointer: at each snapshot it moves from an output whose
+       mark is 0, or at the second frame start after it came, to the first
+       marked output after it; in budget mode the marked output it names
+       leads at every pass in which it takes part, and such a pass steps
+       no lead pointer. Every other step is one past the lead, in both
+       modes.
+     - Check LT6 in ``test=lead_hold`` at D = 2 and by ``make
+       lead-depth3`` at D = 3: every cell of input 1 granted, none
+       dropped, each within 99 slots (32 frames of output 2 and three
+       slots from notification to window); each notification is checked
+       to be sampled at its stated edge.
+     - Release 2.3 (commit d7a0254): fails at both depths. Release 2.4:
+       longest wait 21 slots at both depths (Run 24).
+   * - LU2
+     - The case by hand through the rule: output 2, overridden in slot
+       f + 1, gets the turn at the snapshot of f + 2, where it takes no
+       part; the frame start f + 3 sets the age bit, and at f + 4 output 2
+       leads and takes input 1. Output 2 is never overridden in two frames
+       running, and its own choice goes round inputs 1, 10 and 20, so each
+       of input 1's cells is served within six frames (18 slots) of
+       reaching the window.
+     - none
+     - None needed.
+     - Reading of the rule; the bench's figure of 21 slots fits it.
+     - Done.
+   * - LU3
+     - The interface's guarantees, tried by hand with outputs absent from
+       alternate passes, several marked outputs, marks that clear and come
+       back, frame starts that do not run, readiness locked to the
+       pointers, D = 3 and reset: the output with the turn is never
+       overridden; an overridden output gets the turn after at most 31
+       moves; one that takes part in a pass in every frame leads or takes
+       its own choice before the 63rd frame start, a bound that is tight;
+       a lone marked output has the turn from the next slot; ``LEAD_HOLD``
+       does not change any of it. No case broke them. The bound does not
+       hold across a MODE change: frame starts in priority mode age the
+       turn and give no lead.
+     - low
+     - The interface (section Matching) states the bound while budget
+       mode stays in force.
+     - Reading of the interface and the RTL.
+     - Done.
+   * - LU4
+     - A marked output that takes part in no pass (a paused port, or
+       WEIGHT 0 with no class 3 cells) holds the turn up to two frame
+       starts at each round of the turn pointer, so the bound, in frames,
+       grows by two frames for each; with a long ``FRAME_LEN`` it is long
+       in slots. Skipping outputs that are not ready would let readiness
+       locked to the turn lead it round again.
+     - low
+     - Stated in the interface (section Matching).
+     - Reading of the interface.
+     - Done.
+   * - LU5
+     - Variants of the rule. Ageing at every frame start: led round by the
+       same traffic with FRAME_LEN 4 and a fourth output, as the turn
+       comes to output 2 in a slot where it has no budget and leaves at
+       the frame start before its pass. Ageing after a count of passes:
+       beaten by a frame longer than the count. A turn that moves only when
+       its output leads: one paused marked output freezes it, and the rule
+       is release 2.2's, which LT1 and LT2 defeat. Keeping release 2.3's
+       step to the first marked output as well: the step arbiter again,
+       unmarked outputs skipped by the rotation, no better bound. Marked
+       outputs first in the lead search: loops on row LU1's case as
+       release 2.3 does, and adds a search to the first cycle. The turn
+       also stepping the pointer: the dictator pointer jumps, further from
+       the algorithm, with no gain.
+     - none
+     - Release 2.4 keeps the rule; the plan's section Release 2.4 gives
+       the variants.
+     - Reading of the plan.
+     - Done.
+   * - LU6
+     - Timing of the lead search: the output with the turn is found by an
+       AND-OR of 32 bits beside the lead arbiter, and a multiplexer stands
+       after the arbiter before the lead register, in the first cycle of
+       the position; the turn arbiter, its decoder and the turn mask form
+       a new path in phase 0. Neither was timed before the layout.
+     - medium
+     - None in the RTL; judged on the layout. If the first cycle had
+       tightened, the select would move to the second cycle, beside the
+       lead's input.
+     - Run 24's layout and sign-off (``slack``).
+     - Run 24: see runs/24_release_2_4.rst.
+   * - LU7
+     - Wording of the interface's first text of the rule: step 7 said no
+       pointer changes at a pass led by the turn (the multicast pointers
+       do); step 2 wrote R(., k) for the turn's output; the turn's stay
+       with one marked output, the slots that do not run, the Outcomes'
+       MODE row, a bullet of Budgets and frames that restated the rule,
+       the history of releases 1.1 and 1.2 in Lead hold and the register
+       table, and the reset values stated twice.
+     - medium
+     - Each corrected in the interface.
+     - Reading of the interface.
+     - Done.
+   * - LU8
+     - Documents behind the change: row LT6 and the README's open list
+       still named the rule as proposed, and the integration notes'
+       section Release 2.3 said an overridden output leads at its next
+       pass, which row LU1 refutes.
+     - medium
+     - Row LT6, the README and the integration notes' sections Release
+       2.3 and Release 2.4.
+     - Reading of the documents.
+     - Done.
+   * - LU9
+     - The bench's reach: check LT6 has two marked outputs and one absent
+       from alternate passes, but no check moves an override between the
+       two kinds of pointer (row LT3), toggles readiness with the turn (row
+       LT6's first form), pauses a marked output, or changes MODE with
+       outputs marked; LT1, LT2 and LT6 keep the bounds of their failing
+       cases (131 and 99 slots) where the rule serves them in 13 and 21.
+       Budget mode with budgets that never run out (row LT7) is measured
+       on a scratch copy only.
+     - low
+     - Open.
      - Not in the bench.
      - Open.
