@@ -1623,8 +1623,13 @@ Run 24 (release 2.4).
      - None in the RTL; judged on the layout. If the first cycle had
        tightened, the select would move to the second cycle, beside the
        lead's input.
-     - Run 24's layout and sign-off (``slack``).
-     - Run 24: see runs/24_release_2_4.rst.
+     - Flow timing at SS on the extracted wires of the final layouts,
+       worst setup slack at the D pins (a session outside ``make``, on
+       release 2.3's and release 2.4's ``final.odb``).
+     - Run 24: lead register +41.7 ps (release 2.3, Run 23: +63.3 ps),
+       turn mask +77.3 ps, turn pointer +116.7 ps; the grant-accept loop
+       (``grant_pointer``, +25.1 ps) stays the matching core's worst, and
+       sign-off's worst setup is a port path, +21.0 ps.
    * - LU7
      - Wording of the interface's first text of the rule: step 7 said no
        pointer changes at a pass led by the turn (the multicast pointers

@@ -905,6 +905,54 @@ this section are that layout's.
   6, 9, 12 and 15 of 1,844 flops and the other eleven of 1,843, which
   deliver their input inverted.
 
+Release 2.4: the turn pointer in the lead rule
+----------------------------------------------
+
+Release 2.4 changes which output leads a multicast pass in budget mode
+(Plan of bellis_xsch, section Release 2.4). Die, pins, pin order, ports,
+registers, their edges, the port budgets and the test modes are release
+2.3's. Its layout is a new run of the flow in that frozen floorplan: Run
+24 (runs/24_release_2_4.rst), final DEF SHA-256
+``98941ccee0e52eb0a051a4de093e2757d94e01fa3bfe8ca2cbd5239715444a40``; the
+figures of this section are that layout's.
+
+* Multicast grants in budget mode. One marked output at a time has the
+  turn: in budget mode it leads every pass in which it takes part, and the
+  turn moves on when its mark clears or at the second frame start after it
+  came (Interface of bellis_xsch, section Matching). Every other pass
+  steps its lead or frame lead pointer to one past the lead, as in
+  priority mode. An overridden output that takes part in a pass in every
+  frame now leads or takes its own choice before the 63rd frame start,
+  and a lone marked output from the next slot on, also where no frame
+  start runs, the output is not ready at the frame starts, or two outputs
+  are overridden in turn (design review, row LU1). For the same traffic
+  in budget mode the multicast grants differ from release 2.3's wherever
+  an output was overridden, and with them the unicast grants and the
+  budgets; in priority mode they are release 2.3's. Every port and
+  register edge is as before.
+* Software. ``CTRL.LEAD_HOLD`` holds the lead and frame lead pointers but
+  not the turn: in budget mode the output with the turn still leads the
+  passes in which it takes part while the bit is 1 (section Lead hold of
+  the interface). Marks and the turn change in priority mode too, so the
+  first slots in budget mode after a MODE change can give the turn to an
+  output that priority mode marked.
+* The hand-off views are rebuilt on this layout: GDS, netlist, LEF, SPEF,
+  the Liberty models of both modes at SS, TT and FF, and the constraints
+  of each mode at each grade; the scan chains are stitched again on its
+  placement (``scan_chains.rpt``): 29,531 flops in 16 chains of 1,845 and
+  1,846 flops.
+* Clock (Run 24, ``make clock``): skew 78.8 ps at SS over flops and
+  memory clock pins against the target of 80 ps (release 2.3: 55.0 ps),
+  latest clock pin 316.0 ps at SS, port registers -19.9 to +26.8 ps from
+  the flop mean of 272.9 ps. The mean arrival at the flops is 272.9,
+  212.9 and 181.1 ps at SS, TT and FF; the timing models carry it.
+* Figures (Run 24, sign-off at 1171.875 MHz): power 95.48 mW at TT on
+  the workload (release 2.3: 94.16 mW), of which the memories 58.00 mW;
+  setup +21.0 ps at SS (from ``scan_in[12]``), hold +3.8 ps at FF;
+  static drop 1.36% on VSS and 0.85% on VDD; port registers within 28.2
+  ps of the flop mean by sign-off's ``clocks``. At 976.5625 MHz: 80.18 mW
+  (release 2.3: 79.07 mW), setup +192.0 ps at SS.
+
 Port budgets
 ------------
 

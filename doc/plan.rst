@@ -2220,7 +2220,12 @@ at SS on the first layout of the release, where sign-off read +18.6 ps,
 
 Results. Run 24 (runs/24_release_2_4.rst) gives the release's figures,
 which the README's section Targets and results lists against release
-2.3's.
+2.3's: setup +21.0 ps at SS at 0.853 ns by sign-off against the goal of
++16 ps, power 95.48 mW against 100 mW, clock skew 78.8 ps at SS against
+80 ps, and 165,586 cells in the final layout against release 2.3's
+160,491. The tree that the clock tree builder gave on this placement is
+wider than release 2.3's (skew 55.0 ps), with 18,739 hold buffers against
+14,552; the flow's clock settings are unchanged.
 
 Power grid
 ----------

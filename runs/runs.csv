@@ -28,3 +28,5 @@ run,design,stage_reached,wns_ps,tns_ps,overflow,worst_hold_ps,drc_count,cell_are
 23a_threshold_check,"release 2.3's lead rule, override marks (commit 94dc0c7): make handoff in a clean clone",threshold recovery (stopped),41.9,0.0,4,9.5,,,,,"global route 4 crowded places; routed +42.2 ps SS, repaired +41.9 ps; the threshold swap brought the worst slack to its floor, +30.1 ps, and the stage's check, which held the worst slack where it stood, stopped the flow; commit d6e0053 holds it to the lower of its value before the swap and the floor"
 23b_spare_count,"release 2.3 (commit d6e0053): make signoff in a clean clone beside the locked files","hand-off; own checks 19 of 21 (measure, spares); recorded sign-off at 1171.875 MHz (SIGNOFF PASS); stopped during the base grade's run",32.5,0.0,4,5.0,0,22913.9,160491,55.70,"final DEF 68fa0e98...; the spare check held release 2.2's 170 groups and failed on 173 (every other item passed: 19.06 and 40.04 um); commit 34dabe7 sets 173 groups, 21 and 45 um by the plan's rule; SIGNOFF PASS at 1171.875 MHz with 29 checks (94.16 mW, setup +32.5 ps SS, hold +5.0 ps FF)"
 23_release_2_3,"release 2.3 (commit 3727802): make signoff in a clean clone beside the locked files","recorded sign-off at both grades and release sign-off (SIGNOFF PASS)",32.5,0.0,4,5.0,0,22913.9,160491,55.70,"final DEF 68fa0e98..., that of Run 23b; hand-off and 21 own checks pass; recorded SIGNOFF PASS at 1171.875 MHz with 29 checks (power 94.16 mW, setup +32.5 ps SS, hold +5.0 ps FF, drop 1.11%) and at 976.5625 MHz with 28 (79.07 mW, +203.5 ps); release bars SIGNOFF PASS with 30 checks, lock passed, record equal"
+24a_first_layout,"release 2.4's lead rule, the turn pointer (commit 932b8e8): make handoff in a clean clone, then the layout again with the repair margin of 20 ps and the threshold stage's driver rule",hand-off; sign-off slack alone (pass); threshold recovery stopped once,21.0,0.0,3,3.8,,23346.7,165586,56.42,"routed +13.1 ps SS, no setup repair at the margin of 10 ps; sign-off slack +18.6 ps; margin 20 ps: repaired +24.4 ps, the threshold swap took it to +21.3 ps through drivers shared with swapped cells and the stage's check stopped the flow; with the drivers counted +24.2 ps, sign-off slack +21.0 ps; the spare check held 173 groups against 178; the clock tree is wider than release 2.3's (skew 78.8 ps at SS)"
+24_release_2_4,"release 2.4 (commit 75262af): make signoff in a clean clone beside the locked files","recorded sign-off at both grades and release sign-off (SIGNOFF PASS)",21.0,0.0,3,3.8,0,23346.7,165586,56.42,"final DEF 98941cce...; hand-off and 21 own checks pass; recorded SIGNOFF PASS at 1171.875 MHz with 29 checks (power 95.48 mW, setup +21.0 ps SS, hold +3.8 ps FF, drop 1.36%) and at 976.5625 MHz with 28 (80.18 mW, +192.0 ps); release bars SIGNOFF PASS with 30 checks, lock passed, record equal"
