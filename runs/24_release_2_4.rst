@@ -144,4 +144,5 @@ the final stage again (03:44) and wrote ``final.def``, ``final.odb``,
 SHA-256, and the base grade's run and the release run passed after it.
 The GDS was not rewritten.
 
-CI: CI_LINE_RECORD
+CI: ``.ci/run`` on a clean clone of commit eb97329 (home folder empty, no
+standard input), after the release run: 11 of 11 steps in 1,154 s.
